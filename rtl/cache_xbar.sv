@@ -1,0 +1,400 @@
+// The crossbar takes the head request of every lane to the eight cache banks and
+// brings the 256-bit blocks back to the lane channels. A head is granted whole in
+// the cycle it is presented, when it wins every bank it needs against fills, pair
+// seconds and older heads, and the bank selects are registered. The set and tag
+// reach the banks in the next cycle through a one-hot mux from copies of the
+// heads. Returns pass two register stages, a one-hot AND-OR per lane channel in
+// the middle of the bank block and a plain copy at the lane inputs.
+
+module cache_xbar #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  logic [LANES-1:0]     req_valid,
+  input  logic [LANES*4-1:0]   req_ctx,
+  input  logic [LANES-1:0]     req_need0,
+  input  logic [LANES*26-1:0]  req_block0,
+  input  logic [LANES-1:0]     req_need1,
+  input  logic [LANES*26-1:0]  req_block1,
+  output logic [LANES-1:0]     req_grant,
+
+  output logic [LANES*2-1:0]   ret_valid,
+  output logic [LANES*4-1:0]   ret_ctx,
+  output logic [LANES*2-1:0]   ret_hit,
+  output logic [LANES*256-1:0] ret_data0,
+  output logic [LANES*256-1:0] ret_data1,
+  output logic [LANES-1:0]     ret_pair_first,
+
+  output logic [7:0]           lookup_valid,
+  output logic [63:0]          lookup_set,
+  output logic [119:0]         lookup_tag,
+  output logic [71:0]          lookup_dest,
+  input  logic [7:0]           bank_fill_busy,
+  input  logic                 bank_blocked,
+
+  input  logic [7:0]           out_valid,
+  input  logic [7:0]           out_hit,
+  input  logic [71:0]          out_dest,
+  input  logic [2047:0]        out_data
+);
+
+  localparam int BANKS = 8;
+  localparam int CHANNELS = LANES * 2;
+
+  // Request decode
+  logic [2:0]       bank0 [LANES];
+  logic [2:0]       bank1 [LANES];
+  logic [7:0]       set0 [LANES];
+  logic [7:0]       set1 [LANES];
+  logic [14:0]      tag0 [LANES];
+  logic [14:0]      tag1 [LANES];
+  logic [3:0]       context_id [LANES];
+  logic [BANKS-1:0] bank_mask [LANES];
+  logic [LANES-1:0] pair;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank0[lane] = req_block0[lane*26 +: 3];
+      bank1[lane] = req_block1[lane*26 +: 3];
+      set0[lane] = req_block0[lane*26+3 +: 8];
+      set1[lane] = req_block1[lane*26+3 +: 8];
+      tag0[lane] = req_block0[lane*26+11 +: 15];
+      tag1[lane] = req_block1[lane*26+11 +: 15];
+      context_id[lane] = req_ctx[lane*4 +: 4];
+      bank_mask[lane] = '0;
+      if (req_need0[lane]) begin
+        bank_mask[lane][bank0[lane]] = 1'b1;
+      end
+      if (req_need1[lane]) begin
+        bank_mask[lane][bank1[lane]] = 1'b1;
+      end
+      pair[lane] = req_need0[lane] && req_need1[lane] && bank0[lane] == bank1[lane];
+    end
+  end
+
+  // Bank reservations
+  logic [LANES-1:0] second_valid;
+  logic [2:0]       second_bank [LANES];
+  logic [7:0]       second_set [LANES];
+  logic [14:0]      second_tag [LANES];
+  logic [3:0]       second_ctx [LANES];
+  logic [BANKS-1:0] fill_next;
+  logic [BANKS-1:0] reserved;
+  logic [BANKS-1:0] busy_single;
+  logic [BANKS-1:0] busy_pair;
+
+  // A single lookup granted now reads its bank at the next edge but one, and a
+  // pair also at the edge after that. bank_fill_busy comes two cycles ahead of the
+  // fill write, so it blocks pairs at once and everything one cycle later.
+  assign busy_single = fill_next | reserved;
+  assign busy_pair = busy_single | bank_fill_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_next <= '0;
+      reserved <= '0;
+    end else begin
+      fill_next <= bank_fill_busy;
+      reserved <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (req_grant[lane] && pair[lane]) begin
+          reserved[bank0[lane]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Priority order
+  logic [2:0]       age [LANES];
+  logic [1:0]       rotation;
+  logic [LANES-1:0] eligible;
+  logic [LANES-1:0] beats [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      eligible[lane] = req_valid[lane] && !second_valid[lane] && !bank_blocked;
+      if (req_need0[lane] && busy_single[bank0[lane]]) begin
+        eligible[lane] = 1'b0;
+      end
+      if (req_need1[lane] && busy_single[bank1[lane]]) begin
+        eligible[lane] = 1'b0;
+      end
+      if (pair[lane] && busy_pair[bank0[lane]]) begin
+        eligible[lane] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        int lane_rank;
+        int other_rank;
+        lane_rank = (lane + LANES - int'(rotation)) % LANES;
+        other_rank = (other + LANES - int'(rotation)) % LANES;
+        if (age[lane] != age[other]) begin
+          beats[lane][other] = age[lane] > age[other];
+        end else begin
+          beats[lane][other] = lane_rank < other_rank;
+        end
+      end
+    end
+  end
+
+  // Whole-step grant
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      req_grant[lane] = eligible[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && eligible[other] && |(bank_mask[lane] & bank_mask[other]) && !beats[lane][other]) begin
+          req_grant[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        age[lane] <= '0;
+      end
+    end else begin
+      if (rotation == 2'(LANES - 1)) begin
+        rotation <= '0;
+      end else begin
+        rotation <= rotation + 2'd1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!req_valid[lane] || req_grant[lane]) begin
+          age[lane] <= '0;
+        end else if (age[lane] != 3'd7) begin
+          age[lane] <= age[lane] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Pair seconds
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid <= '0;
+    end else begin
+      second_valid <= req_grant & pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_grant[lane] && pair[lane]) begin
+        second_bank[lane] <= bank1[lane];
+        second_set[lane] <= set1[lane];
+        second_tag[lane] <= tag1[lane];
+        second_ctx[lane] <= context_id[lane];
+      end
+    end
+  end
+
+  // Head copies, read in the next cycle while the lane moves on
+  logic [7:0]       copy_set0 [LANES];
+  logic [7:0]       copy_set1 [LANES];
+  logic [14:0]      copy_tag0 [LANES];
+  logic [14:0]      copy_tag1 [LANES];
+  logic [3:0]       copy_ctx [LANES];
+  logic [LANES-1:0] copy_pair;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_valid[lane]) begin
+        copy_set0[lane] <= set0[lane];
+        copy_set1[lane] <= set1[lane];
+        copy_tag0[lane] <= tag0[lane];
+        copy_tag1[lane] <= tag1[lane];
+        copy_ctx[lane] <= context_id[lane];
+        copy_pair[lane] <= pair[lane];
+      end
+    end
+  end
+
+  // Lookup selects, registered per bank so that the grant drives no wide mux
+  logic [LANES-1:0] choose_block0 [BANKS];
+  logic [LANES-1:0] choose_block1 [BANKS];
+  logic [LANES-1:0] choose_second [BANKS];
+  logic [LANES-1:0] next_block0 [BANKS];
+  logic [LANES-1:0] next_block1 [BANKS];
+  logic [LANES-1:0] next_second [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        next_block0[bank][lane] = req_grant[lane] && req_need0[lane] && bank0[lane] == 3'(bank);
+        next_block1[bank][lane] = req_grant[lane] && req_need1[lane] && bank1[lane] == 3'(bank) && !pair[lane];
+        next_second[bank][lane] = second_valid[lane] && second_bank[lane] == 3'(bank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (reset) begin
+        lookup_valid[bank] <= 1'b0;
+        choose_block0[bank] <= '0;
+        choose_block1[bank] <= '0;
+        choose_second[bank] <= '0;
+      end else begin
+        lookup_valid[bank] <= |{next_block0[bank], next_block1[bank], next_second[bank]};
+        choose_block0[bank] <= next_block0[bank];
+        choose_block1[bank] <= next_block1[bank];
+        choose_second[bank] <= next_second[bank];
+      end
+    end
+  end
+
+  // Lookup data, one-hot AND-OR from registers
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [7:0]  set;
+      logic [14:0] tag;
+      logic [8:0]  dest;
+      set = '0;
+      tag = '0;
+      dest = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic pick0;
+        logic pick1;
+        logic pick2;
+        pick0 = choose_block0[bank][lane];
+        pick1 = choose_block1[bank][lane];
+        pick2 = choose_second[bank][lane];
+        set = set | ({8{pick0}} & copy_set0[lane]) | ({8{pick1}} & copy_set1[lane]) | ({8{pick2}} & second_set[lane]);
+        tag = tag | ({15{pick0}} & copy_tag0[lane]) | ({15{pick1}} & copy_tag1[lane]) | ({15{pick2}} & second_tag[lane]);
+        dest = dest | ({9{pick0}} & {2'(lane), 1'b0, copy_ctx[lane], copy_pair[lane], 1'b0});
+        dest = dest | ({9{pick1}} & {2'(lane), 1'b1, copy_ctx[lane], 2'b00});
+        dest = dest | ({9{pick2}} & {2'(lane), 1'b1, second_ctx[lane], 2'b01});
+      end
+      lookup_set[bank*8 +: 8] = set;
+      lookup_tag[bank*15 +: 15] = tag;
+      lookup_dest[bank*9 +: 9] = dest;
+    end
+  end
+
+  // Return selects follow the lookups down the bank pipeline, so the return mux
+  // and its clock gates start from registers and not from a decode of out_dest.
+  logic [BANKS-1:0]    route_read [CHANNELS];
+  logic [BANKS-1:0]    route_lookup [CHANNELS];
+  logic [BANKS-1:0]    select [CHANNELS];
+  logic [CHANNELS-1:0] middle_load;
+  logic [CHANNELS-1:0] middle_valid;
+  logic [CHANNELS-1:0] middle_hit;
+  logic [CHANNELS-1:0] middle_first;
+  logic [3:0]          middle_ctx [CHANNELS];
+  logic [255:0]        middle_data [CHANNELS];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        route_lookup[lane*2][bank] = choose_block0[bank][lane];
+        route_lookup[lane*2+1][bank] = choose_block1[bank][lane] || choose_second[bank][lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      middle_load <= '0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        route_read[channel] <= '0;
+        select[channel] <= '0;
+      end
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        route_read[channel] <= route_lookup[channel];
+        select[channel] <= route_read[channel];
+        middle_load[channel] <= |route_read[channel];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      middle_valid <= '0;
+    end else begin
+      middle_valid <= middle_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic         hit;
+      logic         first;
+      logic [3:0]   context_out;
+      logic [255:0] data;
+      hit = 1'b0;
+      first = 1'b0;
+      context_out = '0;
+      data = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        hit = hit | (select[channel][bank] & out_hit[bank]);
+        first = first | (select[channel][bank] & out_dest[bank*9+1]);
+        context_out = context_out | ({4{select[channel][bank]}} & out_dest[bank*9+2 +: 4]);
+        data = data | ({256{select[channel][bank]}} & out_data[bank*256 +: 256]);
+      end
+      if (middle_load[channel]) begin
+        middle_hit[channel] <= hit;
+        middle_first[channel] <= first;
+        middle_ctx[channel] <= context_out;
+        middle_data[channel] <= data;
+      end
+    end
+  end
+
+  // Every bank output goes to the one channel that its lookup named
+  logic [BANKS-1:0] routed;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      routed[bank] = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        routed[bank] = routed[bank] | select[channel][bank];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) routed == out_valid);
+
+  // Lane input registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ret_valid <= '0;
+      ret_pair_first <= '0;
+    end else begin
+      ret_valid <= middle_valid;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ret_pair_first[lane] <= middle_valid[lane*2] && middle_first[lane*2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (middle_valid[lane*2] || middle_valid[lane*2+1]) begin
+        ret_hit[lane*2] <= middle_hit[lane*2];
+        ret_hit[lane*2+1] <= middle_hit[lane*2+1];
+        if (middle_valid[lane*2]) begin
+          ret_ctx[lane*4 +: 4] <= middle_ctx[lane*2];
+        end else begin
+          ret_ctx[lane*4 +: 4] <= middle_ctx[lane*2+1];
+        end
+      end
+      if (middle_valid[lane*2]) begin
+        ret_data0[lane*256 +: 256] <= middle_data[lane*2];
+      end
+      if (middle_valid[lane*2+1]) begin
+        ret_data1[lane*256 +: 256] <= middle_data[lane*2+1];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,192 @@
+// Root clock switch, group and lane clock gates, divider and resets.
+// The root switch passes the core clock, or the test clock in scan shift.
+// Beneath it, one gate for each lane and one for each group's share of the
+// common logic open by activity in functional mode, by the shift sequencer in
+// shift and by the capture window in capture. The configuration clock is the
+// shared clock of group 3 divided by two, bypassed in shift.
+
+module clock_control #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             test_clk,
+  input  logic             rst_n,
+  input  logic             cfg_rst_n,
+  input  logic             test_mode,
+  input  logic             scan_en,
+  input  logic             mbist_mode,
+
+  input  logic [LANES-1:0] lane_activity,
+  input  logic [1:0]       capture_pulses_minus_one,
+
+  output logic [LANES-1:0] lane_clk,
+  output logic [3:0]       shared_clk,
+  output logic             cfg_clk,
+
+  output logic             core_reset,
+  output logic             core_reset_early,
+  output logic             persist_reset,
+  output logic             cfg_reset,
+  output logic             cfg_reset_early,
+  output logic             cfg_phase
+);
+
+  localparam int GROUPS = 4;
+  localparam int STRETCH = 8;
+
+  logic              select_test;
+  logic              capture_mode;
+  logic              root_clk;
+  logic              clk_active;
+  logic              test_active;
+  logic [GROUPS-1:0] group_enable;
+  logic              capture_window;
+  logic [GROUPS-1:0] shared_enable;
+  logic [LANES-1:0]  lane_enable;
+  logic [LANES-1:0]  lane_func_enable;
+  logic              cfg_reset_core;
+  logic              cfg_reset_core_early;
+  logic              power_reset;
+  logic [STRETCH-1:0] power_stretch;
+  logic              stretch_active;
+  logic              cfg_reset_synced;
+  logic              cfg_reset_synced_early;
+  logic              divider_phase;
+
+  assign select_test = test_mode && scan_en;
+  assign capture_mode = test_mode && !scan_en;
+
+  // Root switch
+  clock_mux u_root_mux (
+    .clk         (clk),
+    .test_clk    (test_clk),
+    .test_mode   (test_mode),
+    .select_test (select_test),
+    .clk_out     (root_clk),
+    .clk_active  (clk_active),
+    .test_active (test_active)
+  );
+
+  // Test enables
+  shift_sequencer #(
+    .GROUPS (GROUPS)
+  ) u_sequencer (
+    .test_clk     (test_clk),
+    .handed_over  (test_active),
+    .group_enable (group_enable)
+  );
+
+  capture_control u_capture (
+    .clk              (clk),
+    .capture_mode     (capture_mode),
+    .handed_over      (clk_active),
+    .pulses_minus_one (capture_pulses_minus_one),
+    .window           (capture_window)
+  );
+
+  // Shared gates
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!test_mode) begin
+        shared_enable[g] = 1'b1;
+      end else if (scan_en) begin
+        shared_enable[g] = group_enable[g];
+      end else begin
+        shared_enable[g] = capture_window;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_shared
+    clock_gate u_gate (
+      .clk       (root_clk),
+      .enable    (shared_enable[g]),
+      .gated_clk (shared_clk[g])
+    );
+  end
+
+  // Lane gates
+  // The functional enable is registered on the always-running shared clock,
+  // so it reaches the gates near the root a whole cycle ahead. Activity from
+  // the loader therefore arrives one cycle before its claim.
+  always_ff @(posedge shared_clk[3]) begin
+    lane_func_enable <= lane_activity | {LANES{core_reset || mbist_mode}};
+  end
+
+  always_comb begin
+    for (int g = 0; g < LANES; g++) begin
+      if (!test_mode) begin
+        lane_enable[g] = lane_func_enable[g];
+      end else if (scan_en) begin
+        lane_enable[g] = group_enable[g];
+      end else begin
+        lane_enable[g] = capture_window;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < LANES; g++) begin : g_lane
+    clock_gate u_gate (
+      .clk       (root_clk),
+      .enable    (lane_enable[g]),
+      .gated_clk (lane_clk[g])
+    );
+  end
+
+  // Core domain resets
+  reset_sync u_core_reset_sync (
+    .clk         (shared_clk[3]),
+    .test_mode   (test_mode),
+    .reset_n_in  (rst_n),
+    .reset       (core_reset),
+    .reset_early (core_reset_early)
+  );
+
+  reset_sync u_cfg_core_reset_sync (
+    .clk         (shared_clk[3]),
+    .test_mode   (test_mode),
+    .reset_n_in  (cfg_rst_n),
+    .reset       (cfg_reset_core),
+    .reset_early (cfg_reset_core_early)
+  );
+
+  assign power_reset = core_reset && cfg_reset_core;
+  assign persist_reset = power_reset;
+
+  // Configuration clock
+  // The divider holds only while both resets are asserted, as at power-up,
+  // so a reset of either domain alone never stops the configuration clock.
+  clock_divider u_divider (
+    .clk     (shared_clk[3]),
+    .reset   (power_reset),
+    .bypass  (select_test),
+    .clk_out (cfg_clk),
+    .phase   (divider_phase)
+  );
+
+  always_ff @(posedge shared_clk[3]) begin
+    cfg_phase <= divider_phase;
+  end
+
+  // Configuration reset
+  // The configuration clock is stopped at power-up, so its synchronizer
+  // holds no value when the clock starts. We keep the configuration reset
+  // asserted for four configuration clock edges after the divider starts.
+  always_ff @(posedge shared_clk[3]) begin
+    power_stretch <= {power_stretch[STRETCH-2:0], power_reset};
+  end
+
+  assign stretch_active = !test_mode && (power_reset || |power_stretch);
+
+  reset_sync u_cfg_reset_sync (
+    .clk         (cfg_clk),
+    .test_mode   (test_mode),
+    .reset_n_in  (cfg_rst_n),
+    .reset       (cfg_reset_synced),
+    .reset_early (cfg_reset_synced_early)
+  );
+
+  assign cfg_reset = cfg_reset_synced || stretch_active;
+  assign cfg_reset_early = cfg_reset_synced_early || stretch_active;
+
+endmodule

@@ -1,0 +1,1266 @@
+// One rank lane: sixteen search contexts sharing a step pipeline
+//
+// A context is picked in cycle 1 and its fetch request is formed in cycle 2,
+// while the read store is read if the context's current word is stale. The
+// crossbar and the cache bank take cycles 3 to 7, the two rank units take
+// cycles 8 and 9, and cycles 10 and 11 choose the child, push or pop the
+// context's stack and write the context back. A step that misses the cache
+// keeps the half it did get and is replayed when the miss unit wakes it.
+
+module rank_lane #(
+  parameter int RETURN_DELAY = 5
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  // Shadow configuration
+  input  logic [1:0]   cfg_budget,
+  input  logic [1:0]   cfg_qual,
+  input  logic [31:0]  cfg_count_a,
+  input  logic [31:0]  cfg_count_c,
+  input  logic [31:0]  cfg_count_g,
+  input  logic [31:0]  cfg_count_t,
+  input  logic [31:0]  cfg_sentinel,
+  input  logic [31:0]  cfg_last_row,
+  input  logic         run,
+
+  // Loader
+  input  logic         claim_valid,
+  input  logic [3:0]   claim_ctx,
+  input  logic [31:0]  claim_id,
+  input  logic [7:0]   claim_length,
+  output logic [15:0]  free_mask,
+  input  logic         store_we,
+  input  logic [3:0]   store_ctx,
+  input  logic [3:0]   store_word,
+  input  logic [63:0]  store_wdata,
+  output logic         store_ready,
+  input  logic         start_valid,
+  input  logic [3:0]   start_ctx,
+  input  logic         fmt_valid,
+  input  logic [3:0]   fmt_ctx,
+
+  // Requests to the crossbar
+  output logic         req_valid,
+  output logic [3:0]   req_ctx,
+  output logic         req_need0,
+  output logic [25:0]  req_block0,
+  output logic         req_need1,
+  output logic [25:0]  req_block1,
+  input  logic         req_grant,
+
+  // Returns from the crossbar
+  input  logic [1:0]   ret_valid,
+  input  logic [3:0]   ret_ctx,
+  input  logic [1:0]   ret_hit,
+  input  logic [255:0] ret_data0,
+  input  logic [255:0] ret_data1,
+  input  logic         ret_pair_first,
+
+  // Miss unit
+  input  logic [15:0]  miss_record,
+  input  logic [15:0]  wake,
+  input  logic [15:0]  wake_error,
+
+  // Result records
+  output logic         rec_valid,
+  output logic [127:0] rec_data,
+  input  logic         rec_ready,
+
+  // Activity
+  output logic         lane_busy,
+  output logic         step_issued,
+  output logic         hit_sent,
+  output logic         read_done,
+
+  // Stack memory test
+  input  logic         stack_bist_mode,
+  input  logic         stack_bist_ce,
+  input  logic         stack_bist_we,
+  input  logic [7:0]   stack_bist_addr,
+  input  logic         stack_bist_data,
+  input  logic         stack_bist_check,
+  input  logic         stack_bist_expect,
+  input  logic         stack_bist_clear,
+  output logic         stack_bist_fail,
+
+  // Read store memory test
+  input  logic         store_bist_mode,
+  input  logic         store_bist_ce,
+  input  logic         store_bist_we,
+  input  logic [7:0]   store_bist_addr,
+  input  logic         store_bist_data,
+  input  logic         store_bist_check,
+  input  logic         store_bist_expect,
+  input  logic         store_bist_clear,
+  output logic         store_bist_fail
+);
+
+  localparam int CONTEXTS = 16;
+  localparam int HALF_SLOTS = 4;
+
+  // Context states
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] LOADING = 3'd1;
+  localparam logic [2:0] READY = 3'd2;
+  localparam logic [2:0] BUSY = 3'd3;
+  localparam logic [2:0] SLEEP = 3'd4;
+  localparam logic [2:0] EMIT_HIT = 3'd5;
+  localparam logic [2:0] EMIT_END = 3'd6;
+  localparam logic [2:0] RECLAIM = 3'd7;
+
+  // Step modes
+  localparam logic [1:0] FRESH = 2'd0;
+  localparam logic [1:0] RERANK = 2'd1;
+  localparam logic [1:0] START = 2'd2;
+
+  // Context registers
+  logic [2:0]  state [CONTEXTS];
+  logic [1:0]  mode [CONTEXTS];
+  logic [31:0] read_id [CONTEXTS];
+  logic [31:0] lower_row [CONTEXTS];
+  logic [31:0] upper_row [CONTEXTS];
+  logic [3:0]  word [CONTEXTS];
+  logic [3:0]  offset [CONTEXTS];
+  logic [1:0]  mismatches [CONTEXTS];
+  logic [63:0] current_data [CONTEXTS];
+  logic [3:0]  current_index [CONTEXTS];
+  logic        current_valid [CONTEXTS];
+  logic [5:0]  position_fields [CONTEXTS];
+  logic [31:0] top_lower [CONTEXTS];
+  logic [31:0] top_upper [CONTEXTS];
+  logic [3:0]  top_word [CONTEXTS];
+  logic [3:0]  top_offset [CONTEXTS];
+  logic [1:0]  top_mismatches [CONTEXTS];
+  logic [3:0]  top_mask [CONTEXTS];
+  logic [7:0]  top_link [CONTEXTS];
+  logic        top_link_valid [CONTEXTS];
+  logic        top_valid [CONTEXTS];
+  logic        half_valid [CONTEXTS];
+  logic        half_upper [CONTEXTS];
+  logic [1:0]  half_slot [CONTEXTS];
+  logic        truncated [CONTEXTS];
+  logic        memory_error [CONTEXTS];
+  logic        format_error [CONTEXTS];
+  logic        wake_pending [CONTEXTS];
+  logic        error_pending [CONTEXTS];
+  logic        recorded [CONTEXTS];
+
+  // Cycle 1: pick
+  logic [15:0] ready_mask;
+  logic [15:0] sleep_mask;
+  logic [15:0] read_needed;
+  logic [2:0]  request_count;
+  logic        request_room;
+  logic        pick_valid;
+  logic [15:0] pick;
+  logic [3:0]  pick_index;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      ready_mask[c] = state[c] == READY;
+      sleep_mask[c] = state[c] == SLEEP;
+      free_mask[c] = state[c] == FREE;
+      if (mode[c] == RERANK) begin
+        read_needed[c] = !(current_valid[c] && current_index[c] == top_word[c]);
+      end else begin
+        read_needed[c] = !(current_valid[c] && current_index[c] == word[c]);
+      end
+    end
+  end
+
+  // The step picked now enters the request buffer at the end of cycle 2
+  logic s2_valid;
+  assign request_room = int'(request_count) + int'(s2_valid) < 4;
+
+  context_scheduler u_scheduler (
+    .clk        (clk),
+    .reset      (reset),
+    .allow      (run && request_room),
+    .ready      (ready_mask),
+    .sleeping   (sleep_mask),
+    .wake       (wake),
+    .wake_error (wake_error),
+    .pick_valid (pick_valid),
+    .pick       (pick),
+    .pick_index (pick_index)
+  );
+
+  logic [3:0] s2_ctx;
+  logic       s2_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+      s2_read <= 1'b0;
+    end else begin
+      s2_valid <= pick_valid;
+      s2_read <= pick_valid && |(pick & read_needed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      s2_ctx <= pick_index;
+    end
+  end
+
+  // The loader may write the store whenever the lane does not read it
+  assign store_ready = !s2_read;
+  assign step_issued = s2_valid;
+
+  // Cycle 2: step values and request
+  logic [1:0]  s2_mode;
+  logic [31:0] s2_lower;
+  logic [31:0] s2_upper;
+  logic [3:0]  s2_word;
+  logic [3:0]  s2_offset;
+  logic        s2_lower_zero;
+  logic        s2_lower_past;
+  logic        s2_upper_past;
+  logic        s2_held_lower;
+  logic        s2_held_upper;
+  logic        s2_same_block;
+  logic        s2_need0;
+  logic        s2_need1;
+
+  assign s2_mode = mode[s2_ctx];
+
+  always_comb begin
+    case (s2_mode)
+      START: begin
+        s2_lower = '1;
+        s2_upper = cfg_last_row;
+        s2_word = word[s2_ctx];
+        s2_offset = offset[s2_ctx];
+      end
+      RERANK: begin
+        s2_lower = top_lower[s2_ctx];
+        s2_upper = top_upper[s2_ctx];
+        s2_word = top_word[s2_ctx];
+        s2_offset = top_offset[s2_ctx];
+      end
+      default: begin
+        s2_lower = lower_row[s2_ctx];
+        s2_upper = upper_row[s2_ctx];
+        s2_word = word[s2_ctx];
+        s2_offset = offset[s2_ctx];
+      end
+    endcase
+  end
+
+  // Row k-1 is all ones when k is zero, which no real row reaches
+  assign s2_lower_zero = &s2_lower;
+  assign s2_lower_past = s2_lower >= cfg_sentinel;
+  assign s2_upper_past = s2_upper >= cfg_sentinel;
+  assign s2_held_lower = half_valid[s2_ctx] && !half_upper[s2_ctx];
+  assign s2_held_upper = half_valid[s2_ctx] && half_upper[s2_ctx];
+  assign s2_same_block = s2_lower[31:6] == s2_upper[31:6];
+  assign s2_need0 = !s2_lower_zero && !s2_held_lower;
+  assign s2_need1 = !s2_held_upper && !(s2_need0 && s2_same_block);
+
+  // Request buffer entry: request fields, then what the rank cycles need
+  localparam int REQUEST_WIDTH = 77;
+
+  logic [REQUEST_WIDTH-1:0] s2_request;
+  logic                     head_valid;
+  logic [REQUEST_WIDTH-1:0] head;
+
+  assign s2_request = {
+    half_slot[s2_ctx],
+    s2_held_upper,
+    s2_held_lower,
+    s2_lower_zero,
+    s2_upper_past,
+    s2_lower_past,
+    s2_upper[5:0],
+    s2_lower[5:0],
+    s2_upper[31:6],
+    s2_need1,
+    s2_lower[31:6],
+    s2_need0,
+    s2_ctx
+  };
+
+  register_fifo #(
+    .WIDTH       (REQUEST_WIDTH),
+    .DEPTH       (4),
+    .COUNT_WIDTH (3)
+  ) u_request_buffer (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (s2_valid),
+    .push_data  (s2_request),
+    .pop        (req_grant),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .count      (request_count)
+  );
+
+  assign req_valid = head_valid;
+  assign req_ctx = head[3:0];
+  assign req_need0 = head[4];
+  assign req_block0 = head[30:5];
+  assign req_need1 = head[31];
+  assign req_block1 = head[57:32];
+
+  // Read store
+  logic        store_ce;
+  logic        store_write;
+  logic [7:0]  store_addr;
+  logic [63:0] store_rdata;
+
+  assign store_write = store_we && !s2_read;
+  assign store_ce = s2_read || store_write;
+  assign store_addr = s2_read ? {s2_ctx, s2_word} : {store_ctx, store_word};
+
+  sram_256x64 u_store (
+    .clk         (clk),
+    .ce          (store_ce),
+    .we          (store_write),
+    .addr        (store_addr),
+    .wdata       (store_wdata),
+    .rdata       (store_rdata),
+    .bist_mode   (store_bist_mode),
+    .bist_ce     (store_bist_ce),
+    .bist_we     (store_bist_we),
+    .bist_addr   (store_bist_addr),
+    .bist_data   (store_bist_data),
+    .bist_check  (store_bist_check),
+    .bist_expect (store_bist_expect),
+    .bist_clear  (store_bist_clear),
+    .bist_fail   (store_bist_fail)
+  );
+
+  logic       s3_valid;
+  logic       s3_read;
+  logic [3:0] s3_ctx;
+  logic [3:0] s3_word;
+  logic [3:0] s3_offset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3_valid <= 1'b0;
+      s3_read <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_read <= s2_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_ctx <= s2_ctx;
+      s3_word <= s2_word;
+      s3_offset <= s2_offset;
+    end
+  end
+
+  // Cycle 3: base, quality and the bound of the next position
+  logic [63:0] s3_data;
+  logic [3:0]  s3_fields;
+  logic [1:0]  s3_bound;
+
+  assign s3_data = s3_read ? store_rdata : current_data[s3_ctx];
+
+  always_comb begin
+    s3_fields = s3_data[3:0];
+    s3_bound = s3_data[61:60];
+    for (int p = 1; p < 10; p++) begin
+      if (s3_offset == 4'(p)) begin
+        s3_fields = s3_data[6*p +: 4];
+        s3_bound = s3_data[6*p-2 +: 2];
+      end
+    end
+  end
+
+  // Grant moves the head into a delay line that meets the returns
+  localparam int INFO_WIDTH = 25;
+  localparam int LAST = RETURN_DELAY - 1;
+
+  logic [INFO_WIDTH-1:0]   head_info;
+  logic [INFO_WIDTH-1:0]   delay_info [RETURN_DELAY];
+  logic [RETURN_DELAY-1:0] delay_valid;
+  logic                    head_taken;
+
+  assign head_info = {head[76:58], head[31], head[4], head[3:0]};
+  assign head_taken = req_grant && head_valid;
+
+  // A same-bank pair returns its second block a cycle after the first, and
+  // the crossbar grants this lane nothing in the cycle after the pair, so
+  // the last stage holds through the bubble behind it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid[0] <= head_taken;
+      for (int stage = 1; stage < LAST; stage++) begin
+        delay_valid[stage] <= delay_valid[stage-1];
+      end
+      if (!ret_pair_first) begin
+        delay_valid[LAST] <= delay_valid[LAST-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_taken) begin
+      delay_info[0] <= head_info;
+    end
+    for (int stage = 1; stage < LAST; stage++) begin
+      if (delay_valid[stage-1]) begin
+        delay_info[stage] <= delay_info[stage-1];
+      end
+    end
+    if (delay_valid[LAST-1] && !ret_pair_first) begin
+      delay_info[LAST] <= delay_info[LAST-1];
+    end
+  end
+
+  logic [3:0] d8_ctx;
+  logic       d8_need0;
+  logic       d8_need1;
+  logic [5:0] d8_lower_offset;
+  logic [5:0] d8_upper_offset;
+  logic       d8_lower_past;
+  logic       d8_upper_past;
+  logic       d8_lower_zero;
+  logic       d8_held_lower;
+  logic       d8_held_upper;
+  logic [1:0] d8_half_slot;
+
+  assign {
+    d8_half_slot,
+    d8_held_upper,
+    d8_held_lower,
+    d8_lower_zero,
+    d8_upper_past,
+    d8_lower_past,
+    d8_upper_offset,
+    d8_lower_offset,
+    d8_need1,
+    d8_need0,
+    d8_ctx
+  } = delay_info[LAST];
+
+  // Cycle 8: symbol counts
+  logic         ret_any;
+  logic         ret_last;
+  logic         upper_load;
+  logic [255:0] upper_block;
+  logic         saved_hit0;
+  logic         step_hit0;
+  logic [127:0] lower_rank;
+  logic [127:0] upper_rank;
+
+  assign ret_any = |ret_valid;
+  assign ret_last = ret_any && !ret_pair_first;
+  assign upper_load = ret_last;
+  assign upper_block = ret_valid[1] ? ret_data1 : ret_data0;
+  assign step_hit0 = ret_valid[0] ? ret_hit[0] : saved_hit0;
+
+  rank_unit u_rank_lower (
+    .clk           (clk),
+    .load          (ret_valid[0]),
+    .block         (ret_data0),
+    .offset        (d8_lower_offset),
+    .past_sentinel (d8_lower_past),
+    .count_a       (cfg_count_a),
+    .count_c       (cfg_count_c),
+    .count_g       (cfg_count_g),
+    .count_t       (cfg_count_t),
+    .rank          (lower_rank)
+  );
+
+  rank_unit u_rank_upper (
+    .clk           (clk),
+    .load          (upper_load),
+    .block         (upper_block),
+    .offset        (d8_upper_offset),
+    .past_sentinel (d8_upper_past),
+    .count_a       (cfg_count_a),
+    .count_c       (cfg_count_c),
+    .count_g       (cfg_count_g),
+    .count_t       (cfg_count_t),
+    .rank          (upper_rank)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ret_valid[0]) begin
+      saved_hit0 <= ret_hit[0];
+    end
+  end
+
+  logic       s8_valid;
+  logic [3:0] s8_ctx;
+  logic       s8_need0;
+  logic       s8_need1;
+  logic       s8_lower_zero;
+  logic       s8_held_lower;
+  logic       s8_held_upper;
+  logic [1:0] s8_half_slot;
+  logic       s8_hit0;
+  logic       s8_hit1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= ret_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_last) begin
+      s8_ctx <= d8_ctx;
+      s8_need0 <= d8_need0;
+      s8_need1 <= d8_need1;
+      s8_lower_zero <= d8_lower_zero;
+      s8_held_lower <= d8_held_lower;
+      s8_held_upper <= d8_held_upper;
+      s8_half_slot <= d8_half_slot;
+      s8_hit0 <= step_hit0;
+      s8_hit1 <= ret_hit[1];
+    end
+  end
+
+  // Held halves live in a few shared slots, since only steps that lose one
+  // block of two to a miss need one and 128 bits in every context cost more
+  // than the rest of its registers. A step that finds no free slot simply
+  // fetches both blocks again on its replay.
+  logic [127:0] half_table [HALF_SLOTS];
+  logic [HALF_SLOTS-1:0] slot_used;
+  logic         slot_free;
+  logic [1:0]   free_slot;
+
+  always_comb begin
+    slot_used = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (half_valid[c]) begin
+        slot_used[half_slot[c]] = 1'b1;
+      end
+    end
+    slot_free = !(&slot_used);
+    free_slot = '0;
+    for (int slot = HALF_SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_used[slot]) begin
+        free_slot = 2'(slot);
+      end
+    end
+  end
+
+  // Cycle 9: ranks, with C(a) alone for k = 0 and the held half from a replay
+  logic [127:0] first_counts;
+  logic [127:0] held_rank;
+  logic [127:0] s8_lower_value;
+  logic [127:0] s8_upper_value;
+  logic         s8_miss;
+  logic         s8_keep_half;
+
+  assign first_counts = {cfg_count_t, cfg_count_g, cfg_count_c, cfg_count_a};
+  assign held_rank = half_table[s8_half_slot];
+
+  always_comb begin
+    if (s8_lower_zero) begin
+      s8_lower_value = first_counts;
+    end else if (s8_held_lower) begin
+      s8_lower_value = held_rank;
+    end else begin
+      s8_lower_value = lower_rank;
+    end
+    if (s8_held_upper) begin
+      s8_upper_value = held_rank;
+    end else begin
+      s8_upper_value = upper_rank;
+    end
+  end
+
+  assign s8_miss = (s8_need0 && !s8_hit0) || (s8_need1 && !s8_hit1);
+  assign s8_keep_half = s8_need0 && s8_need1 && (s8_hit0 != s8_hit1);
+
+  logic         s9_valid;
+  logic [3:0]   s9_ctx;
+  logic         s9_miss;
+  logic         s9_keep_half;
+  logic         s9_keep_upper;
+  logic [127:0] s9_lower_value;
+  logic [127:0] s9_upper_value;
+  logic         s9_fresh;
+  logic [3:0]   s9_word;
+  logic [3:0]   s9_offset;
+  logic [1:0]   s9_mismatches;
+  logic [3:0]   s9_allowed;
+  logic         s9_last_position;
+  logic [5:0]   s9_fields;
+  logic         s9_top_valid;
+  logic         s9_link_valid;
+  logic [7:0]   s9_link;
+
+  // Context fields for cycle 10, read a cycle early to keep the context
+  // multiplexers off the extend path
+  logic [1:0]  s8_mode;
+  logic [3:0]  s8_word;
+  logic [3:0]  s8_offset;
+  logic [1:0]  s8_mismatches;
+  logic [3:0]  s8_allowed;
+
+  assign s8_mode = mode[s8_ctx];
+
+  always_comb begin
+    case (s8_mode)
+      START: begin
+        s8_word = word[s8_ctx];
+        s8_offset = offset[s8_ctx];
+        s8_mismatches = 2'd0;
+        s8_allowed = 4'b1111;
+      end
+      RERANK: begin
+        s8_word = top_word[s8_ctx];
+        s8_offset = top_offset[s8_ctx];
+        s8_mismatches = top_mismatches[s8_ctx];
+        s8_allowed = top_mask[s8_ctx];
+      end
+      default: begin
+        s8_word = word[s8_ctx];
+        s8_offset = offset[s8_ctx];
+        s8_mismatches = mismatches[s8_ctx];
+        s8_allowed = 4'b1111;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s9_valid <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_ctx <= s8_ctx;
+      s9_miss <= s8_miss;
+      s9_keep_half <= s8_keep_half;
+      s9_keep_upper <= s8_hit1;
+      s9_lower_value <= s8_lower_value;
+      s9_upper_value <= s8_upper_value;
+      s9_fresh <= s8_mode != RERANK;
+      s9_word <= s8_word;
+      s9_offset <= s8_offset;
+      s9_mismatches <= s8_mismatches;
+      s9_allowed <= s8_allowed;
+      s9_last_position <= s8_word == 4'd0 && s8_offset == 4'd0;
+      s9_fields <= position_fields[s8_ctx];
+      s9_top_valid <= top_valid[s8_ctx];
+      s9_link_valid <= top_link_valid[s8_ctx];
+      s9_link <= top_link[s8_ctx];
+    end
+  end
+
+  // Cycle 10: extend and stack decisions
+  logic [31:0] s9_push_lower;
+  logic [31:0] s9_push_upper;
+  logic [1:0]  s9_read_base;
+  logic [1:0]  s9_quality;
+  logic [1:0]  s9_next_bound;
+
+  // A push only happens on a fresh step, whose interval is the context's own
+  always_comb begin
+    if (mode[s9_ctx] == START) begin
+      s9_push_lower = '1;
+      s9_push_upper = cfg_last_row;
+    end else begin
+      s9_push_lower = lower_row[s9_ctx];
+      s9_push_upper = upper_row[s9_ctx];
+    end
+  end
+
+  // Position 0 has no next position, so its bound is zero
+  assign s9_read_base = s9_fields[1:0];
+  assign s9_quality = s9_fields[3:2];
+  assign s9_next_bound = s9_last_position ? 2'd0 : s9_fields[5:4];
+
+  logic        any_candidate;
+  logic        more_candidates;
+  logic [3:0]  remaining;
+  logic [31:0] child_lower;
+  logic [31:0] child_upper;
+  logic [1:0]  child_mismatches;
+
+  extend_unit u_extend (
+    .lower_rank       (s9_lower_value),
+    .upper_rank       (s9_upper_value),
+    .read_base        (s9_read_base),
+    .quality          (s9_quality),
+    .next_bound       (s9_next_bound),
+    .mismatches       (s9_mismatches),
+    .allowed          (s9_allowed),
+    .cfg_budget       (cfg_budget),
+    .cfg_qual         (cfg_qual),
+    .any_candidate    (any_candidate),
+    .more_candidates  (more_candidates),
+    .remaining        (remaining),
+    .child_lower      (child_lower),
+    .child_upper      (child_upper),
+    .child_mismatches (child_mismatches)
+  );
+
+  logic        step_done;
+  logic        push_wanted;
+  logic        spill;
+  logic        truncate;
+  logic        push;
+  logic        remove;
+  logic        refill;
+  logic        mask_update;
+  logic        pool_valid;
+  logic [7:0]  pool_entry;
+  logic [3:0]  child_word;
+  logic [3:0]  child_offset;
+
+  assign step_done = s9_valid && !s9_miss;
+  assign push_wanted = step_done && s9_fresh && more_candidates;
+  assign spill = push_wanted && s9_top_valid && pool_valid;
+  assign truncate = push_wanted && s9_top_valid && !pool_valid;
+  assign push = push_wanted && !truncate;
+  assign remove = step_done && !s9_fresh && !more_candidates;
+  assign refill = remove && s9_link_valid;
+  assign mask_update = step_done && !s9_fresh && more_candidates;
+
+  assign child_word = (s9_offset == 4'd0) ? s9_word - 4'd1 : s9_word;
+  assign child_offset = (s9_offset == 4'd0) ? 4'd9 : s9_offset - 4'd1;
+
+  // Stack pool and its memory
+  logic         reclaim_active;
+  logic         reclaim_wait;
+  logic [3:0]   reclaim_ctx;
+  logic [7:0]   reclaim_entry;
+  logic         reclaim_read;
+  logic         stack_ce;
+  logic [7:0]   stack_addr;
+  logic [127:0] stack_wdata;
+  logic [127:0] stack_rdata;
+  logic         release_valid;
+  logic [7:0]   release_entry;
+
+  // Pool entry layout
+  assign stack_wdata = {
+    41'd0,
+    top_link_valid[s9_ctx],
+    top_link[s9_ctx],
+    top_mask[s9_ctx],
+    top_mismatches[s9_ctx],
+    top_offset[s9_ctx],
+    top_word[s9_ctx],
+    top_upper[s9_ctx],
+    top_lower[s9_ctx]
+  };
+
+  // Chains of ended reads are walked back only in cycles without a step
+  assign reclaim_read = reclaim_active && !reclaim_wait && !s9_valid;
+  assign stack_ce = spill || refill || reclaim_read;
+
+  always_comb begin
+    if (s9_valid && s9_fresh) begin
+      stack_addr = pool_entry;
+    end else if (s9_valid) begin
+      stack_addr = s9_link;
+    end else begin
+      stack_addr = reclaim_entry;
+    end
+  end
+
+  assign release_valid = refill || reclaim_read;
+  assign release_entry = s9_valid ? s9_link : reclaim_entry;
+
+  stack_pool u_pool (
+    .clk           (clk),
+    .reset         (reset),
+    .take          (spill),
+    .release_valid (release_valid),
+    .release_entry (release_entry),
+    .entry_valid   (pool_valid),
+    .entry         (pool_entry)
+  );
+
+  sram_256x128 u_stack (
+    .clk         (clk),
+    .ce          (stack_ce),
+    .we          (spill),
+    .addr        (stack_addr),
+    .wdata       (stack_wdata),
+    .rdata       (stack_rdata),
+    .bist_mode   (stack_bist_mode),
+    .bist_ce     (stack_bist_ce),
+    .bist_we     (stack_bist_we),
+    .bist_addr   (stack_bist_addr),
+    .bist_data   (stack_bist_data),
+    .bist_check  (stack_bist_check),
+    .bist_expect (stack_bist_expect),
+    .bist_clear  (stack_bist_clear),
+    .bist_fail   (stack_bist_fail)
+  );
+
+  // Cycle 10 registers
+  logic        s10_valid;
+  logic [3:0]  s10_ctx;
+  logic        s10_miss;
+  logic        s10_fresh;
+  logic        s10_any;
+  logic        s10_last_position;
+  logic        s10_push;
+  logic        s10_spill;
+  logic        s10_truncate;
+  logic        s10_remove;
+  logic        s10_refill;
+  logic        s10_mask_update;
+  logic [3:0]  s10_remaining;
+  logic [31:0] s10_child_lower;
+  logic [31:0] s10_child_upper;
+  logic [1:0]  s10_child_mismatches;
+  logic [3:0]  s10_child_word;
+  logic [3:0]  s10_child_offset;
+  logic [7:0]  s10_pool_entry;
+  logic [31:0] s10_push_lower;
+  logic [31:0] s10_push_upper;
+  logic [3:0]  s10_push_word;
+  logic [3:0]  s10_push_offset;
+  logic [1:0]  s10_push_mismatches;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s10_valid <= 1'b0;
+    end else begin
+      s10_valid <= s9_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s9_valid) begin
+      s10_ctx <= s9_ctx;
+      s10_miss <= s9_miss;
+      s10_fresh <= s9_fresh;
+      s10_any <= any_candidate;
+      s10_last_position <= s9_last_position;
+      s10_push <= push;
+      s10_spill <= spill;
+      s10_truncate <= truncate;
+      s10_remove <= remove;
+      s10_refill <= refill;
+      s10_mask_update <= mask_update;
+      s10_remaining <= remaining;
+      s10_child_lower <= child_lower;
+      s10_child_upper <= child_upper;
+      s10_child_mismatches <= child_mismatches;
+      s10_child_word <= child_word;
+      s10_child_offset <= child_offset;
+      s10_pool_entry <= pool_entry;
+      s10_push_lower <= s9_push_lower;
+      s10_push_upper <= s9_push_upper;
+      s10_push_word <= s9_word;
+      s10_push_offset <= s9_offset;
+      s10_push_mismatches <= s9_mismatches;
+    end
+  end
+
+  // Cycle 11: new top entry, from the step itself or refilled from the pool
+  logic [31:0] new_top_lower;
+  logic [31:0] new_top_upper;
+  logic [3:0]  new_top_word;
+  logic [3:0]  new_top_offset;
+  logic [1:0]  new_top_mismatches;
+  logic [3:0]  new_top_mask;
+  logic [7:0]  new_top_link;
+  logic        new_top_link_valid;
+
+  always_comb begin
+    if (s10_refill) begin
+      new_top_lower = stack_rdata[31:0];
+      new_top_upper = stack_rdata[63:32];
+      new_top_word = stack_rdata[67:64];
+      new_top_offset = stack_rdata[71:68];
+      new_top_mismatches = stack_rdata[73:72];
+      new_top_mask = stack_rdata[77:74];
+      new_top_link = stack_rdata[85:78];
+      new_top_link_valid = stack_rdata[86];
+    end else begin
+      new_top_lower = s10_push_lower;
+      new_top_upper = s10_push_upper;
+      new_top_word = s10_push_word;
+      new_top_offset = s10_push_offset;
+      new_top_mismatches = s10_push_mismatches;
+      new_top_mask = s10_remaining;
+      new_top_link = s10_pool_entry;
+      new_top_link_valid = s10_spill;
+    end
+  end
+
+  // Emit picker and result queue
+  logic [15:0]  emit_request;
+  logic         emit_grant_valid;
+  logic [15:0]  emit_grant;
+  logic [15:0]  end_mask;
+  logic [3:0]   emit_grant_index;
+  logic [3:0]   record_context;
+  logic         record_end;
+  logic [127:0] record_data;
+  logic         queue_busy;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      end_mask[c] = state[c] == EMIT_END;
+      emit_request[c] = state[c] == EMIT_HIT || end_mask[c];
+    end
+  end
+
+  result_queue u_results (
+    .clk              (clk),
+    .reset            (reset),
+    .emit_request     (emit_request),
+    .emit_grant_valid (emit_grant_valid),
+    .emit_grant       (emit_grant),
+    .emit_grant_index (emit_grant_index),
+    .record_valid     (),
+    .record_context   (record_context),
+    .record_data      (record_data),
+    .rec_valid        (rec_valid),
+    .rec_data         (rec_data),
+    .rec_ready        (rec_ready),
+    .busy             (queue_busy)
+  );
+
+  always_ff @(posedge clk) begin
+    if (emit_grant_valid) begin
+      record_end <= |(emit_grant & end_mask);
+    end
+  end
+
+  always_comb begin
+    if (record_end) begin
+      record_data = {
+        1'b1,
+        truncated[record_context],
+        memory_error[record_context],
+        format_error[record_context],
+        92'd0,
+        read_id[record_context]
+      };
+    end else begin
+      record_data = {
+        30'd0,
+        mismatches[record_context],
+        upper_row[record_context],
+        lower_row[record_context] + 32'd1,
+        read_id[record_context]
+      };
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_sent <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      hit_sent <= rec_valid && rec_ready && !rec_data[127];
+      read_done <= rec_valid && rec_ready && rec_data[127];
+    end
+  end
+
+  // Reclaim of the pool chain left by a read that ended on an error
+  logic [15:0] reclaim_mask;
+  logic [15:0] reclaim_seen;
+  logic [3:0]  reclaim_first;
+  logic        reclaim_done;
+
+  always_comb begin
+    logic reclaim_any;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      reclaim_mask[c] = state[c] == RECLAIM;
+    end
+    reclaim_any = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      reclaim_seen[c] = reclaim_any;
+      reclaim_any = reclaim_any | reclaim_mask[c];
+    end
+    reclaim_first = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (reclaim_mask[c] && !reclaim_seen[c]) begin
+        reclaim_first = reclaim_first | 4'(c);
+      end
+    end
+  end
+
+  assign reclaim_done = reclaim_active && reclaim_wait && !stack_rdata[86];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reclaim_active <= 1'b0;
+      reclaim_wait <= 1'b0;
+    end else if (!reclaim_active) begin
+      reclaim_active <= |reclaim_mask;
+    end else if (reclaim_wait) begin
+      reclaim_active <= stack_rdata[86];
+      reclaim_wait <= 1'b0;
+    end else if (reclaim_read) begin
+      reclaim_wait <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reclaim_active && |reclaim_mask) begin
+      reclaim_ctx <= reclaim_first;
+      reclaim_entry <= top_link[reclaim_first];
+    end else if (reclaim_wait) begin
+      reclaim_entry <= stack_rdata[85:78];
+    end
+  end
+
+  // Start position of a read of length L: word and offset of L-1
+  logic [7:0]  claim_last;
+  logic [15:0] claim_scaled;
+  logic [3:0]  claim_word;
+  logic [7:0]  claim_offset;
+
+  assign claim_last = claim_length - 8'd1;
+  assign claim_scaled = 16'(claim_last) * 16'd205;
+  assign claim_word = claim_scaled[14:11];
+  assign claim_offset = claim_last - 8'(claim_word) * 8'd10;
+
+  // Half table write
+  logic keep_half;
+
+  assign keep_half = s9_valid && s9_miss && s9_keep_half && slot_free;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < HALF_SLOTS; slot++) begin
+      if (keep_half && free_slot == 2'(slot)) begin
+        half_table[slot] <= s9_keep_upper ? s9_upper_value : s9_lower_value;
+      end
+    end
+  end
+
+  // Context control
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic picked;
+      logic written;
+      logic emitted;
+      picked = pick_valid && pick_index == 4'(c);
+      written = s10_valid && s10_ctx == 4'(c);
+      emitted = emit_grant_valid && emit_grant_index == 4'(c);
+
+      if (reset) begin
+        state[c] <= FREE;
+        wake_pending[c] <= 1'b0;
+        error_pending[c] <= 1'b0;
+        recorded[c] <= 1'b0;
+      end else begin
+        // Miss handshake bits
+        if (picked) begin
+          wake_pending[c] <= 1'b0;
+          error_pending[c] <= 1'b0;
+          recorded[c] <= 1'b0;
+        end else begin
+          wake_pending[c] <= wake_pending[c] || wake[c];
+          error_pending[c] <= error_pending[c] || wake_error[c];
+          recorded[c] <= recorded[c] || miss_record[c];
+        end
+
+        // State
+        case (state[c])
+          FREE: begin
+            if (claim_valid && claim_ctx == 4'(c)) begin
+              state[c] <= LOADING;
+            end
+          end
+          LOADING: begin
+            if (start_valid && start_ctx == 4'(c)) begin
+              state[c] <= READY;
+            end else if (fmt_valid && fmt_ctx == 4'(c)) begin
+              state[c] <= EMIT_END;
+            end
+          end
+          READY: begin
+            if (picked) begin
+              state[c] <= BUSY;
+            end
+          end
+          BUSY: begin
+            if (written) begin
+              if (s10_miss) begin
+                if (error_pending[c] || wake_error[c]) begin
+                  state[c] <= EMIT_END;
+                end else if ((recorded[c] || miss_record[c]) && !(wake_pending[c] || wake[c])) begin
+                  state[c] <= SLEEP;
+                end else begin
+                  state[c] <= READY;
+                end
+              end else if (s10_any) begin
+                state[c] <= s10_last_position ? EMIT_HIT : READY;
+              end else if (s10_fresh) begin
+                state[c] <= top_valid[c] ? READY : EMIT_END;
+              end else begin
+                state[c] <= top_link_valid[c] ? READY : EMIT_END;
+              end
+            end
+          end
+          SLEEP: begin
+            if (wake_error[c]) begin
+              state[c] <= EMIT_END;
+            end else if (picked) begin
+              state[c] <= BUSY;
+            end else if (wake[c]) begin
+              state[c] <= READY;
+            end
+          end
+          EMIT_HIT: begin
+            if (emitted) begin
+              state[c] <= top_valid[c] ? READY : EMIT_END;
+            end
+          end
+          EMIT_END: begin
+            if (emitted) begin
+              state[c] <= (top_valid[c] && top_link_valid[c]) ? RECLAIM : FREE;
+            end
+          end
+          default: begin
+            if (reclaim_done && reclaim_ctx == 4'(c)) begin
+              state[c] <= FREE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Context data
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic claimed;
+      logic started;
+      logic written;
+      logic emitted;
+      claimed = claim_valid && claim_ctx == 4'(c) && state[c] == FREE;
+      started = start_valid && start_ctx == 4'(c) && state[c] == LOADING;
+      written = s10_valid && s10_ctx == 4'(c);
+      emitted = emit_grant_valid && emit_grant_index == 4'(c);
+
+      // Read identity and start position
+      if (claimed) begin
+        read_id[c] <= claim_id;
+      end
+      if (claimed) begin
+        word[c] <= claim_word;
+        offset[c] <= claim_offset[3:0];
+      end else if (written && !s10_miss && s10_any && !s10_last_position) begin
+        word[c] <= s10_child_word;
+        offset[c] <= s10_child_offset;
+      end
+
+      // Child interval, which is also the hit interval at position 0
+      if (written && !s10_miss && s10_any) begin
+        lower_row[c] <= s10_child_lower;
+        upper_row[c] <= s10_child_upper;
+        mismatches[c] <= s10_child_mismatches;
+      end
+
+      // Mode of the next step
+      if (started) begin
+        mode[c] <= START;
+      end else if (written && !s10_miss) begin
+        mode[c] <= s10_any ? FRESH : RERANK;
+      end else if (emitted) begin
+        mode[c] <= RERANK;
+      end
+
+      // Current read-store word
+      if (claimed) begin
+        current_valid[c] <= 1'b0;
+      end else if (s3_valid && s3_read && s3_ctx == 4'(c)) begin
+        current_valid[c] <= 1'b1;
+      end
+      if (s3_valid && s3_read && s3_ctx == 4'(c)) begin
+        current_data[c] <= store_rdata;
+        current_index[c] <= s3_word;
+      end
+      if (s3_valid && s3_ctx == 4'(c)) begin
+        position_fields[c] <= {s3_bound, s3_fields};
+      end
+
+      // Top stack entry
+      if (written && !s10_miss && (s10_push || s10_refill)) begin
+        top_lower[c] <= new_top_lower;
+        top_upper[c] <= new_top_upper;
+        top_word[c] <= new_top_word;
+        top_offset[c] <= new_top_offset;
+        top_mismatches[c] <= new_top_mismatches;
+        top_link[c] <= new_top_link;
+        top_link_valid[c] <= new_top_link_valid;
+      end
+      if (written && !s10_miss && (s10_push || s10_refill || s10_mask_update)) begin
+        top_mask[c] <= new_top_mask;
+      end
+      if (claimed) begin
+        top_valid[c] <= 1'b0;
+      end else if (written && !s10_miss && s10_push) begin
+        top_valid[c] <= 1'b1;
+      end else if (written && !s10_miss && s10_remove && !s10_refill) begin
+        top_valid[c] <= 1'b0;
+      end else if (emitted && state[c] == EMIT_END) begin
+        top_valid[c] <= 1'b0;
+      end
+
+      // Half result of a step that hit one block and missed the other
+      if (claimed) begin
+        half_valid[c] <= 1'b0;
+      end else if (keep_half && s9_ctx == 4'(c)) begin
+        half_valid[c] <= 1'b1;
+      end else if (written && !s10_miss) begin
+        half_valid[c] <= 1'b0;
+      end else if (emitted && state[c] == EMIT_END) begin
+        half_valid[c] <= 1'b0;
+      end
+      if (keep_half && s9_ctx == 4'(c)) begin
+        half_upper[c] <= s9_keep_upper;
+        half_slot[c] <= free_slot;
+      end
+
+      // End record flags
+      if (claimed) begin
+        truncated[c] <= 1'b0;
+      end else if (written && !s10_miss && s10_truncate) begin
+        truncated[c] <= 1'b1;
+      end
+      if (claimed) begin
+        format_error[c] <= 1'b0;
+      end else if (fmt_valid && fmt_ctx == 4'(c) && state[c] == LOADING) begin
+        format_error[c] <= 1'b1;
+      end
+      if (claimed) begin
+        memory_error[c] <= 1'b0;
+      end else if (written && s10_miss && (error_pending[c] || wake_error[c])) begin
+        memory_error[c] <= 1'b1;
+      end else if (state[c] == SLEEP && wake_error[c]) begin
+        memory_error[c] <= 1'b1;
+      end
+    end
+  end
+
+  // Activity for the lane clock gate
+  logic any_live;
+
+  always_comb begin
+    any_live = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      any_live = any_live || state[c] != FREE;
+    end
+  end
+
+  assign lane_busy = any_live || queue_busy;
+
+  // Returns arrive in grant order
+  ret_order: assert property (@(posedge clk) disable iff (reset)
+    ret_any |-> (delay_valid[LAST] && ret_ctx == d8_ctx));
+
+endmodule
