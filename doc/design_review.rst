@@ -1,0 +1,245 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Rows 1 to 19 are the
+faults found then. Rows S1 to S6 are cases from a later reading of the same
+plan, all of which held. The specification describes the design with every fix
+in place. A result stays open until its test or run has passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - [k, l] = [1001, 1500] needs blocks 15 and 23, both in bank 7. A bank
+       grants one request a cycle and steps are granted whole, so the step
+       never goes and blocks its lane. Blocks 5000 and 7048 share bank 0 and
+       set 113, so their fills evict each other for ever.
+     - serious
+     - The bank serves a same-bank pair in two consecutive cycles and returns
+       both blocks. The hit half of a two-block step waits in the half-result
+       register while the missing half replays alone.
+     - ``test=search``, ``test=capacity``
+     - open
+   * - 2
+     - The step at position 70 reads word 7 but prunes with D(69) from word 6.
+       With one low-quality error at 70, budget 1, D(69) = 0 and D(70) = 1,
+       the true hit is pruned.
+     - serious
+     - Bits 61:60 of word w carry D(10w - 1).
+     - ``test=search``
+     - open
+   * - 3
+     - Every step read the single-port read store, so the 15 loader writes of
+       a read took issue slots, and an exact 150-base read cost 165 cycles.
+     - serious
+     - Each context keeps its current word in registers and reads the store
+       only on a word change or a re-rank. The loader writes in free cycles.
+     - ``test=workload``
+     - open
+   * - 4
+     - c2 misses block X in cycle 5 and joins its entry in cycle 7. The fill
+       lands in cycle 8 and wakes c2, which only goes to sleep at its
+       writeback in cycle 11, so it sleeps for ever.
+     - serious
+     - A wake-pending bit per context. A miss written back with it set
+       replays at once.
+     - ``test=misses``
+     - open
+   * - 5
+     - The plan cited a paper whose blocks store the count at the last row and
+       subtract. Adding a prefix popcount to that count gives O(C, 3) = 3
+       where the paper gives 1.
+     - serious
+     - The format is the project's own (counts of the rows before the block,
+       prefix popcount and add, sentinel stored and counted as A with a
+       correction), defined bit by bit in the interface description. The model
+       is built from that text.
+     - ``test=search``
+     - open
+   * - 6
+     - The lane clock gate opened only with a live context, so the loader's
+       writes to an idle lane, the synchronous resets and the self-test of the
+       lane macros got no clock.
+     - serious
+     - The gate also opens from one cycle before a claim, with steps in flight
+       or records queued, during core reset and in self-test mode.
+     - ``test=idle``, four-state reset check, ``test=bist``
+     - open
+   * - 7
+     - A core reset alone with eight misses out cleared the miss table. New
+       misses reused IDs 0 to 7 and an old beat filled a new entry with the
+       wrong block. The loader parsed the rest of a cut read as a header and
+       the next read ran on reset values.
+     - serious
+     - The ID scoreboard, with stale marks, and the in-packet flag survive a
+       core reset alone. Records are single beats. The shadow copy reloads at
+       the next start.
+     - ``test=core_reset``
+     - open
+   * - 8
+     - Tags live in SRAM, which starts random, so the cache gave false hits
+       after power-up, and a new index base left stale lines.
+     - serious
+     - All tags are swept invalid at every start of the engine, which follows
+       every core reset and every rising enable. The engine uses the index
+       base only from the shadow copy loaded at start.
+     - gate-level runs from random memories, ``test=enable``
+     - open
+   * - 9
+     - A read whose last 20 bases are below the threshold pushes at each of its
+       first 20 steps, beyond the 16 entries of a context's stack.
+     - serious
+     - The 256 entries of a lane form one pool with a free map and links. A
+       push into an empty pool marks the read truncated.
+     - ``test=pool``
+     - open
+   * - 10
+     - Eight data and eight tag macros in one row are 333 um wide against a
+       core of about 337 um, and the 84 um stacks did not fit the 79 um
+       strips.
+     - serious
+     - A central bank block of two rows of mirrored pairs with the tags in the
+       pair channels, and lanes on the west and east.
+     - floorplan run, floorplan and scan check
+     - open
+   * - 11
+     - Across the cut between banks 3 and 4 about 2,500 wires had only M6
+       over the macros, about 984 tracks.
+     - serious
+     - A macro-free crossbar channel between the bank rows, with the muxes at
+       its middle. About 1,160 wires cross each side against about 2,100
+       usable tracks.
+     - global route overflow map
+     - open
+   * - 12
+     - Sign-off computes drop at the sustained workload, which reads about
+       4.25 banks a cycle, not eight, so 2.4% there can be 3.3% at the
+       required condition.
+     - serious
+     - Sign-off keeps 2.4% with every macro at full-access power, and the
+       project's IR script repeats the analysis at exactly 1.25 times the
+       peak, scaled to eight bank reads and one step per lane a cycle, and at
+       1.25 times the shift power.
+     - IR script
+     - open
+   * - 13
+     - About five hold buffers on each of the 3,312 macro inputs would take
+       8% of the cell area, over the 7% limit.
+     - minor
+     - First fixed with a late SRAM clock, which row S6 shows to be wrong. The
+       SRAM clock pins now sit about 50 ps early.
+     - hold at the fast corner, hold-buffer share
+     - open
+   * - 14
+     - With one-base reads every step is a hit, four records a cycle against
+       one leaving.
+     - minor
+     - Records wait in emit states and a four-entry queue per lane, so none
+       is lost and none takes an issue slot. This replaces the first fix,
+       see row S3.
+     - ``test=backpressure``
+     - open
+   * - 15
+     - The root mux switched asynchronous clocks with no glitch protection,
+       and the test-mode divider bypass made ``cfg_clk`` equal ``clk`` in
+       capture.
+     - minor
+     - A glitch-free mux, and the divider bypass in shift only.
+     - capture-mode timing of ``cfg_clk`` paths
+     - open
+   * - 16
+     - AXI4 error responses were unspecified.
+     - minor
+     - An error response, or ``rlast`` low, is not cached, and its waiting
+       reads end with the memory-error flag.
+     - ``test=errors``
+     - open
+   * - 17
+     - The rank's popcount and 32-bit add in one cycle take about 0.87 ns.
+     - minor
+     - The adder tree is split over both rank cycles.
+     - placed timing of the rank stages
+     - open
+   * - 18
+     - One feed point per bump reads about 4% at this power density.
+     - minor
+     - Feed points on every M9 strap under each bump's pad, with the pad size
+       stated in the integration notes.
+     - sign-off IR check
+     - open
+   * - 19
+     - Two-block steps also occur mid-read when a narrow interval straddles a
+       block edge.
+     - minor
+     - The bank-load estimate and the tests include them.
+     - ``test=search``
+     - open
+   * - S1
+     - Block A's read is out on ID 3 when ``cfg_rst_n`` alone clears the ID
+       scoreboard. The next miss reuses ID 3 for block B, and A's data is
+       cached as B, or A's waiter never wakes. The rest of a half-received
+       packet is parsed as a new read.
+     - serious
+     - The scoreboard and the in-packet flag clear only while both resets are
+       asserted.
+     - ``test=cfg_reset``
+     - open
+   * - S2
+     - With a read of block 7 out at 600 cycles of latency, the enable is
+       cleared, the base changed and the enable set within 100 cycles. The
+       sweep ends first, and the old response lands as a valid block of the
+       new index.
+     - serious
+     - The engine leaves STOPPED only with no live context, no index read
+       outstanding and no packet in progress, then loads the shadow copy and
+       sweeps.
+     - ``test=enable``
+     - open
+   * - S3
+     - With the result queue full, a read that ends at position 57 loses its
+       end record, because only contexts at position 0 waited for room.
+       Error records are lost the same way, and the lane clock closed with
+       records still queued.
+     - serious
+     - Emit states and an emit picker move records into the queue only when
+       there is room, and the lane gate stays open while the queue holds a
+       record.
+     - ``test=backpressure``
+     - open
+   * - S4
+     - With ``scan_en`` low for 50 ns, ``clk`` gives up to 60 edges instead of
+       two, and the count varies. Going back to shift, groups whose quarters
+       pass during the mux hand-over miss a shift.
+     - serious
+     - A capture controller gives exactly CONTROL[9:8] + 1 pulses. Both
+       hand-overs happen with all gates closed, and the sequencer starts at
+       group 0 a fixed eight ``test_clk`` cycles after ``scan_en`` rises.
+     - scan shift simulation with its capture pulse check
+     - open
+   * - S5
+     - A core reset alone drops ``m_axi_arvalid`` for ID 5 while ``arready``
+       is low, and ``m_axis_tvalid`` while ``tready`` is low, against AXI4.
+       The ID may never be freed.
+     - serious
+     - The AR and result output registers keep their transfer through a core
+       reset alone until it is accepted, and clear only with both resets.
+     - ``test=core_reset``
+     - open
+   * - S6
+     - With the SRAM clock 50 ps late, a path from a register into a macro
+       needs 113 ps at the fast corner instead of 63, about six hold buffers
+       on each of 3,312 inputs and 7% of the cell area.
+     - minor
+     - The SRAM clock pins sit about 50 ps early, so 13 ps is needed, which
+       a flop's own delay covers. Cycle 4 keeps about 590 ps for arbitration,
+       and the loop's spare cycle can take it if needed.
+     - hold at the fast corner, hold-buffer share, placed timing of cycle 4
+     - open

@@ -1,0 +1,259 @@
+Tourmaline-ALN integration notes
+================================
+
+The engine is one hard block, ``aln_engine``, placed 32 times on the chip. It
+has streams on its west edge, the AXI4 read master on its north edge towards
+the fabric stop, and configuration, clocks, resets and test on its south edge.
+These notes give what the chip has to provide around it. The ports, formats and
+registers are in the interface description.
+
+Clocks and ``cfg_phase``
+------------------------
+
+The chip supplies ``clk`` at 1.2 GHz and ``test_clk`` at 400 MHz from the test
+controller. The two are asynchronous, and the block needs no phase relation
+between them.
+
+The configuration port runs on ``cfg_clk``, which the block divides from
+``clk`` by two. The block does not export ``cfg_clk``. It exports
+``cfg_phase`` instead, a flop on ``clk`` that is high in the core cycle ending
+on a rising edge of ``cfg_clk``. The simplest AXI4-Lite master runs on ``clk``
+with ``cfg_phase`` as its clock enable. It then launches and samples exactly on
+the rising edges of ``cfg_clk``, and timing between the two sides is ordinary
+single-clock timing on ``clk``. A master on a separate 600 MHz clock must be
+phase-aligned to ``cfg_clk`` by the same means.
+
+``cfg_clk`` keeps its period through a reset of either domain alone, so
+``cfg_phase`` never skips or doubles except at power-up.
+
+Reset sequencing
+----------------
+
+At power-up, both resets are asserted together with ``clk`` running and
+``test_mode`` low, for at least 16 core cycles. That clears the state that only
+both resets clear (the read-ID scoreboard, the loader's in-packet flag and the
+two output registers) and sets the phase of ``cfg_clk``. The two resets may
+then be released in either order.
+
+Later, either reset may be used alone:
+
+* ``rst_n`` alone, held for at least 8 core cycles, restarts the search
+  engine. Reads in flight are lost without records, and the chip must send
+  them again. The configuration is kept, and if the enable is still set the
+  engine starts again once the index reads issued before the reset have
+  returned.
+* ``cfg_rst_n`` alone, held for at least 8 cycles of ``cfg_clk``, clears the
+  registers and so the enable. The engine finishes its reads in flight. The
+  AXI4-Lite master should be reset together with it, because a transaction in
+  progress gets no response.
+
+The fabric must answer every index read, also across a core reset. A read that
+never returns keeps its ID out of use and keeps the engine from starting again,
+and only a reset of both domains clears it.
+
+``mbist_mode`` may change only while ``rst_n`` is asserted. In test mode both
+reset synchronizers are bypassed, so the pins act on the logic at the next
+clock edge. The tester holds both resets high in shift and capture unless a
+pattern tests them.
+
+Port timing
+-----------
+
+Every functional port is registered beside its pin. The budgets give the share
+of the period that the chip side may use, counted from the mean clock arrival
+at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 20 22
+
+   * - Ports
+     - Edge
+     - Outside, inputs
+     - Outside, outputs
+     - Clock
+   * - ``s_axis_*``, ``m_axis_*``
+     - west
+     - 45%, 375 ps
+     - 40%, 333 ps
+     - ``clk``
+   * - ``m_axi_*``
+     - north
+     - 35%, 292 ps
+     - 35%, 292 ps
+     - ``clk``
+   * - ``s_axil_*``
+     - south
+     - 50%, 833 ps
+     - 50%, 833 ps
+     - ``cfg_clk``, 1.666 ns
+   * - ``cfg_phase``
+     - south
+     -
+     - 50%, 417 ps
+     - ``clk``
+
+The west budgets are the largest because the chip's read distributor is across
+the die. ``rst_n``, ``cfg_rst_n`` and ``mbist_start`` are asynchronous and
+synchronized inside. ``mbist_done`` and ``mbist_fail`` come from flops on
+``clk`` and stay constant once ``mbist_done`` is high. ``test_mode``,
+``scan_en`` and ``mbist_mode`` are static within a mode. The scan ports are
+timed against their group's 10 ns shift clock.
+
+AXI4 and stream fields
+----------------------
+
+The read master drives ``ARLEN`` = 0, ``ARSIZE`` = 3'b101 and
+``ARBURST`` = 2'b01 as constants, without flops. The block has no ``ARLOCK``,
+``ARCACHE``, ``ARPROT``, ``ARQOS``, ``ARREGION`` or user fields, and no write
+channels. The fabric stop ties these to the values its fabric needs for
+read-only data. Every read is 32 bytes on a 32-byte boundary of a 256-bit bus,
+so the index must sit 32-byte aligned. IDs run from 0 to 7 with at most one
+read outstanding on each.
+
+The streams have no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``.
+Every beat carries all 16 bytes.
+
+A sustained engine takes a 150-base read (nine beats) about every 40 core
+cycles and gives a few records per read, so the read distributor sees about
+4.3 GB/s per engine at 1.2 GHz. Index reads depend on the hit rate. Each engine
+keeps at most eight outstanding.
+
+Power grid and bumps
+--------------------
+
+The block's M8 and M9 mesh is fed straight from the chip's VDD and VSS bumps,
+which sit at 50 um pitch across the block. Signals stay on M1 to M7, so the
+chip may route nothing over the block on M8 and M9 except the bump landings.
+
+For IR analysis we assume:
+
+* bumps on a 50 um grid over the block, alternating VDD and VSS,
+* a pad of 16 um x 16 um centred on each bump, landing on the block's M9
+  straps,
+* a feed point on every M9 strap of the bump's net under its pad.
+
+Sign-off and the project's IR script use these feed points. The block's limit
+of 3% per rail is counted from them. Drops in the bumps, the package and any
+chip grid above M9 add to it and belong to the chip's own share of the supply
+budget.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Group
+     - Chains
+     - Shift pulse in each 10 ns
+     - Logic
+   * - 0
+     - ``scan_in[3:0]``
+     - 1st ``test_clk`` pulse
+     - lane 0 and shared share 0
+   * - 1
+     - ``scan_in[7:4]``
+     - 2nd
+     - lane 1 and shared share 1
+   * - 2
+     - ``scan_in[11:8]``
+     - 3rd
+     - lane 2 and shared share 2
+   * - 3
+     - ``scan_in[15:12]``
+     - 4th
+     - lane 3, shared share 3 and the configuration registers
+
+Each group's ``scan_out`` bits match its ``scan_in`` bits. Chains are balanced
+to one flop within a group. Their lengths and polarities come with the stitched
+netlist, since the kit's scan flops have an inverted output only.
+
+Shift starts with ``test_mode`` and ``scan_en`` high. The block keeps every
+group closed for eight ``test_clk`` cycles after ``scan_en`` rises, while the
+root clock hands over to ``test_clk``, and group 0 takes the ninth rising edge.
+From then on group g shifts on every fourth edge, so each chain runs at
+100 MHz and only one group switches at a time. The tester holds each group's
+``scan_in`` stable around that group's edge and samples its ``scan_out`` before
+the group's next edge.
+
+For capture the tester drops ``scan_en``. Once the root clock has handed over to
+``clk``, the block gives every flop exactly CONTROL[9:8] + 1 pulses of ``clk``
+at speed. CONTROL is on a chain, so each pattern loads its own count, and two
+pulses (launch and capture) is the reset value. The tester waits at least 16
+``test_clk`` cycles before raising ``scan_en`` again. In capture ``cfg_clk``
+rises on every other ``clk`` pulse. The divider's flop is on no chain, so a
+pattern that captures in the configuration domain must model its state, which
+follows from the number of group-3 pulses since the last reset.
+
+For the memory self-test, set ``mbist_mode`` under ``rst_n``, release both
+resets, raise ``mbist_start`` for at least three core cycles, and wait for
+``mbist_done`` (about 2,600 core cycles). ``mbist_fail`` and the MBIST_RESULT
+and MBIST_FAIL_MAP registers give the result.
+
+``LANES``
+---------
+
+``LANES`` sets the number of rank lanes, from 2 to 4. It is fixed at the first
+synthesis to the value whose cell count comes nearest 83,000, and 4 is planned.
+Each lane adds 16 contexts, one stack macro and one read-store macro, so the
+block has 16 + 2 x ``LANES`` macros, and the self-test's macro numbering
+follows it. Sustained throughput on hits scales with ``LANES``. With fewer than
+four lanes, the groups without a lane hold only their share of the common
+logic. The ports do not change.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 24
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Standard-cell power, full load
+     - open
+     -
+     - ``test=workload``, final netlist
+   * - Macro power at full access
+     - 56 mW
+     -
+     - fixed by the macro figures
+   * - Standard-cell power, idle
+     - open
+     -
+     - ``test=idle``, final netlist
+   * - Idle over full load
+     - open
+     - 15%
+     - idle ratio script
+   * - Shift power
+     - open
+     -
+     - staggered scan shift simulation
+   * - Peak functional power
+     - open
+     -
+     - IR script, scaled from ``test=workload``
+   * - Static IR, VDD and VSS, at 1.25 times peak
+     - open
+     - 3%
+     - IR script
+   * - Static IR, VDD and VSS, at 1.25 times shift power
+     - open
+     - 3%
+     - IR script
+   * - Static IR at sign-off's power
+     - open
+     - 2.4%
+     - sign-off
+
+Hand-off views
+--------------
+
+The block is handed over as the routed database, GDS, LEF, Liberty at the slow
+and fast corners, the netlist, SPEF and the SDC of each mode, together with the
+IR and power reports and the workloads they used.

@@ -1,0 +1,874 @@
+Tourmaline-ALN aligner engine
+=============================
+
+Tourmaline-ALN is the inexact-match engine of an FM-index short-read mapper. It
+takes reads of up to 150 bases, searches each one backwards through the index
+with up to three substitutions at low-quality positions, and reports the
+suffix-array intervals that match. The chip carries 32 engines, so we harden
+the engine once as one flat block, ``aln_engine``, in ASAP7 at 1.2 GHz, and the
+chip places it 32 times. The planned size is about 83,000 placed cells and 24
+SRAM macros with ``LANES`` = 4.
+
+The ports, formats, search rules and registers are fixed in the interface
+description. This document covers how the engine works inside, its clocks,
+resets and modes, the floorplan, and how we verify it.
+
+How the engine works
+--------------------
+
+A read enters on the read stream and the loader writes it into the read store
+of a lane with a free context. The lane's scheduler then issues one context a
+cycle. Each issue is one step of the backward search. It fetches the checkpoint
+blocks of rows k - 1 and l from the cache, ranks all four bases at both rows,
+and forms the child intervals. The extend unit applies the substitution rule
+and the pruning bound, picks the child to follow, and pushes the rest onto the
+context's stack. A hit leaves as a record on the result stream, and a read ends
+with one end record when its stack is empty.
+
+On a cache hit, a step takes 11 cycles from issue until its context is ready
+again, so a lane keeps about 11 of its 16 contexts in flight. A miss sends an
+index read out on the AXI4 master, and the context sleeps until the fill wakes
+it to replay the step. When every step hits, each lane retires one extension a
+cycle, and an exact 150-base read takes 150 lane slots.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 60
+
+   * - Unit
+     - Instance
+     - Count
+     - Job
+   * - ``read_loader``
+     - ``u_loader``
+     - 1
+     - Read-stream slave. Parses packets, claims a context, writes the lane's
+       read store in the cycles the lane leaves free, starts the context.
+   * - ``rank_lane``
+     - ``u_lane_0`` to ``u_lane_3``
+     - LANES
+     - 16 contexts, scheduler, request buffer, two rank units, extend unit,
+       stack pool, emit picker and result queue
+   * - ``context_scheduler``
+     - in each lane
+     - 1
+     - One-cycle round-robin pick of a ready context, including one that
+       becomes ready in the same cycle
+   * - ``rank_unit``
+     - in each lane
+     - 2
+     - Masked popcount and add over one 256-bit block, with the sentinel
+       correction, split over two cycles
+   * - ``extend_unit``
+     - in each lane
+     - 1
+     - Child intervals, substitution rule, pruning, push and pop
+   * - ``cache_xbar``
+     - ``u_xbar``
+     - 1
+     - Arbitration of lane requests onto the eight banks, and the pipelined
+       256-bit return to the lane channels
+   * - ``cache_bank``
+     - ``u_bank_0`` to ``u_bank_7``
+     - 8
+     - Direct-mapped bank of 256 blocks. Tag compare, output register, fills,
+       tag sweep.
+   * - ``miss_unit``
+     - ``u_miss``
+     - 1
+     - 8-entry miss table with same-block merge, AXI4 read master with its ID
+       scoreboard, fills and wakes
+   * - ``result_writer``
+     - ``u_writer``
+     - 1
+     - Round robin over the lanes' result queues into the result-stream
+       output register
+   * - ``config_regs``
+     - ``u_config``
+     - 1
+     - AXI4-Lite slave on ``cfg_clk``, enable state machine, shadow copy,
+       counters and ``cfg_phase`` on the core side
+   * - ``mbist_ctrl``
+     - ``u_mbist``
+     - 1
+     - March C- over every macro through the wrappers' BIST ports
+   * - clocking and test
+     - ``u_clocks``
+     - 1
+     - Root clock mux, lane and group clock gates, clock divider, shift
+       sequencer, capture controller, reset synchronizers
+
+SRAMs, clock gates, the clock mux, the divider and the synchronizers sit behind
+wrappers (``sram_256x256``, ``sram_256x32``, ``sram_256x128``,
+``sram_256x64``, ``clock_gate``, ``clock_mux``, ``clock_divider``,
+``reset_sync``, ``sync_2ff``). Each SRAM wrapper names its macro ``u_ram`` and
+carries a BIST port with its own comparator.
+
+The step loop
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Where
+     - Work
+   * - 1
+     - lane
+     - Pick a ready context and read its registers
+   * - 2
+     - lane
+     - Block indices of k - 1 and l, need bits, read-store read on a word
+       change or a re-rank, entry into the request buffer
+   * - 3
+     - lane to bank
+     - Request register at the head of the buffer, wire to the bank block
+   * - 4
+     - crossbar
+     - Arbitration, grant, SRAM address and tag into the bank
+   * - 5
+     - bank
+     - Tag and data read, tag compare, bank output register
+   * - 6, 7
+     - crossbar
+     - Return mux at the channel middle, then the register at the lane input
+   * - 8, 9
+     - lane
+     - Rank, with the popcount and the 32-bit add split over both cycles
+   * - 10, 11
+     - lane
+     - Extend, decision, context write and wakeup
+   * - 12
+     - lane
+     - The context can be picked again
+
+Each lane has a four-entry request buffer. Its head is the cycle-3 request,
+and the lane stops picking while the buffer, counting the step in cycle 2, has
+no free entry. A step needs the block of k - 1 (unless k = 0) and the block of
+l, and one fetch serves both when they are the same block. Two fetches are
+needed while the interval spans more than a block, which happens near the start
+of every search, and when a narrow interval straddles a block edge, about twice
+in an exact read.
+
+A step is granted whole. For each bank, a fill goes first, then the lane head
+that has waited longest, with ties broken by a lane priority that rotates
+every cycle and is common to all banks. A head is granted only if it wins every
+bank it needs, and a lane gets at most one grant a cycle. When both blocks of a
+step lie in one bank, the bank serves them in two consecutive cycles and the
+second block follows the first by a cycle. That lane gets no grant in the next
+cycle, so returns of two steps never meet at a lane, and no completion queue is
+needed.
+
+A lookup that misses returns with a miss flag at the normal latency. The miss
+unit takes one miss a cycle, merges it with an entry for the same block or
+allocates a free entry whose ID is not outstanding, and tells the lane within
+three cycles of the lookup. A miss that the unit cannot take is not recorded,
+and the step simply replays. Each context has three bits for this:
+
+* ``wake_pending``, set by any wake from a fill,
+* ``error_pending``, set by a wake from a failed fill,
+* ``recorded``, set when the miss unit has taken the context's miss.
+
+All three clear when the context is picked. At the writeback of a step that
+missed, an error ends the read with the memory-error flag, a recorded miss
+without a pending wake puts the context to sleep, and anything else makes it
+ready to replay at once. The pending wake covers a fill that lands between the
+lookup and the writeback, which would otherwise be lost. When one block of a
+two-block step hits and the other misses, the lane keeps the hit half's four
+ranks in the context's half-result register and the replay fetches only the
+missing half, so two blocks that alias in one set cannot evict each other for
+ever.
+
+Each context keeps its top stack entry in registers. A push over a valid top
+spills the old top to the lane's stack SRAM, and a re-rank that empties the top
+refills it with one read, so a step makes at most one stack access. The 256
+entries of a lane form one pool with a free map and a link in each entry,
+because a read with many low-quality bases near its end needs more than 16
+entries. Each context also keeps its current read-store word in registers and
+reads the store only on a word change or a re-rank, about one step in ten.
+That leaves the store port free for the loader in most cycles.
+
+A step that ends a read or finds a hit puts its context into an emit state. A
+separate emit picker moves one such context a cycle into the lane's four-entry
+result queue when there is room, and the context goes on after that. Records
+therefore take no issue slot and are never lost, however long the result
+stream is held off.
+
+Sizes and margins
+-----------------
+
+Loop latency
+~~~~~~~~~~~~
+
+The requirement allows 12 cycles from issue until the context is ready again.
+The loop takes 11, so one cycle is spare. We keep it for a register stage that
+placement may need in the crossbar, or for cycle 4 if arbitration does not fit
+beside the early SRAM clock.
+
+Cycle 4 is the tightest. The SRAM clock pins are placed about 50 ps early
+(see `SRAM clocks`_), which takes 50 ps from the path into the macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Core period
+     - 833
+   * - Setup uncertainty
+     - -25
+   * - Early SRAM clock
+     - -50
+   * - SRAM setup, 50 ps with the 10% derate
+     - -55
+   * - Clock to output of a scan flop at the slow corner, about
+     - -80
+   * - Left for arbitration, grant and the wire to the macro pins
+     - 623
+   * - The same in nominal delay, with the 5% late derate taken off
+     - 593
+
+About 590 ps holds a dozen levels of ASAP7 logic and a buffered wire of about
+100 um from the crossbar channel to the pair channels. Cycle 5 gains the same
+50 ps, and it needs only the SRAM's 218 ps read (240 ps derated) and a 15-bit
+compare. The rank cycles carry a 64-symbol masked popcount (about 250 ps) and a
+32-bit add (150 to 200 ps), one in each cycle.
+
+Contexts per lane
+~~~~~~~~~~~~~~~~~
+
+A lane issues every cycle as long as one of its contexts is ready each cycle.
+With N live contexts and a mean loop of T cycles, it issues min(1, N / T) steps
+a cycle. With 16 contexts the loop may stretch to 16 cycles on average before
+slots are lost, which leaves five cycles for arbitration waits, same-bank pairs
+and replays. While a context reloads a read (about 18 cycles for 150 bases) it
+does not issue, which costs about 1% of the context's time on an exact read of
+150 steps at 12 cycles each.
+
+Bank load
+~~~~~~~~~
+
+On a genome of 3.1 Gb an exact read's interval spans more than one block for
+about the first log4(3.1e9 / 64), or 13, steps, and a unique interval straddles
+a block edge with a chance of about 1 in 64 a step, about 2 more steps of 150.
+So about 10% of steps need two blocks, and a step makes 1.1 lookups on average.
+Four lanes then make about 4.4 lookups a cycle on eight banks, a mean load of
+0.55 a bank. A two-block step lands both blocks in one bank in about one case
+of eight, about 1% of all steps, and each costs one more cycle. Neighbouring
+blocks always sit in different banks, so straddling steps never do.
+
+Conflicts cost latency and not slots only while the other steps of a lane can
+get past the one that waits. In this arbitration a lane offers only the head of
+its buffer, and it gets at most one grant a cycle, so a lost bank holds back
+the whole lane. A cycle-by-cycle estimate of the arbitration, with random banks
+and 10% two-block steps, gives about 0.77 grants per lane per cycle at four
+lanes and about 0.91 at two. That is below the 0.95 extensions per lane per
+cycle that the sustained run must show. Granting, in each lane, the oldest
+buffered step that wins all its banks instead of the head alone brings the
+same estimate to about 0.97, because returns carry their context and need no
+order within a lane. The sustained run measures the real figure, and this
+margin stays open until it has run.
+
+Loader and read store
+~~~~~~~~~~~~~~~~~~~~~
+
+The loader writes one store word a cycle, so it takes one 128-bit beat every
+two cycles. A 150-base read is 15 words and takes about 18 cycles with its claim
+and start. Four lanes finish an exact 150-base read about every 40 cycles
+together, so the loader is busy less than half the time on exact reads, and
+less on inexact ones. The lane reads its store about one step in ten, so the
+loader finds the port free in about nine cycles of ten.
+
+Results and misses
+~~~~~~~~~~~~~~~~~~
+
+Typical reads give a record every few hundred steps, far below the one record a
+cycle that the output register passes. One-base reads can give four records a
+cycle, and then the emit states hold the contexts until the queue drains.
+
+Misses are bounded by the eight outstanding index reads. With a memory latency
+of T cycles the engine completes at most 8 / T fills a cycle (0.04 at 200
+cycles), so throughput on a cold or large index is set by the memory, not the
+lanes. The requirement asks for one extension per lane per cycle on hits only.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 24 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Address
+   * - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84.00
+     - cache data, one per bank
+     - set = block[10:3] in bank block[2:0]
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.00
+     - cache tags, [15] valid, [14:0] block[25:11]
+     - as the data
+   * - ``fakeram_256x128``
+     - LANES
+     - 16.72 x 84.00
+     - stack pool of the lane
+     - entry from the free map
+   * - ``fakeram_256x64``
+     - LANES
+     - 16.72 x 42.00
+     - read store of the lane
+     - {context, word}
+
+The cache holds 2048 blocks (64 KiB), the whole index of a genome of up to
+about 131,000 rows, so the small test genome fits in it. A fill writes data and
+tag in one cycle. After every start of the engine the eight tag macros are
+swept to invalid together in 256 cycles, since SRAM contents are unknown at
+power-up and the index base may have changed while the engine was stopped.
+
+The kit's Liberty for these macros is typical only, so timing applies a 10%
+derate to them and every figure that rests on them is an estimate. A macro's
+read data is unknown in a cycle after ``ce`` was low, so every user registers
+what it needs in the cycle after a read. For IR analysis the macros draw 4.0,
+1.0, 2.5 and 1.5 mW each at full access rate, 56 mW in all at four lanes.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk``
+     - port
+     - 0.833 ns
+     - functional, capture, self-test
+   * - ``cfg_clk``
+     - ``clk`` divided by two
+     - 1.666 ns
+     - functional, capture, self-test
+   * - ``test_clk``
+     - port, asynchronous to ``clk``
+     - 2.5 ns
+     - every mode
+   * - group clocks
+     - ``test_clk`` through the group gates
+     - 10 ns
+     - shift
+
+The root clock is a glitch-free mux of ``clk`` and ``test_clk``. It selects
+``test_clk`` only while ``test_mode`` and ``scan_en`` are both high. The mux is
+two clock gates, one on each clock, whose enables are synchronized on the
+falling edge in their own domain and interlocked, followed by an OR.
+
+Just below the root sit eight clock gates, ``lane_clk[g]`` for lane g
+and ``shared_clk[g]`` for group g's share of the common logic. In functional
+mode the shared gates are always open. A lane's gate opens while any of these
+holds:
+
+* a context is live or claimed by the loader, from one cycle before the claim,
+* a step or request is in flight,
+* the result queue holds a record,
+* the core reset is asserted,
+* self-test mode is on.
+
+This is what meets the idle power limit, since with no reads loaded only the
+shared logic and the configuration port run. The gates' own test pin is tied
+low, and in test mode the enables come from the shift sequencer and the capture
+controller. Synthesis also infers clock gates for registers with enables, so
+the wide registers of the crossbar and the banks load only with their valid
+bits.
+
+``cfg_clk`` comes from a toggle flop on ``shared_clk[3]`` and a clock mux
+cell. In shift the mux passes ``shared_clk[3]`` itself, so the configuration
+flops shift with group 3. In capture the divider stays in, and ``cfg_clk``
+keeps its 1.666 ns period. The divider's flop is on no chain. ``cfg_clk``
+keeps running through a reset of either domain alone, and its phase is set
+only while both resets are asserted. ``cfg_phase`` is a flop on the core clock
+that is high in the core cycle that ends on a rising edge of ``cfg_clk``.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the register tree before tree building and
+hung about 50 ps early. The macros need 50 ps of hold (55 ps derated) on their
+inputs, and almost all of those inputs come from registers on the normal tree.
+At the fast corner, the path from such a register to a macro pin must then be
+at least:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - SRAM clock against the register tree
+     - Minimum path (ps)
+     - Against a flop's 34 ps clock to output at the fast corner
+   * - aligned
+     - 55 + 8 = 63
+     - short by about 30 ps, two or three hold buffers per input
+   * - 50 ps late
+     - 113
+     - short by about 80 ps, about six hold buffers per input
+   * - 50 ps early
+     - 13
+     - met without buffers
+
+There are 3,312 macro inputs at four lanes (8 x 266, 8 x 42, 4 x 138 and
+4 x 74). A kit hold buffer adds 12 to 16 ps at the fast corner and takes
+0.058 um2, so one on every macro input costs about 1.2% of the cell area. A late
+clock would therefore take about 7% in hold buffers on the SRAM inputs alone,
+which is the whole limit, and an aligned one about 3%. The early clock costs
+50 ps of cycle 4 (see `Loop latency`_) and gives the same 50 ps to cycle 5. The
+registers that capture read data see the SRAM's 218 ps access after an early
+edge, so their hold is not at risk.
+
+The skew target of 60 ps covers every register. The SRAM clock pins are held to
+their planned offset within the same spread.
+
+Resets
+~~~~~~
+
+``rst_n`` goes through a synchronizer on the shared core clock to become
+``core_reset``, and ``cfg_rst_n`` through a synchronizer on ``cfg_clk`` to
+become ``cfg_reset``. Each is asserted asynchronously at its synchronizer and
+released through it. ``test_mode`` bypasses both synchronizers, so in test the
+logic sees the pins directly. All logic resets synchronously, because the
+kit's scan flops have no asynchronous reset, and only control state carries a
+reset. Since ``cfg_clk`` is derived from ``clk``, both resets are usable in the
+core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Class
+     - Cleared by
+     - Holds
+   * - core
+     - ``core_reset``
+     - every core-domain register not listed below, including contexts, miss
+       table, queues, counters and the enable state machine
+   * - persistent
+     - ``core_reset`` and ``cfg_reset`` both asserted, as at power-up
+     - the ID scoreboard of the miss unit, the loader's in-packet flag, the AR
+       output register and the result output register, valid bit and payload
+   * - configuration
+     - ``cfg_reset``
+     - the register file and the AXI4-Lite slave
+
+A core reset alone clears the contexts, the miss table, the queues and the
+counters, and leaves the engine in STOPPED, so the next start sweeps the tags.
+The configuration is kept and the shadow copy is reloaded at the next start.
+Outstanding index reads are marked stale. Their responses are accepted and
+dropped after the reset, and their IDs are not reused until they return, so an
+old response can never fill a new entry. The loader discards the rest of a
+packet that the reset cut, instead of parsing it as a header. The AR and result
+output registers keep a transfer that the other side has not accepted, because
+AXI4 does not allow a valid to fall before its handshake.
+
+A configuration reset alone returns the registers to their reset values, which
+clears the enable. The core then drains, finishing the reads in flight on its
+shadow copy. It does not touch the scoreboard or the in-packet flag, because
+reads are still outstanding and a packet may still be arriving.
+
+No port accepts a transfer while the logic behind it is in reset. The
+interface description lists what each port does in each reset.
+
+Enable state machine
+~~~~~~~~~~~~~~~~~~~~
+
+The state machine lives in the core side of ``config_regs``. It drives ``run``
+(the lanes may issue), ``loader_accept`` and ``sweep_start``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - State
+     - Outputs
+     - Next
+   * - STOPPED
+     - run and loader_accept low
+     - SWEEP when the enable is set, no context is live, no index read is
+       outstanding (stale ones included) and no packet is in progress. The
+       shadow copy loads on the way.
+   * - SWEEP
+     - sweep_start pulses on entry, run and loader_accept low
+     - RUNNING after 256 cycles if the enable is still set, else DRAINING
+   * - RUNNING
+     - run and loader_accept high
+     - DRAINING when the enable clears
+   * - DRAINING
+     - run high, loader_accept low except to finish a packet in progress
+     - STOPPED when no context is live and no index read is outstanding
+
+The wait in STOPPED is what keeps a late response from an old index out of a
+freshly swept cache. A core reset returns the machine to STOPPED.
+
+Modes, shift groups and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modes are functional, shift, capture and self-test, selected by
+``test_mode``, ``scan_en`` and ``mbist_mode`` as the interface description
+shows.
+
+Sixteen chains form four groups of four. Group g holds the flops under
+``lane_clk[g]`` and ``shared_clk[g]``, and the common logic is divided among
+the shared clocks so that the four groups hold about the same number of flops.
+Chains are balanced to one flop within a group and never leave it. Every flop
+is on a chain except the synchronizers, the divider's flop, the shift sequencer
+and the capture controller. A lockup latch sits wherever a chain passes from
+one clock-gate branch to another.
+
+In shift, each group shifts in its own quarter of the 100 MHz shift cycle, so
+that no two groups switch together and the shift current stays within the
+tester's limit. The shift sequencer runs on ``test_clk``. It keeps every gate
+closed for a fixed eight ``test_clk`` cycles after ``scan_en`` rises, which
+covers the root mux's hand-over, and then its two-bit count opens group 0, 1,
+2, 3, 0 and so on, one ``test_clk`` pulse each. Group g therefore gets
+one pulse every 10 ns, 2.5 ns after group g - 1.
+
+In capture, the capture controller on ``clk`` waits until ``scan_en`` has
+fallen and the root mux has handed over to ``clk``, then opens every gate for
+exactly CONTROL[9:8] + 1 pulses, and keeps them closed until the next capture.
+The pulse count (two after reset) comes from the shifted pattern, since
+CONTROL is on a chain. Both mux hand-overs happen with all gates closed.
+
+Self-test
+~~~~~~~~~
+
+``mbist_ctrl`` runs March C- on all macros in parallel through the wrappers'
+BIST ports. Each macro has 256 words and March C- makes ten accesses per word,
+so a run takes about 2,600 core cycles. The lane gates stay open in self-test
+mode so that the lane macros get their clock.
+
+Floorplan
+---------
+
+The block is one flat level, because 83,000 cells fit the sign-off machine in
+one level. The outline is a 1.4:1 rectangle sized so that cells and macros fill
+60% of the core after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Placed cells
+     - 83,000
+     - estimate
+   * - Cell area after scan and repair
+     - 16,700 um2
+     - estimate
+   * - Macro area, 24 macros
+     - 33,580 um2
+     - macro views
+   * - Core area at 60%
+     - 83,800 um2
+     - from the estimates
+   * - Core, width x height
+     - 342.5 x 244.7 um
+     - from the estimates
+   * - Die
+     - core plus the floorplan margin
+     - first synthesis
+
+The macro area is 8 x 2,793 + 8 x 351 + 4 x 1,404 + 4 x 702 um2. The figures
+marked as estimates are replaced by the synthesized ones once the cell count is
+known, and the rest of this section scales with them.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A single row of the eight data macros with their tags would be 333 um wide, too
+wide for the core, and a crossbar along it would get only M6 over the macros.
+So the banks form a block at the centre of the die:
+
+* Two rows of four data macros, banks 0 to 3 in one row and 4 to 7 in the
+  other, each row made of two mirrored pairs whose pin edges face a channel of
+  about 33 um.
+* Each pair channel holds the pair's two tag macros stacked (84 um, the row's
+  height) and the two banks' logic.
+* A macro-free crossbar channel of about 25 um runs east to west between the
+  rows, with the return muxes and the clock root at its middle.
+
+The bank block is then 2 x (2 x 33.25 + 33), about 199 um wide, and
+2 x 84 + 25 = 193 um tall. That leaves strips of about 72 um on the west and
+east and about 26 um on the north and south.
+
+Lanes 0 and 2 take the west strip and lanes 1 and 3 the east strip, beside the
+crossbar channel's two ends. One column of both lanes' stacks and read stores
+along the edge would be 2 x (84 + 42) = 252 um, more than the core height, so
+the two stacks stand against the die edge and the two read stores in a second
+column beside them, with a pin channel between. The loader and result writer
+share the west strip with the stream pins, the miss unit sits in the north strip
+under the AXI4 pins, and the configuration registers, the test logic and the
+clock pins sit in the south strip. The west strip then holds two lanes and the
+stream units, about 6,200 um2 of cells in about 11,600 um2 left after its
+macros and pin channels, near 53%.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - west
+     - ``s_axis_*``, ``m_axis_*``
+     - 262
+     - 0.93 um on 245 um
+   * - north
+     - ``m_axi_*``
+     - 322
+     - 1.06 um on 343 um
+   * - south
+     - ``s_axil_*``, clocks, resets, ``cfg_phase``, test and self-test
+     - 149
+     - 2.3 um on 343 um
+
+Pins go on M4 and M5, whose tracks are 48 nm apart, so every edge has room to
+spare.
+
+Return wires against tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar is the wire-bound part of the loop. Each side of the bank block
+faces two lanes, and these cross it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Signals across the west side
+     - Wires
+   * - Return data, 2 lanes x 2 channels x 256
+     - 1,024
+   * - Return control (valid, hit, context, pair flag)
+     - 18
+   * - Requests, 2 lanes x (valid, context, need bits, 2 x 26-bit block)
+     - 118
+   * - Grants
+     - 2
+   * - Total
+     - about 1,160
+
+The wires run east to west. In the 25 um crossbar channel they can use M2
+(about 650 tracks), M4 (520) and M6 (390). Over the two macro rows, 168 um
+tall, only M6 is open, with 2,625 tracks, because the macros block M1 to M4.
+That is about 4,200 horizontal tracks. If we allow half of them for rails,
+straps, via stacks of the M8 and M9 mesh and local wiring, about 2,100 remain
+against 1,160 wires, a use of 55%. The north side carries the fill data and the
+miss reports, about 550 wires across 199 um of vertical tracks on M5 and M7,
+which is far less demanding. Each pair channel carries about 830 vertical wires
+(two banks' return data, the fill bus and lookups) against about 1,900 vertical
+tracks on M3, M5 and M7 beside the tag macros. The global route's overflow map
+around the bank block confirms these figures.
+
+Each return stage crosses at most about 170 um, from a pair channel to the
+middle of the crossbar channel and from there to the lane's input register,
+and both stages have a full cycle.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, light M5 and M6 straps over the logic, M5 straps
+over the macros' M4 rails, and an M8 and M9 mesh fed from the VDD and VSS bumps
+at 50 um pitch above the block. Signals use M1 to M7. Sign-off takes every M9
+strap under a bump's pad as a feed point, with the pad size stated in the
+integration notes.
+
+The limit is 3% of the supply on each rail at 1.25 times the peak functional
+power, where peak means all lanes hitting and every bank read each cycle.
+Static drop grows linearly with current, so 3% at 1.25 times the peak is 2.4%
+at the peak itself. Sign-off computes the drop from the sustained workload's
+cell activity with every macro at its full-access power, 56 mW at four lanes.
+The workload keeps every lane issuing, but it reads about 4.4 banks a cycle,
+not eight, so sign-off's power can sit below the peak in the bank logic, and
+in the lanes too if the measured issue rate stays below one. Our own IR script
+therefore repeats the analysis at exactly 1.25 times the peak, with the bank
+logic scaled to eight reads a cycle and the lanes to one step a cycle, and at
+1.25 times the shift power from a staggered-shift simulation. Shift power
+clocks each flop at 100 MHz instead of 1.2 GHz, so it should sit well below
+the functional figure, but the staggered simulation decides.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Core clock
+     - 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+   * - Uncertainty
+     - 25 ps setup, 8 ps hold
+   * - Setup and hold
+     - met in functional, shift, capture and self-test modes
+   * - Functional skew
+     - 60 ps
+   * - Loop latency on a hit without conflicts
+     - at most 12 cycles
+   * - Context pick with same-cycle wakeup
+     - one cycle
+   * - Sustained extensions per lane per cycle
+     - at least 0.95
+   * - Lane slots of an exact 150-base read
+     - 150
+   * - Idle standard-cell power
+     - at most 15% of full load
+   * - SLVT cells
+     - at most 35%
+   * - Hold buffers
+     - under 7% of cell area
+   * - Static IR drop
+     - 3% per rail at 1.25 times peak functional and 1.25 times shift power
+   * - Utilization at the floorplan
+     - 60%, outline 1.4:1
+
+The port budgets are in the integration notes.
+
+Verification
+------------
+
+The reference model is written from the interface description. It builds a
+small genome of about 64,000 rows, whose whole index fits the cache, and a
+larger one of about 256,000 rows that forces capacity misses. For each it
+writes the BWT with the sentinel, the checkpoint blocks in the exact bit
+layout, C(a), the sentinel row, the lower bounds of each read and the expected
+records in search order. The generated files are kept with the test cases, and
+each names the command that made it.
+
+The self-checking testbench drives the top ports only. It serves the index from
+an AXI4 memory model with configurable and reordering latency, ``arready``
+backpressure and error injection, drives both streams with random gaps and
+long ``tready``-low periods, and compares records per read in the model's order
+within a read and any order across reads. It checks the AXI4 master's rules and
+the stream stability rules on every run. Memories and flops start random in
+gate-level runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``test=search``
+     - Exact and inexact reads on a warm cache, a mismatch at each word
+       boundary (positions 9 and 10, 19 and 20, and so on), steps that
+       straddle a block edge, same-bank and same-set two-block steps, rank at
+       offsets 0 and 63 and at the sentinel row
+   * - ``test=misses``
+     - Many contexts missing one block with 0 to 2 cycles of memory latency
+   * - ``test=capacity``
+     - Capacity misses on the large genome with slow and reordered memory,
+       cold same-bank and same-set two-block steps
+   * - ``test=errors``
+     - SLVERR, DECERR and ``rlast`` low on fills, format errors of every kind
+   * - ``test=pool``
+     - 20 low-quality bases at a read's end, stack pool exhaustion and the
+       truncated flag
+   * - ``test=backpressure``
+     - One-base reads under long result backpressure, reads that end at other
+       positions and error records under a full result path
+   * - ``test=workload``
+     - Sustained workload on a warm cache with all lanes busy and reads
+       loading. Prints ``FIGURE lane_ext_per_cycle`` and
+       ``FIGURE exact_read_slots``, and gives the activity for power.
+   * - ``test=idle``
+     - No reads, AXI4-Lite traffic only, for the idle power ratio, then the
+       first read after idle
+   * - ``test=core_reset``
+     - ``rst_n`` alone in mid-traffic with misses outstanding, ``arvalid``
+       held against a low ``arready``, a record held against a low ``tready``
+       and a read cut mid-packet, then an access in the first cycle after
+   * - ``test=cfg_reset``
+     - ``cfg_rst_n`` alone in mid-traffic in the same way, then an access in
+       the first cycle after
+   * - ``test=enable``
+     - Enable cleared and set again with index reads outstanding at 600
+       cycles of latency and a new index base, register access rules
+       (``wstrb``, SLVERR, writes to read-only registers, a write and a read of
+       one register together, counter clear)
+   * - ``test=bist``
+     - March C- on every macro, done without fail
+
+``lane_ext_per_cycle`` is the STEPS increase divided by cycles times
+``LANES`` over a window of the sustained run. ``exact_read_slots`` is the STEPS
+increase for one exact 150-base read with no low-quality base, on an otherwise
+idle engine whose cache already holds the read's blocks.
+
+Sign-off runs the testbench on the RTL and on the netlists, with coverage from
+RTL freeze (90% of lines and branches) and mutants from the first passing
+bench. It also checks equivalence, clock-domain crossings, timing in all four
+modes at both corners with extracted parasitics, electrical rules, the power
+grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Covers
+   * - scan shift simulation
+     - Flush and a pattern through every chain of the final netlist, staggered
+       as on the tester, a capture that checks each group's pulse count, and
+       the activity for shift IR
+   * - four-state reset check
+     - No control output is unknown after reset
+   * - idle ratio
+     - Idle against full-load cell power from ``test=idle`` and
+       ``test=workload`` on the final netlist
+   * - IR at peak
+     - Static drop at 1.25 times peak and 1.25 times shift power
+   * - skew
+     - Functional skew over every register and the SRAM clock offsets
+   * - cells
+     - SLVT share and hold-buffer share
+   * - floorplan and scan check
+     - Utilization, outline, keep-outs, pin sides, macro orientation, chains
+       and routing layers, in CI on the placed design
+   * - BIST on the netlist
+     - ``test=bist`` on the final netlist
+
+The flow runs decide the physical figures. The first synthesis gives the cell
+count that fixes ``LANES`` and the die. The floorplan and placement run gives
+the utilization and the placed timing of the loop stages at the slow corner,
+cycle 4 and the rank cycles above all. The global route gives the overflow map
+around the bank block. The clock tree run gives the skew, the SRAM clock offset
+and hold at the fast corner, and the routed run gives timing in all four
+modes, IR drop, DRC and LVS.
+
+Out of scope
+------------
+
+* Building the FM-index, the suffix array lookup that turns intervals into
+  genome positions, and the lower bounds of each read, which the host computes.
+* Insertions and deletions. The engine allows substitutions only.
+* The chip's bump map, package and any grid above M9, and the drop in them.
+* Test pattern generation. The block delivers its chains and test modes.
+* Dynamic IR drop, power gating and more than one supply.
