@@ -6,7 +6,7 @@
 // the configuration clock and the synchronized resets.
 
 module aln_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         test_clk,
@@ -74,8 +74,22 @@ module aln_engine #(
   localparam int BANKS = 8;
   localparam int MACROS = 2 * BANKS + 2 * LANES;
 
+  // Shift groups of the common logic
+  // Each group holds a lane gate and a shared gate. The common units are
+  // spread so that the four groups carry about the same number of flops.
+  // With two lanes the second halves of the lanes fill groups 2 and 3, and
+  // the crossbar and most banks go there (flops from synthesis, per group
+  // about 5,450 to 5,600).
+  localparam int BANK_GROUP_TWO [BANKS] = '{0, 1, 1, 2, 3, 3, 3, 3};
+  localparam int BANK_GROUP_MORE [BANKS] = '{0, 0, 0, 0, 2, 2, 3, 3};
+  localparam int LOADER_GROUP = 0;
+  localparam int WRITER_GROUP = (LANES == 2) ? 3 : 0;
+  localparam int XBAR_GROUP = (LANES == 2) ? 2 : 1;
+  localparam int MISS_GROUP = (LANES == 2) ? 3 : 2;
+  localparam int MBIST_GROUP = (LANES == 2) ? 2 : 3;
+
   // Clocks and resets
-  logic [LANES-1:0]      lane_clk;
+  logic [3:0]            lane_clk;
   logic [3:0]            shared_clk;
   logic                  cfg_clk;
   logic                  core_reset;
@@ -118,14 +132,14 @@ module aln_engine #(
   logic                  loader_busy;
   logic [LANES-1:0]      lane_claim_pending;
 
-  // Lanes to crossbar
-  logic [LANES-1:0]      req_valid;
-  logic [LANES*4-1:0]    req_ctx;
-  logic [LANES-1:0]      req_need0;
-  logic [LANES*26-1:0]   req_block0;
-  logic [LANES-1:0]      req_need1;
-  logic [LANES*26-1:0]   req_block1;
-  logic [LANES-1:0]      req_grant;
+  // Lanes to crossbar, four buffer slots a lane
+  logic [LANES*4-1:0]    req_valid;
+  logic [LANES*16-1:0]   req_ctx;
+  logic [LANES*4-1:0]    req_need0;
+  logic [LANES*104-1:0]  req_block0;
+  logic [LANES*4-1:0]    req_need1;
+  logic [LANES*104-1:0]  req_block1;
+  logic [LANES*4-1:0]    req_grant;
   logic [LANES*2-1:0]    ret_valid;
   logic [LANES*4-1:0]    ret_ctx;
   logic [LANES*2-1:0]    ret_hit;
@@ -153,6 +167,7 @@ module aln_engine #(
   logic [LANES*16-1:0]   miss_record;
   logic [LANES*16-1:0]   wake;
   logic [LANES*16-1:0]   wake_error;
+  logic [LANES*16-1:0]   waiter_clear;
   logic [BANKS-1:0]      fill_request;
   logic [BANKS-1:0]      fill_valid;
   logic [7:0]            fill_set;
@@ -279,7 +294,7 @@ module aln_engine #(
   read_loader #(
     .LANES (LANES)
   ) u_loader (
-    .clk                (shared_clk[0]),
+    .clk                (shared_clk[LOADER_GROUP]),
     .reset              (core_reset),
     .reset_early        (core_reset_early),
     .persist_reset      (persist_reset),
@@ -307,9 +322,14 @@ module aln_engine #(
   );
 
   // Rank lanes
+  // Each lane has a second clock for half of its contexts, from the lane gate
+  // of another group when there are fewer than four lanes.
   for (genvar g = 0; g < LANES; g++) begin : g_lane
+    localparam int AUX_GROUP = (g + LANES < 4) ? g + LANES : g;
+
     rank_lane u_lane (
       .clk               (lane_clk[g]),
+      .clk_aux           (lane_clk[AUX_GROUP]),
       .reset             (core_reset),
       .cfg_budget        (shadow_budget),
       .cfg_qual          (shadow_quality),
@@ -334,13 +354,13 @@ module aln_engine #(
       .start_ctx         (start_ctx),
       .fmt_valid         (fmt_valid[g]),
       .fmt_ctx           (fmt_ctx),
-      .req_valid         (req_valid[g]),
-      .req_ctx           (req_ctx[4*g +: 4]),
-      .req_need0         (req_need0[g]),
-      .req_block0        (req_block0[26*g +: 26]),
-      .req_need1         (req_need1[g]),
-      .req_block1        (req_block1[26*g +: 26]),
-      .req_grant         (req_grant[g]),
+      .req_valid         (req_valid[4*g +: 4]),
+      .req_ctx           (req_ctx[16*g +: 16]),
+      .req_need0         (req_need0[4*g +: 4]),
+      .req_block0        (req_block0[104*g +: 104]),
+      .req_need1         (req_need1[4*g +: 4]),
+      .req_block1        (req_block1[104*g +: 104]),
+      .req_grant         (req_grant[4*g +: 4]),
       .ret_valid         (ret_valid[2*g +: 2]),
       .ret_ctx           (ret_ctx[4*g +: 4]),
       .ret_hit           (ret_hit[2*g +: 2]),
@@ -350,6 +370,7 @@ module aln_engine #(
       .miss_record       (miss_record[16*g +: 16]),
       .wake              (wake[16*g +: 16]),
       .wake_error        (wake_error[16*g +: 16]),
+      .waiter_clear      (waiter_clear[16*g +: 16]),
       .rec_valid         (rec_valid[g]),
       .rec_data          (rec_data[128*g +: 128]),
       .rec_ready         (rec_ready[g]),
@@ -382,7 +403,7 @@ module aln_engine #(
   cache_xbar #(
     .LANES (LANES)
   ) u_xbar (
-    .clk            (shared_clk[1]),
+    .clk            (shared_clk[XBAR_GROUP]),
     .reset          (core_reset),
     .req_valid      (req_valid),
     .req_ctx        (req_ctx),
@@ -410,17 +431,15 @@ module aln_engine #(
   );
 
   // Cache banks
-  // Banks are spread over the groups so that the four shift groups carry
-  // similar numbers of flops beside the crossbar, which sits alone in group 1.
-  localparam int BANK_GROUP [BANKS] = '{0, 0, 0, 0, 2, 2, 3, 3};
-
   assign sweep_any = |sweep_busy;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int GROUP = (LANES == 2) ? BANK_GROUP_TWO[b] : BANK_GROUP_MORE[b];
+
     cache_bank #(
       .BANK (b)
     ) u_bank (
-      .clk            (shared_clk[BANK_GROUP[b]]),
+      .clk            (shared_clk[GROUP]),
       .reset          (core_reset),
       .lookup_valid   (lookup_valid[b]),
       .lookup_set     (lookup_set[8*b +: 8]),
@@ -457,8 +476,9 @@ module aln_engine #(
   miss_unit #(
     .LANES (LANES)
   ) u_miss (
-    .clk               (shared_clk[2]),
+    .clk               (shared_clk[MISS_GROUP]),
     .reset             (core_reset),
+    .reset_early       (core_reset_early),
     .persist_reset     (persist_reset),
     .cfg_index_base    ({shadow_index_base, 5'd0}),
     .miss_valid        (miss_valid),
@@ -468,6 +488,7 @@ module aln_engine #(
     .miss_record       (miss_record),
     .wake              (wake),
     .wake_error        (wake_error),
+    .waiter_clear      (waiter_clear),
     .fill_request      (fill_request),
     .fill_valid        (fill_valid),
     .fill_set          (fill_set),
@@ -494,7 +515,7 @@ module aln_engine #(
   result_writer #(
     .LANES (LANES)
   ) u_writer (
-    .clk           (shared_clk[0]),
+    .clk           (shared_clk[WRITER_GROUP]),
     .reset         (core_reset),
     .persist_reset (persist_reset),
     .rec_valid     (rec_valid),
@@ -518,7 +539,7 @@ module aln_engine #(
   mbist_ctrl #(
     .MACROS (MACROS)
   ) u_mbist (
-    .clk         (shared_clk[3]),
+    .clk         (shared_clk[MBIST_GROUP]),
     .reset       (core_reset),
     .mbist_mode  (mbist_mode),
     .start       (mbist_start_synced),

@@ -181,7 +181,9 @@ module cache_bank #(
     end
   end
 
-  // A fill owns the bank for its cycle, so a lookup here would be lost
-  assert property (@(posedge clk) disable iff (reset) !(lookup_valid && fill_valid));
+  // A fill owns the bank for its cycle, so a lookup here would be lost. The
+  // check waits for a known, released reset, since the reset is unknown
+  // before its synchronizer has seen a clock.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid && fill_valid));
 
 endmodule

@@ -1,10 +1,11 @@
-// The crossbar takes the head request of every lane to the eight cache banks and
-// brings the 256-bit blocks back to the lane channels. A head is granted whole in
-// the cycle it is presented, when it wins every bank it needs against fills, pair
-// seconds and older heads, and the bank selects are registered. The set and tag
-// reach the banks in the next cycle through a one-hot mux from copies of the
-// heads. Returns pass two register stages, a one-hot AND-OR per lane channel in
-// the middle of the bank block and a plain copy at the lane inputs.
+// The crossbar takes the requests of every lane to the eight cache banks and
+// brings the 256-bit blocks back to the lane channels. Each lane offers all
+// slots of its request buffer. A slot is granted whole, in the cycle it is
+// presented, when it wins every bank it needs, and each lane takes its oldest
+// winning slot. The set and tag reach the banks in the next cycle through a
+// one-hot mux from copies of the slots. Returns pass two register stages, a
+// one-hot AND-OR per lane channel in the middle of the bank block and a plain
+// copy at the lane inputs.
 
 module cache_xbar #(
   parameter int LANES = 4
@@ -12,13 +13,13 @@ module cache_xbar #(
   input  logic                 clk,
   input  logic                 reset,
 
-  input  logic [LANES-1:0]     req_valid,
-  input  logic [LANES*4-1:0]   req_ctx,
-  input  logic [LANES-1:0]     req_need0,
-  input  logic [LANES*26-1:0]  req_block0,
-  input  logic [LANES-1:0]     req_need1,
-  input  logic [LANES*26-1:0]  req_block1,
-  output logic [LANES-1:0]     req_grant,
+  input  logic [LANES*4-1:0]   req_valid,
+  input  logic [LANES*16-1:0]  req_ctx,
+  input  logic [LANES*4-1:0]   req_need0,
+  input  logic [LANES*104-1:0] req_block0,
+  input  logic [LANES*4-1:0]   req_need1,
+  input  logic [LANES*104-1:0] req_block1,
+  output logic [LANES*4-1:0]   req_grant,
 
   output logic [LANES*2-1:0]   ret_valid,
   output logic [LANES*4-1:0]   ret_ctx,
@@ -42,35 +43,37 @@ module cache_xbar #(
 
   localparam int BANKS = 8;
   localparam int CHANNELS = LANES * 2;
+  localparam int SLOTS = 4;
+  localparam int REQUESTS = LANES * SLOTS;
 
-  // Request decode
-  logic [2:0]       bank0 [LANES];
-  logic [2:0]       bank1 [LANES];
-  logic [7:0]       set0 [LANES];
-  logic [7:0]       set1 [LANES];
-  logic [14:0]      tag0 [LANES];
-  logic [14:0]      tag1 [LANES];
-  logic [3:0]       context_id [LANES];
-  logic [BANKS-1:0] bank_mask [LANES];
-  logic [LANES-1:0] pair;
+  // Request decode, one entry per lane slot
+  logic [2:0]          bank0 [REQUESTS];
+  logic [2:0]          bank1 [REQUESTS];
+  logic [7:0]          set0 [REQUESTS];
+  logic [7:0]          set1 [REQUESTS];
+  logic [14:0]         tag0 [REQUESTS];
+  logic [14:0]         tag1 [REQUESTS];
+  logic [3:0]          context_id [REQUESTS];
+  logic [BANKS-1:0]    bank_mask [REQUESTS];
+  logic [REQUESTS-1:0] pair;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      bank0[lane] = req_block0[lane*26 +: 3];
-      bank1[lane] = req_block1[lane*26 +: 3];
-      set0[lane] = req_block0[lane*26+3 +: 8];
-      set1[lane] = req_block1[lane*26+3 +: 8];
-      tag0[lane] = req_block0[lane*26+11 +: 15];
-      tag1[lane] = req_block1[lane*26+11 +: 15];
-      context_id[lane] = req_ctx[lane*4 +: 4];
-      bank_mask[lane] = '0;
-      if (req_need0[lane]) begin
-        bank_mask[lane][bank0[lane]] = 1'b1;
+    for (int request = 0; request < REQUESTS; request++) begin
+      bank0[request] = req_block0[request*26 +: 3];
+      bank1[request] = req_block1[request*26 +: 3];
+      set0[request] = req_block0[request*26+3 +: 8];
+      set1[request] = req_block1[request*26+3 +: 8];
+      tag0[request] = req_block0[request*26+11 +: 15];
+      tag1[request] = req_block1[request*26+11 +: 15];
+      context_id[request] = req_ctx[request*4 +: 4];
+      bank_mask[request] = '0;
+      if (req_need0[request]) begin
+        bank_mask[request][bank0[request]] = 1'b1;
       end
-      if (req_need1[lane]) begin
-        bank_mask[lane][bank1[lane]] = 1'b1;
+      if (req_need1[request]) begin
+        bank_mask[request][bank1[request]] = 1'b1;
       end
-      pair[lane] = req_need0[lane] && req_need1[lane] && bank0[lane] == bank1[lane];
+      pair[request] = req_need0[request] && req_need1[request] && bank0[request] == bank1[request];
     end
   end
 
@@ -98,34 +101,52 @@ module cache_xbar #(
     end else begin
       fill_next <= bank_fill_busy;
       reserved <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (req_grant[lane] && pair[lane]) begin
-          reserved[bank0[lane]] <= 1'b1;
+      for (int request = 0; request < REQUESTS; request++) begin
+        if (req_grant[request] && pair[request]) begin
+          reserved[bank0[request]] <= 1'b1;
         end
       end
     end
   end
 
-  // Priority order
-  logic [2:0]       age [LANES];
-  logic [1:0]       rotation;
-  logic [LANES-1:0] eligible;
-  logic [LANES-1:0] beats [LANES];
+  // Requesters
+  // A slot competes only when no fill or pair holds a bank it needs and its
+  // lane is not receiving the second half of a pair.
+  logic [REQUESTS-1:0] eligible;
+  logic [BANKS-1:0]    wants [REQUESTS];
+  logic [BANKS-1:0]    lane_wants [LANES];
+  logic [BANKS-1:0]    older_wants [REQUESTS];
 
   always_comb begin
+    for (int request = 0; request < REQUESTS; request++) begin
+      eligible[request] = req_valid[request] && !second_valid[request/SLOTS] && !bank_blocked;
+      if (req_need0[request] && busy_single[bank0[request]]) begin
+        eligible[request] = 1'b0;
+      end
+      if (req_need1[request] && busy_single[bank1[request]]) begin
+        eligible[request] = 1'b0;
+      end
+      if (pair[request] && busy_pair[bank0[request]]) begin
+        eligible[request] = 1'b0;
+      end
+      wants[request] = eligible[request] ? bank_mask[request] : '0;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = req_valid[lane] && !second_valid[lane] && !bank_blocked;
-      if (req_need0[lane] && busy_single[bank0[lane]]) begin
-        eligible[lane] = 1'b0;
+      logic [BANKS-1:0] seen;
+      seen = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        older_wants[lane*SLOTS+slot] = seen;
+        seen = seen | wants[lane*SLOTS+slot];
       end
-      if (req_need1[lane] && busy_single[bank1[lane]]) begin
-        eligible[lane] = 1'b0;
-      end
-      if (pair[lane] && busy_pair[bank0[lane]]) begin
-        eligible[lane] = 1'b0;
-      end
+      lane_wants[lane] = seen;
     end
   end
+
+  // Lane rotation
+  // The first lane in the rotation moves on by one every cycle, common to all
+  // banks, and within a lane the older slot comes first.
+  logic [1:0]       rotation;
+  logic [LANES-1:0] lane_before [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -134,23 +155,7 @@ module cache_xbar #(
         int other_rank;
         lane_rank = (lane + LANES - int'(rotation)) % LANES;
         other_rank = (other + LANES - int'(rotation)) % LANES;
-        if (age[lane] != age[other]) begin
-          beats[lane][other] = age[lane] > age[other];
-        end else begin
-          beats[lane][other] = lane_rank < other_rank;
-        end
-      end
-    end
-  end
-
-  // Whole-step grant
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      req_grant[lane] = eligible[lane];
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane && eligible[other] && |(bank_mask[lane] & bank_mask[other]) && !beats[lane][other]) begin
-          req_grant[lane] = 1'b0;
-        end
+        lane_before[lane][other] = other_rank < lane_rank;
       end
     end
   end
@@ -158,79 +163,101 @@ module cache_xbar #(
   always_ff @(posedge clk) begin
     if (reset) begin
       rotation <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        age[lane] <= '0;
-      end
+    end else if (rotation == 2'(LANES - 1)) begin
+      rotation <= '0;
     end else begin
-      if (rotation == 2'(LANES - 1)) begin
-        rotation <= '0;
-      end else begin
-        rotation <= rotation + 2'd1;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (!req_valid[lane] || req_grant[lane]) begin
-          age[lane] <= '0;
-        end else if (age[lane] != 3'd7) begin
-          age[lane] <= age[lane] + 3'd1;
+      rotation <= rotation + 2'd1;
+    end
+  end
+
+  // Bank winners and whole-slot grant
+  logic [BANKS-1:0]    beaten [REQUESTS];
+  logic [REQUESTS-1:0] winner;
+
+  always_comb begin
+    for (int request = 0; request < REQUESTS; request++) begin
+      beaten[request] = older_wants[request];
+      for (int other = 0; other < LANES; other++) begin
+        if (lane_before[request/SLOTS][other]) begin
+          beaten[request] = beaten[request] | lane_wants[other];
         end
+      end
+      winner[request] = eligible[request] && !(|(bank_mask[request] & beaten[request]));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic older_winner;
+      older_winner = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        req_grant[lane*SLOTS+slot] = winner[lane*SLOTS+slot] && !older_winner;
+        older_winner = older_winner | winner[lane*SLOTS+slot];
       end
     end
   end
 
   // Pair seconds
+  logic [LANES-1:0] lane_pair;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pair[lane] = |(req_grant[lane*SLOTS +: SLOTS] & pair[lane*SLOTS +: SLOTS]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       second_valid <= '0;
     end else begin
-      second_valid <= req_grant & pair;
+      second_valid <= lane_pair;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (req_grant[lane] && pair[lane]) begin
-        second_bank[lane] <= bank1[lane];
-        second_set[lane] <= set1[lane];
-        second_tag[lane] <= tag1[lane];
-        second_ctx[lane] <= context_id[lane];
+    for (int request = 0; request < REQUESTS; request++) begin
+      if (req_grant[request] && pair[request]) begin
+        second_bank[request/SLOTS] <= bank1[request];
+        second_set[request/SLOTS] <= set1[request];
+        second_tag[request/SLOTS] <= tag1[request];
+        second_ctx[request/SLOTS] <= context_id[request];
       end
     end
   end
 
-  // Head copies, read in the next cycle while the lane moves on
-  logic [7:0]       copy_set0 [LANES];
-  logic [7:0]       copy_set1 [LANES];
-  logic [14:0]      copy_tag0 [LANES];
-  logic [14:0]      copy_tag1 [LANES];
-  logic [3:0]       copy_ctx [LANES];
-  logic [LANES-1:0] copy_pair;
+  // Slot copies, read in the next cycle while the lane moves on
+  logic [7:0]          copy_set0 [REQUESTS];
+  logic [7:0]          copy_set1 [REQUESTS];
+  logic [14:0]         copy_tag0 [REQUESTS];
+  logic [14:0]         copy_tag1 [REQUESTS];
+  logic [3:0]          copy_ctx [REQUESTS];
+  logic [REQUESTS-1:0] copy_pair;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (req_valid[lane]) begin
-        copy_set0[lane] <= set0[lane];
-        copy_set1[lane] <= set1[lane];
-        copy_tag0[lane] <= tag0[lane];
-        copy_tag1[lane] <= tag1[lane];
-        copy_ctx[lane] <= context_id[lane];
-        copy_pair[lane] <= pair[lane];
+    for (int request = 0; request < REQUESTS; request++) begin
+      if (req_valid[request]) begin
+        copy_set0[request] <= set0[request];
+        copy_set1[request] <= set1[request];
+        copy_tag0[request] <= tag0[request];
+        copy_tag1[request] <= tag1[request];
+        copy_ctx[request] <= context_id[request];
+        copy_pair[request] <= pair[request];
       end
     end
   end
 
   // Lookup selects, registered per bank so that the grant drives no wide mux
-  logic [LANES-1:0] choose_block0 [BANKS];
-  logic [LANES-1:0] choose_block1 [BANKS];
-  logic [LANES-1:0] choose_second [BANKS];
-  logic [LANES-1:0] next_block0 [BANKS];
-  logic [LANES-1:0] next_block1 [BANKS];
-  logic [LANES-1:0] next_second [BANKS];
+  logic [REQUESTS-1:0] choose_block0 [BANKS];
+  logic [REQUESTS-1:0] choose_block1 [BANKS];
+  logic [LANES-1:0]    choose_second [BANKS];
+  logic [REQUESTS-1:0] next_block0 [BANKS];
+  logic [REQUESTS-1:0] next_block1 [BANKS];
+  logic [LANES-1:0]    next_second [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      for (int request = 0; request < REQUESTS; request++) begin
+        next_block0[bank][request] = req_grant[request] && req_need0[request] && bank0[request] == 3'(bank);
+        next_block1[bank][request] = req_grant[request] && req_need1[request] && bank1[request] == 3'(bank) && !pair[request];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        next_block0[bank][lane] = req_grant[lane] && req_need0[lane] && bank0[lane] == 3'(bank);
-        next_block1[bank][lane] = req_grant[lane] && req_need1[lane] && bank1[lane] == 3'(bank) && !pair[lane];
         next_second[bank][lane] = second_valid[lane] && second_bank[lane] == 3'(bank);
       end
     end
@@ -261,17 +288,21 @@ module cache_xbar #(
       set = '0;
       tag = '0;
       dest = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int request = 0; request < REQUESTS; request++) begin
         logic pick0;
         logic pick1;
+        pick0 = choose_block0[bank][request];
+        pick1 = choose_block1[bank][request];
+        set = set | ({8{pick0}} & copy_set0[request]) | ({8{pick1}} & copy_set1[request]);
+        tag = tag | ({15{pick0}} & copy_tag0[request]) | ({15{pick1}} & copy_tag1[request]);
+        dest = dest | ({9{pick0}} & {2'(request / SLOTS), 1'b0, copy_ctx[request], copy_pair[request], 1'b0});
+        dest = dest | ({9{pick1}} & {2'(request / SLOTS), 1'b1, copy_ctx[request], 2'b00});
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
         logic pick2;
-        pick0 = choose_block0[bank][lane];
-        pick1 = choose_block1[bank][lane];
         pick2 = choose_second[bank][lane];
-        set = set | ({8{pick0}} & copy_set0[lane]) | ({8{pick1}} & copy_set1[lane]) | ({8{pick2}} & second_set[lane]);
-        tag = tag | ({15{pick0}} & copy_tag0[lane]) | ({15{pick1}} & copy_tag1[lane]) | ({15{pick2}} & second_tag[lane]);
-        dest = dest | ({9{pick0}} & {2'(lane), 1'b0, copy_ctx[lane], copy_pair[lane], 1'b0});
-        dest = dest | ({9{pick1}} & {2'(lane), 1'b1, copy_ctx[lane], 2'b00});
+        set = set | ({8{pick2}} & second_set[lane]);
+        tag = tag | ({15{pick2}} & second_tag[lane]);
         dest = dest | ({9{pick2}} & {2'(lane), 1'b1, second_ctx[lane], 2'b01});
       end
       lookup_set[bank*8 +: 8] = set;
@@ -295,8 +326,8 @@ module cache_xbar #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        route_lookup[lane*2][bank] = choose_block0[bank][lane];
-        route_lookup[lane*2+1][bank] = choose_block1[bank][lane] || choose_second[bank][lane];
+        route_lookup[lane*2][bank] = |choose_block0[bank][lane*SLOTS +: SLOTS];
+        route_lookup[lane*2+1][bank] = |choose_block1[bank][lane*SLOTS +: SLOTS] || choose_second[bank][lane];
       end
     end
   end
@@ -362,7 +393,14 @@ module cache_xbar #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) routed == out_valid);
+  // The reset is unknown until its synchronizer has seen a clock, so the
+  // checks wait for a known, released reset.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) routed == out_valid);
+
+  // One grant per lane at most
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant_check
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(req_grant[lane*SLOTS +: SLOTS]));
+  end
 
   // Lane input registers
   always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
 // Root clock switch, group and lane clock gates, divider and resets.
 // The root switch passes the core clock, or the test clock in scan shift.
-// Beneath it, one gate for each lane and one for each group's share of the
-// common logic open by activity in functional mode, by the shift sequencer in
-// shift and by the capture window in capture. The configuration clock is the
+// Beneath it, each group has a gate for lane logic and one for its share of
+// the common logic. They open by activity in functional mode, by the shift
+// sequencer in shift and by the capture window in capture. The configuration clock is the
 // shared clock of group 3 divided by two, bypassed in shift.
 
 module clock_control #(
@@ -19,7 +19,7 @@ module clock_control #(
   input  logic [LANES-1:0] lane_activity,
   input  logic [1:0]       capture_pulses_minus_one,
 
-  output logic [LANES-1:0] lane_clk,
+  output logic [3:0]       lane_clk,
   output logic [3:0]       shared_clk,
   output logic             cfg_clk,
 
@@ -42,7 +42,7 @@ module clock_control #(
   logic [GROUPS-1:0] group_enable;
   logic              capture_window;
   logic [GROUPS-1:0] shared_enable;
-  logic [LANES-1:0]  lane_enable;
+  logic [GROUPS-1:0] lane_enable;
   logic [LANES-1:0]  lane_func_enable;
   logic              cfg_reset_core;
   logic              cfg_reset_core_early;
@@ -113,10 +113,13 @@ module clock_control #(
     lane_func_enable <= lane_activity | {LANES{core_reset || mbist_mode}};
   end
 
+  // There is one lane gate in every group. With fewer than four lanes the
+  // gates of the upper groups serve the second clock of the lower lanes, on
+  // the same functional enable, so that each lane shifts in two groups.
   always_comb begin
-    for (int g = 0; g < LANES; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       if (!test_mode) begin
-        lane_enable[g] = lane_func_enable[g];
+        lane_enable[g] = lane_func_enable[(g < LANES) ? g : g - LANES];
       end else if (scan_en) begin
         lane_enable[g] = group_enable[g];
       end else begin
@@ -125,7 +128,7 @@ module clock_control #(
     end
   end
 
-  for (genvar g = 0; g < LANES; g++) begin : g_lane
+  for (genvar g = 0; g < GROUPS; g++) begin : g_lane
     clock_gate u_gate (
       .clk       (root_clk),
       .enable    (lane_enable[g]),

@@ -23,9 +23,12 @@ module context_scheduler #(
 );
 
   logic [CONTEXTS-1:0] eligible;
+  logic [CONTEXTS-1:0] grant;
   logic                any_eligible;
 
-  assign eligible = allow ? (ready | (sleeping & wake & ~wake_error)) : '0;
+  // The state flags are registers, so the wake is the only late input here,
+  // and allow is applied after the arbiter to keep it off the search.
+  assign eligible = ready | (sleeping & wake & ~wake_error);
 
   round_robin_arbiter #(
     .WIDTH       (CONTEXTS),
@@ -34,12 +37,13 @@ module context_scheduler #(
     .clk         (clk),
     .reset       (reset),
     .request     (eligible),
-    .advance     (1'b1),
+    .advance     (allow),
     .grant_valid (any_eligible),
-    .grant       (pick),
+    .grant       (grant),
     .grant_index (pick_index)
   );
 
-  assign pick_valid = any_eligible;
+  assign pick = allow ? grant : '0;
+  assign pick_valid = allow && any_eligible;
 
 endmodule

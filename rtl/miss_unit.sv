@@ -10,6 +10,7 @@ module miss_unit #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  reset_early,
   input  logic                  persist_reset,
 
   input  logic [39:0]           cfg_index_base,
@@ -22,6 +23,7 @@ module miss_unit #(
   output logic [LANES*16-1:0]   miss_record,
   output logic [LANES*16-1:0]   wake,
   output logic [LANES*16-1:0]   wake_error,
+  input  logic [LANES*16-1:0]   waiter_clear,
 
   output logic [7:0]            fill_request,
   output logic [7:0]            fill_valid,
@@ -219,9 +221,10 @@ module miss_unit #(
   end
 
   // Ready is registered, so it rises only in a cycle after one without it, once
-  // the input register is known to be free.
+  // the input register is known to be free. The early reset leads the core
+  // reset by one cycle, so ready is low in every cycle of the reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_early) begin
       ready <= 1'b0;
     end else begin
       ready <= !ready && (!response_valid || response_release);
@@ -329,13 +332,19 @@ module miss_unit #(
     end
   end
 
+  // A context that is freed or claimed leaves every entry, so that a fill of
+  // its old read never wakes the next read in that context.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate && allocate_entry == 3'(entry)) begin
         entry_block[entry] <= taken_block;
-        entry_waiters[entry] <= waiter_bit;
+      end
+      if (allocate && allocate_entry == 3'(entry)) begin
+        entry_waiters[entry] <= waiter_bit & ~waiter_clear;
       end else if (merge && merge_entry == 3'(entry)) begin
-        entry_waiters[entry] <= entry_waiters[entry] | waiter_bit;
+        entry_waiters[entry] <= (entry_waiters[entry] | waiter_bit) & ~waiter_clear;
+      end else begin
+        entry_waiters[entry] <= entry_waiters[entry] & ~waiter_clear;
       end
     end
   end
@@ -390,8 +399,8 @@ module miss_unit #(
       wake_error <= '0;
     end else begin
       miss_record <= {WAITERS{merge || allocate}} & waiter_bit;
-      wake <= {WAITERS{wake_now}} & merge_bits[fill_entry];
-      wake_error <= {WAITERS{response_error}} & merge_bits[response_id];
+      wake <= {WAITERS{wake_now}} & merge_bits[fill_entry] & ~waiter_clear;
+      wake_error <= {WAITERS{response_error}} & merge_bits[response_id] & ~waiter_clear;
     end
   end
 

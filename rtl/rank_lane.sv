@@ -11,6 +11,7 @@ module rank_lane #(
   parameter int RETURN_DELAY = 5
 ) (
   input  logic         clk,
+  input  logic         clk_aux,
   input  logic         reset,
 
   // Shadow configuration
@@ -40,14 +41,14 @@ module rank_lane #(
   input  logic         fmt_valid,
   input  logic [3:0]   fmt_ctx,
 
-  // Requests to the crossbar
-  output logic         req_valid,
-  output logic [3:0]   req_ctx,
-  output logic         req_need0,
-  output logic [25:0]  req_block0,
-  output logic         req_need1,
-  output logic [25:0]  req_block1,
-  input  logic         req_grant,
+  // Requests to the crossbar, one per buffer slot
+  output logic [3:0]   req_valid,
+  output logic [15:0]  req_ctx,
+  output logic [3:0]   req_need0,
+  output logic [103:0] req_block0,
+  output logic [3:0]   req_need1,
+  output logic [103:0] req_block1,
+  input  logic [3:0]   req_grant,
 
   // Returns from the crossbar
   input  logic [1:0]   ret_valid,
@@ -61,6 +62,7 @@ module rank_lane #(
   input  logic [15:0]  miss_record,
   input  logic [15:0]  wake,
   input  logic [15:0]  wake_error,
+  output logic [15:0]  waiter_clear,
 
   // Result records
   output logic         rec_valid,
@@ -146,11 +148,15 @@ module rank_lane #(
   logic        error_pending [CONTEXTS];
   logic        recorded [CONTEXTS];
 
-  // Cycle 1: pick
+  // State flags, registered copies of the state decode for the pickers
   logic [15:0] ready_mask;
   logic [15:0] sleep_mask;
+  logic [15:0] emit_request;
+  logic [15:0] end_mask;
+
+  // Cycle 1: pick
   logic [15:0] read_needed;
-  logic [2:0]  request_count;
+  logic [3:0]  request_valid;
   logic        request_room;
   logic        pick_valid;
   logic [15:0] pick;
@@ -158,9 +164,6 @@ module rank_lane #(
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      ready_mask[c] = state[c] == READY;
-      sleep_mask[c] = state[c] == SLEEP;
-      free_mask[c] = state[c] == FREE;
       if (mode[c] == RERANK) begin
         read_needed[c] = !(current_valid[c] && current_index[c] == top_word[c]);
       end else begin
@@ -171,7 +174,7 @@ module rank_lane #(
 
   // The step picked now enters the request buffer at the end of cycle 2
   logic s2_valid;
-  assign request_room = int'(request_count) + int'(s2_valid) < 4;
+  assign request_room = !request_valid[3] && !(request_valid[2] && s2_valid);
 
   context_scheduler u_scheduler (
     .clk        (clk),
@@ -195,7 +198,7 @@ module rank_lane #(
       s2_read <= 1'b0;
     end else begin
       s2_valid <= pick_valid;
-      s2_read <= pick_valid && |(pick & read_needed);
+      s2_read <= |(pick & read_needed);
     end
   end
 
@@ -263,8 +266,6 @@ module rank_lane #(
   localparam int REQUEST_WIDTH = 77;
 
   logic [REQUEST_WIDTH-1:0] s2_request;
-  logic                     head_valid;
-  logic [REQUEST_WIDTH-1:0] head;
 
   assign s2_request = {
     half_slot[s2_ctx],
@@ -282,27 +283,66 @@ module rank_lane #(
     s2_ctx
   };
 
-  register_fifo #(
-    .WIDTH       (REQUEST_WIDTH),
-    .DEPTH       (4),
-    .COUNT_WIDTH (3)
-  ) u_request_buffer (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (s2_valid),
-    .push_data  (s2_request),
-    .pop        (req_grant),
-    .head_valid (head_valid),
-    .head_data  (head),
-    .count      (request_count)
-  );
+  // Request buffer
+  // Slot 0 holds the oldest request. Every valid slot is offered to the
+  // crossbar, which grants at most one of them, and the younger slots move
+  // down behind the granted one in the same edge.
+  localparam int SLOTS = 4;
 
-  assign req_valid = head_valid;
-  assign req_ctx = head[3:0];
-  assign req_need0 = head[4];
-  assign req_block0 = head[30:5];
-  assign req_need1 = head[31];
-  assign req_block1 = head[57:32];
+  logic [REQUEST_WIDTH-1:0] request [SLOTS];
+  logic [SLOTS-1:0]         request_taken;
+  logic [SLOTS-1:0]         request_shift;
+  logic [SLOTS-1:0]         shifted_valid;
+  logic [SLOTS-1:0]         push_slot;
+
+  assign request_taken = req_grant & request_valid;
+
+  always_comb begin
+    logic taken_below;
+    taken_below = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      taken_below = taken_below | request_taken[slot];
+      request_shift[slot] = taken_below;
+    end
+    shifted_valid = (request_shift & (request_valid >> 1)) | (~request_shift & request_valid);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot == 0) begin
+        push_slot[slot] = s2_valid && !shifted_valid[slot];
+      end else begin
+        push_slot[slot] = s2_valid && !shifted_valid[slot] && shifted_valid[slot-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= shifted_valid | push_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (push_slot[slot]) begin
+        request[slot] <= s2_request;
+      end else if (request_shift[slot] && slot < SLOTS - 1) begin
+        request[slot] <= request[(slot < SLOTS - 1) ? slot + 1 : slot];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      req_ctx[4*slot +: 4] = request[slot][3:0];
+      req_need0[slot] = request[slot][4];
+      req_block0[26*slot +: 26] = request[slot][30:5];
+      req_need1[slot] = request[slot][31];
+      req_block1[26*slot +: 26] = request[slot][57:32];
+    end
+  end
+
+  assign req_valid = request_valid;
 
   // Read store
   logic        store_ce;
@@ -374,17 +414,23 @@ module rank_lane #(
     end
   end
 
-  // Grant moves the head into a delay line that meets the returns
+  // The granted slot moves into a delay line that meets the returns
   localparam int INFO_WIDTH = 25;
   localparam int LAST = RETURN_DELAY - 1;
 
-  logic [INFO_WIDTH-1:0]   head_info;
+  logic [INFO_WIDTH-1:0]   granted_info;
   logic [INFO_WIDTH-1:0]   delay_info [RETURN_DELAY];
   logic [RETURN_DELAY-1:0] delay_valid;
-  logic                    head_taken;
+  logic                    granted;
 
-  assign head_info = {head[76:58], head[31], head[4], head[3:0]};
-  assign head_taken = req_grant && head_valid;
+  always_comb begin
+    granted_info = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      granted_info = granted_info | ({INFO_WIDTH{request_taken[slot]}} & {request[slot][76:58], request[slot][31], request[slot][4], request[slot][3:0]});
+    end
+  end
+
+  assign granted = |request_taken;
 
   // A same-bank pair returns its second block a cycle after the first, and
   // the crossbar grants this lane nothing in the cycle after the pair, so
@@ -393,7 +439,7 @@ module rank_lane #(
     if (reset) begin
       delay_valid <= '0;
     end else begin
-      delay_valid[0] <= head_taken;
+      delay_valid[0] <= granted;
       for (int stage = 1; stage < LAST; stage++) begin
         delay_valid[stage] <= delay_valid[stage-1];
       end
@@ -404,8 +450,8 @@ module rank_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (head_taken) begin
-      delay_info[0] <= head_info;
+    if (granted) begin
+      delay_info[0] <= granted_info;
     end
     for (int stage = 1; stage < LAST; stage++) begin
       if (delay_valid[stage-1]) begin
@@ -897,22 +943,12 @@ module rank_lane #(
   end
 
   // Emit picker and result queue
-  logic [15:0]  emit_request;
   logic         emit_grant_valid;
   logic [15:0]  emit_grant;
-  logic [15:0]  end_mask;
-  logic [3:0]   emit_grant_index;
   logic [3:0]   record_context;
   logic         record_end;
   logic [127:0] record_data;
   logic         queue_busy;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      end_mask[c] = state[c] == EMIT_END;
-      emit_request[c] = state[c] == EMIT_HIT || end_mask[c];
-    end
-  end
 
   result_queue u_results (
     .clk              (clk),
@@ -920,7 +956,7 @@ module rank_lane #(
     .emit_request     (emit_request),
     .emit_grant_valid (emit_grant_valid),
     .emit_grant       (emit_grant),
-    .emit_grant_index (emit_grant_index),
+    .emit_grant_index (),
     .record_valid     (),
     .record_context   (record_context),
     .record_data      (record_data),
@@ -1040,209 +1076,313 @@ module rank_lane #(
     end
   end
 
-  // Context control
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      logic picked;
-      logic written;
-      logic emitted;
-      picked = pick_valid && pick_index == 4'(c);
-      written = s10_valid && s10_ctx == 4'(c);
-      emitted = emit_grant_valid && emit_grant_index == 4'(c);
+  // Context state and data
+  // Contexts 8 to 15 run on the second lane clock, which opens with the first
+  // and only splits the lane's flops over two shift groups.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic       context_clk;
+    logic       picked;
+    logic       claimed;
+    logic       started;
+    logic       written;
+    logic       emitted;
+    logic [2:0] next_state;
 
-      if (reset) begin
-        state[c] <= FREE;
-        wake_pending[c] <= 1'b0;
-        error_pending[c] <= 1'b0;
-        recorded[c] <= 1'b0;
-      end else begin
-        // Miss handshake bits
-        if (picked) begin
-          wake_pending[c] <= 1'b0;
-          error_pending[c] <= 1'b0;
-          recorded[c] <= 1'b0;
-        end else begin
-          wake_pending[c] <= wake_pending[c] || wake[c];
-          error_pending[c] <= error_pending[c] || wake_error[c];
-          recorded[c] <= recorded[c] || miss_record[c];
+    // Registers of this context
+    logic [2:0]  state_reg;
+    logic        free_mask_reg;
+    logic        ready_mask_reg;
+    logic        sleep_mask_reg;
+    logic        emit_request_reg;
+    logic        end_mask_reg;
+    logic        wake_pending_reg;
+    logic        error_pending_reg;
+    logic        recorded_reg;
+    logic        waiter_clear_reg;
+    logic [31:0] read_id_reg;
+    logic [3:0]  word_reg;
+    logic [3:0]  offset_reg;
+    logic [31:0] lower_row_reg;
+    logic [31:0] upper_row_reg;
+    logic [1:0]  mismatches_reg;
+    logic [1:0]  mode_reg;
+    logic        current_valid_reg;
+    logic [63:0] current_data_reg;
+    logic [3:0]  current_index_reg;
+    logic [5:0]  position_fields_reg;
+    logic [31:0] top_lower_reg;
+    logic [31:0] top_upper_reg;
+    logic [3:0]  top_word_reg;
+    logic [3:0]  top_offset_reg;
+    logic [1:0]  top_mismatches_reg;
+    logic [7:0]  top_link_reg;
+    logic        top_link_valid_reg;
+    logic [3:0]  top_mask_reg;
+    logic        top_valid_reg;
+    logic        half_valid_reg;
+    logic        half_upper_reg;
+    logic [1:0]  half_slot_reg;
+    logic        truncated_reg;
+    logic        format_error_reg;
+    logic        memory_error_reg;
+
+    assign state[c] = state_reg;
+    assign free_mask[c] = free_mask_reg;
+    assign ready_mask[c] = ready_mask_reg;
+    assign sleep_mask[c] = sleep_mask_reg;
+    assign emit_request[c] = emit_request_reg;
+    assign end_mask[c] = end_mask_reg;
+    assign wake_pending[c] = wake_pending_reg;
+    assign error_pending[c] = error_pending_reg;
+    assign recorded[c] = recorded_reg;
+    assign waiter_clear[c] = waiter_clear_reg;
+    assign read_id[c] = read_id_reg;
+    assign word[c] = word_reg;
+    assign offset[c] = offset_reg;
+    assign lower_row[c] = lower_row_reg;
+    assign upper_row[c] = upper_row_reg;
+    assign mismatches[c] = mismatches_reg;
+    assign mode[c] = mode_reg;
+    assign current_valid[c] = current_valid_reg;
+    assign current_data[c] = current_data_reg;
+    assign current_index[c] = current_index_reg;
+    assign position_fields[c] = position_fields_reg;
+    assign top_lower[c] = top_lower_reg;
+    assign top_upper[c] = top_upper_reg;
+    assign top_word[c] = top_word_reg;
+    assign top_offset[c] = top_offset_reg;
+    assign top_mismatches[c] = top_mismatches_reg;
+    assign top_link[c] = top_link_reg;
+    assign top_link_valid[c] = top_link_valid_reg;
+    assign top_mask[c] = top_mask_reg;
+    assign top_valid[c] = top_valid_reg;
+    assign half_valid[c] = half_valid_reg;
+    assign half_upper[c] = half_upper_reg;
+    assign half_slot[c] = half_slot_reg;
+    assign truncated[c] = truncated_reg;
+    assign format_error[c] = format_error_reg;
+    assign memory_error[c] = memory_error_reg;
+
+    assign context_clk = (c < CONTEXTS / 2) ? clk : clk_aux;
+    assign picked = pick[c];
+    assign claimed = claim_valid && claim_ctx == 4'(c) && state[c] == FREE;
+    assign started = start_valid && start_ctx == 4'(c) && state[c] == LOADING;
+    assign written = s10_valid && s10_ctx == 4'(c);
+    assign emitted = emit_grant_valid && emit_grant[c];
+
+    // Next state
+    always_comb begin
+      next_state = state[c];
+      case (state[c])
+        FREE: begin
+          if (claim_valid && claim_ctx == 4'(c)) begin
+            next_state = LOADING;
+          end
         end
-
-        // State
-        case (state[c])
-          FREE: begin
-            if (claim_valid && claim_ctx == 4'(c)) begin
-              state[c] <= LOADING;
-            end
+        LOADING: begin
+          if (started) begin
+            next_state = READY;
+          end else if (fmt_valid && fmt_ctx == 4'(c)) begin
+            next_state = EMIT_END;
           end
-          LOADING: begin
-            if (start_valid && start_ctx == 4'(c)) begin
-              state[c] <= READY;
-            end else if (fmt_valid && fmt_ctx == 4'(c)) begin
-              state[c] <= EMIT_END;
-            end
+        end
+        READY: begin
+          if (picked) begin
+            next_state = BUSY;
           end
-          READY: begin
-            if (picked) begin
-              state[c] <= BUSY;
-            end
-          end
-          BUSY: begin
-            if (written) begin
-              if (s10_miss) begin
-                if (error_pending[c] || wake_error[c]) begin
-                  state[c] <= EMIT_END;
-                end else if ((recorded[c] || miss_record[c]) && !(wake_pending[c] || wake[c])) begin
-                  state[c] <= SLEEP;
-                end else begin
-                  state[c] <= READY;
-                end
-              end else if (s10_any) begin
-                state[c] <= s10_last_position ? EMIT_HIT : READY;
-              end else if (s10_fresh) begin
-                state[c] <= top_valid[c] ? READY : EMIT_END;
+        end
+        BUSY: begin
+          if (written) begin
+            if (s10_miss) begin
+              if (error_pending[c] || wake_error[c]) begin
+                next_state = EMIT_END;
+              end else if ((recorded[c] || miss_record[c]) && !(wake_pending[c] || wake[c])) begin
+                next_state = SLEEP;
               end else begin
-                state[c] <= top_link_valid[c] ? READY : EMIT_END;
+                next_state = READY;
               end
+            end else if (s10_any) begin
+              next_state = s10_last_position ? EMIT_HIT : READY;
+            end else if (s10_fresh) begin
+              next_state = top_valid[c] ? READY : EMIT_END;
+            end else begin
+              next_state = top_link_valid[c] ? READY : EMIT_END;
             end
           end
-          SLEEP: begin
-            if (wake_error[c]) begin
-              state[c] <= EMIT_END;
-            end else if (picked) begin
-              state[c] <= BUSY;
-            end else if (wake[c]) begin
-              state[c] <= READY;
-            end
+        end
+        SLEEP: begin
+          if (wake_error[c]) begin
+            next_state = EMIT_END;
+          end else if (picked) begin
+            next_state = BUSY;
+          end else if (wake[c]) begin
+            next_state = READY;
           end
-          EMIT_HIT: begin
-            if (emitted) begin
-              state[c] <= top_valid[c] ? READY : EMIT_END;
-            end
+        end
+        EMIT_HIT: begin
+          if (emitted) begin
+            next_state = top_valid[c] ? READY : EMIT_END;
           end
-          EMIT_END: begin
-            if (emitted) begin
-              state[c] <= (top_valid[c] && top_link_valid[c]) ? RECLAIM : FREE;
-            end
+        end
+        EMIT_END: begin
+          if (emitted) begin
+            next_state = (top_valid[c] && top_link_valid[c]) ? RECLAIM : FREE;
           end
-          default: begin
-            if (reclaim_done && reclaim_ctx == 4'(c)) begin
-              state[c] <= FREE;
-            end
+        end
+        default: begin
+          if (reclaim_done && reclaim_ctx == 4'(c)) begin
+            next_state = FREE;
           end
-        endcase
+        end
+      endcase
+    end
+
+    // State and its decoded flags
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        state_reg <= FREE;
+        free_mask_reg <= 1'b1;
+        ready_mask_reg <= 1'b0;
+        sleep_mask_reg <= 1'b0;
+        emit_request_reg <= 1'b0;
+        end_mask_reg <= 1'b0;
+      end else begin
+        state_reg <= next_state;
+        free_mask_reg <= next_state == FREE;
+        ready_mask_reg <= next_state == READY;
+        sleep_mask_reg <= next_state == SLEEP;
+        emit_request_reg <= next_state == EMIT_HIT || next_state == EMIT_END;
+        end_mask_reg <= next_state == EMIT_END;
       end
     end
-  end
 
-  // Context data
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      logic claimed;
-      logic started;
-      logic written;
-      logic emitted;
-      claimed = claim_valid && claim_ctx == 4'(c) && state[c] == FREE;
-      started = start_valid && start_ctx == 4'(c) && state[c] == LOADING;
-      written = s10_valid && s10_ctx == 4'(c);
-      emitted = emit_grant_valid && emit_grant_index == 4'(c);
+    // Miss handshake bits
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        wake_pending_reg <= 1'b0;
+        error_pending_reg <= 1'b0;
+        recorded_reg <= 1'b0;
+      end else if (picked) begin
+        wake_pending_reg <= 1'b0;
+        error_pending_reg <= 1'b0;
+        recorded_reg <= 1'b0;
+      end else begin
+        wake_pending_reg <= wake_pending[c] || wake[c];
+        error_pending_reg <= error_pending[c] || wake_error[c];
+        recorded_reg <= recorded[c] || miss_record[c];
+      end
+    end
 
+    // A wake already on its way from an older read's table entry may still
+    // land after the clear, while the context is free or loading, and the
+    // pending bits it sets are dropped at the first pick.
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        waiter_clear_reg <= 1'b0;
+      end else begin
+        waiter_clear_reg <= claimed || (next_state == FREE && state[c] != FREE);
+      end
+    end
+
+    // Context data
+    always_ff @(posedge context_clk) begin
       // Read identity and start position
       if (claimed) begin
-        read_id[c] <= claim_id;
+        read_id_reg <= claim_id;
       end
       if (claimed) begin
-        word[c] <= claim_word;
-        offset[c] <= claim_offset[3:0];
+        word_reg <= claim_word;
+        offset_reg <= claim_offset[3:0];
       end else if (written && !s10_miss && s10_any && !s10_last_position) begin
-        word[c] <= s10_child_word;
-        offset[c] <= s10_child_offset;
+        word_reg <= s10_child_word;
+        offset_reg <= s10_child_offset;
       end
 
       // Child interval, which is also the hit interval at position 0
       if (written && !s10_miss && s10_any) begin
-        lower_row[c] <= s10_child_lower;
-        upper_row[c] <= s10_child_upper;
-        mismatches[c] <= s10_child_mismatches;
+        lower_row_reg <= s10_child_lower;
+        upper_row_reg <= s10_child_upper;
+        mismatches_reg <= s10_child_mismatches;
       end
 
       // Mode of the next step
       if (started) begin
-        mode[c] <= START;
+        mode_reg <= START;
       end else if (written && !s10_miss) begin
-        mode[c] <= s10_any ? FRESH : RERANK;
+        mode_reg <= s10_any ? FRESH : RERANK;
       end else if (emitted) begin
-        mode[c] <= RERANK;
+        mode_reg <= RERANK;
       end
 
       // Current read-store word
       if (claimed) begin
-        current_valid[c] <= 1'b0;
+        current_valid_reg <= 1'b0;
       end else if (s3_valid && s3_read && s3_ctx == 4'(c)) begin
-        current_valid[c] <= 1'b1;
+        current_valid_reg <= 1'b1;
       end
       if (s3_valid && s3_read && s3_ctx == 4'(c)) begin
-        current_data[c] <= store_rdata;
-        current_index[c] <= s3_word;
+        current_data_reg <= store_rdata;
+        current_index_reg <= s3_word;
       end
       if (s3_valid && s3_ctx == 4'(c)) begin
-        position_fields[c] <= {s3_bound, s3_fields};
+        position_fields_reg <= {s3_bound, s3_fields};
       end
 
       // Top stack entry
       if (written && !s10_miss && (s10_push || s10_refill)) begin
-        top_lower[c] <= new_top_lower;
-        top_upper[c] <= new_top_upper;
-        top_word[c] <= new_top_word;
-        top_offset[c] <= new_top_offset;
-        top_mismatches[c] <= new_top_mismatches;
-        top_link[c] <= new_top_link;
-        top_link_valid[c] <= new_top_link_valid;
+        top_lower_reg <= new_top_lower;
+        top_upper_reg <= new_top_upper;
+        top_word_reg <= new_top_word;
+        top_offset_reg <= new_top_offset;
+        top_mismatches_reg <= new_top_mismatches;
+        top_link_reg <= new_top_link;
+        top_link_valid_reg <= new_top_link_valid;
       end
       if (written && !s10_miss && (s10_push || s10_refill || s10_mask_update)) begin
-        top_mask[c] <= new_top_mask;
+        top_mask_reg <= new_top_mask;
       end
       if (claimed) begin
-        top_valid[c] <= 1'b0;
+        top_valid_reg <= 1'b0;
       end else if (written && !s10_miss && s10_push) begin
-        top_valid[c] <= 1'b1;
+        top_valid_reg <= 1'b1;
       end else if (written && !s10_miss && s10_remove && !s10_refill) begin
-        top_valid[c] <= 1'b0;
+        top_valid_reg <= 1'b0;
       end else if (emitted && state[c] == EMIT_END) begin
-        top_valid[c] <= 1'b0;
+        top_valid_reg <= 1'b0;
       end
 
       // Half result of a step that hit one block and missed the other
       if (claimed) begin
-        half_valid[c] <= 1'b0;
+        half_valid_reg <= 1'b0;
       end else if (keep_half && s9_ctx == 4'(c)) begin
-        half_valid[c] <= 1'b1;
+        half_valid_reg <= 1'b1;
       end else if (written && !s10_miss) begin
-        half_valid[c] <= 1'b0;
+        half_valid_reg <= 1'b0;
       end else if (emitted && state[c] == EMIT_END) begin
-        half_valid[c] <= 1'b0;
+        half_valid_reg <= 1'b0;
       end
       if (keep_half && s9_ctx == 4'(c)) begin
-        half_upper[c] <= s9_keep_upper;
-        half_slot[c] <= free_slot;
+        half_upper_reg <= s9_keep_upper;
+        half_slot_reg <= free_slot;
       end
 
       // End record flags
       if (claimed) begin
-        truncated[c] <= 1'b0;
+        truncated_reg <= 1'b0;
       end else if (written && !s10_miss && s10_truncate) begin
-        truncated[c] <= 1'b1;
+        truncated_reg <= 1'b1;
       end
       if (claimed) begin
-        format_error[c] <= 1'b0;
+        format_error_reg <= 1'b0;
       end else if (fmt_valid && fmt_ctx == 4'(c) && state[c] == LOADING) begin
-        format_error[c] <= 1'b1;
+        format_error_reg <= 1'b1;
       end
       if (claimed) begin
-        memory_error[c] <= 1'b0;
+        memory_error_reg <= 1'b0;
       end else if (written && s10_miss && (error_pending[c] || wake_error[c])) begin
-        memory_error[c] <= 1'b1;
+        memory_error_reg <= 1'b1;
       end else if (state[c] == SLEEP && wake_error[c]) begin
-        memory_error[c] <= 1'b1;
+        memory_error_reg <= 1'b1;
       end
     end
   end
@@ -1260,7 +1400,7 @@ module rank_lane #(
   assign lane_busy = any_live || queue_busy;
 
   // Returns arrive in grant order
-  ret_order: assert property (@(posedge clk) disable iff (reset)
+  ret_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ret_any |-> (delay_valid[LAST] && ret_ctx == d8_ctx));
 
 endmodule

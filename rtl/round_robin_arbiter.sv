@@ -52,16 +52,11 @@ module round_robin_arbiter #(
   end
 
   // Pointer update
+  // The requests below a bit of the chosen vector are exactly the grants
+  // below it, so the prefix already formed gives the new pointer.
   logic [WIDTH-1:0] above_grant;
 
-  always_comb begin
-    logic granted;
-    granted = 1'b0;
-    for (int i = 0; i < WIDTH; i++) begin
-      above_grant[i] = granted;
-      granted = granted | grant[i];
-    end
-  end
+  assign above_grant = (|upper_request) ? upper_seen : lower_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
