@@ -1,0 +1,113 @@
+# Sign-off configuration of aln_engine
+
+include = ["signoff/aln_engine.limits.toml", "signoff/aln_engine.power.toml"]
+design = "design.json"
+
+# a flat block of about 80,000 cells and 20 macros
+patience = 3
+
+[files]
+synth = "build/flow/synth/aln_engine.v"
+def = "build/flow/final/aln_engine.def"
+gds = "build/flow/final/aln_engine.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[timing]
+max_slew_ns = 0.2
+max_delay_ns = 0.833
+
+# drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# in shift the tester drives and strobes every pin on test_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+optional = true
+
+# scan ports outside shift, idle on clk
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# south edge status outputs on clk
+[[timing.port]]
+name = ["cfg_phase", "mbist_done", "mbist_fail"]
+modes = ["func", "capture", "mbist"]
+output_pct = [0, 50]
+
+# scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, so functional mode holds scan_en low"
+
+# both resets enter through their own two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins; rst_n is synchronized on the core clock, cfg_rst_n on the core clock and on cfg_clk"
+
+# test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode feeds the raw resets to the logic, and the tester holds them still around shift and capture pulses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "outside pin, synchronized on the core clock"
+
+# each side of the glitch-free root mux reads the other side's enable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_root_mux.clk_sync_second*", "u_clocks.u_root_mux.test_sync_second*"]
+gated_by = ["test_mode", "scan_en"]
+reason = "interlock of the root clock mux between clk and test_clk, each side on two falling-edge stages"
+
+# constant fields of the index read master and single-beat result records
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axis_tlast"]
+reason = "ARLEN 0, ARSIZE 32 bytes and ARBURST INCR are fixed, and every result record is one beat"
+
+[power]
+workload = "test=workload,seed=1"
