@@ -139,6 +139,8 @@ module aln_engine #(
   logic [LANES*104-1:0]  req_block0;
   logic [LANES*4-1:0]    req_need1;
   logic [LANES*104-1:0]  req_block1;
+  logic [LANES*32-1:0]   req_banks;
+  logic [LANES*4-1:0]    req_pair;
   logic [LANES*4-1:0]    req_grant;
   logic [LANES*2-1:0]    ret_valid;
   logic [LANES*4-1:0]    ret_ctx;
@@ -360,6 +362,8 @@ module aln_engine #(
       .req_block0        (req_block0[104*g +: 104]),
       .req_need1         (req_need1[4*g +: 4]),
       .req_block1        (req_block1[104*g +: 104]),
+      .req_banks         (req_banks[32*g +: 32]),
+      .req_pair          (req_pair[4*g +: 4]),
       .req_grant         (req_grant[4*g +: 4]),
       .ret_valid         (ret_valid[2*g +: 2]),
       .ret_ctx           (ret_ctx[4*g +: 4]),
@@ -411,6 +415,8 @@ module aln_engine #(
     .req_block0     (req_block0),
     .req_need1      (req_need1),
     .req_block1     (req_block1),
+    .req_banks      (req_banks),
+    .req_pair       (req_pair),
     .req_grant      (req_grant),
     .ret_valid      (ret_valid),
     .ret_ctx        (ret_ctx),

@@ -1,11 +1,10 @@
 // The crossbar takes the requests of every lane to the eight cache banks and
 // brings the 256-bit blocks back to the lane channels. Each lane offers all
-// slots of its request buffer. A slot is granted whole, in the cycle it is
-// presented, when it wins every bank it needs, and each lane takes its oldest
-// winning slot. The set and tag reach the banks in the next cycle through a
-// one-hot mux from copies of the slots. Returns pass two register stages, a
-// one-hot AND-OR per lane channel in the middle of the bank block and a plain
-// copy at the lane inputs.
+// slots of its request buffer, and in every cycle the lanes in turn take
+// their oldest slot whose banks no fill, pair or earlier lane holds. The set
+// and tag reach the banks in the next cycle through a one-hot mux from copies
+// of the slots. Returns pass two register stages, a one-hot AND-OR per lane
+// channel in the middle of the bank block and a plain copy at the lane inputs.
 
 module cache_xbar #(
   parameter int LANES = 4
@@ -19,6 +18,8 @@ module cache_xbar #(
   input  logic [LANES*104-1:0] req_block0,
   input  logic [LANES*4-1:0]   req_need1,
   input  logic [LANES*104-1:0] req_block1,
+  input  logic [LANES*32-1:0]  req_banks,
+  input  logic [LANES*4-1:0]   req_pair,
   output logic [LANES*4-1:0]   req_grant,
 
   output logic [LANES*2-1:0]   ret_valid,
@@ -66,14 +67,8 @@ module cache_xbar #(
       tag0[request] = req_block0[request*26+11 +: 15];
       tag1[request] = req_block1[request*26+11 +: 15];
       context_id[request] = req_ctx[request*4 +: 4];
-      bank_mask[request] = '0;
-      if (req_need0[request]) begin
-        bank_mask[request][bank0[request]] = 1'b1;
-      end
-      if (req_need1[request]) begin
-        bank_mask[request][bank1[request]] = 1'b1;
-      end
-      pair[request] = req_need0[request] && req_need1[request] && bank0[request] == bank1[request];
+      bank_mask[request] = req_banks[request*BANKS +: BANKS];
+      pair[request] = req_pair[request];
     end
   end
 
@@ -113,52 +108,30 @@ module cache_xbar #(
   // A slot competes only when no fill or pair holds a bank it needs and its
   // lane is not receiving the second half of a pair.
   logic [REQUESTS-1:0] eligible;
-  logic [BANKS-1:0]    wants [REQUESTS];
-  logic [BANKS-1:0]    lane_wants [LANES];
-  logic [BANKS-1:0]    older_wants [REQUESTS];
 
   always_comb begin
     for (int request = 0; request < REQUESTS; request++) begin
-      eligible[request] = req_valid[request] && !second_valid[request/SLOTS] && !bank_blocked;
-      if (req_need0[request] && busy_single[bank0[request]]) begin
-        eligible[request] = 1'b0;
-      end
-      if (req_need1[request] && busy_single[bank1[request]]) begin
-        eligible[request] = 1'b0;
-      end
-      if (pair[request] && busy_pair[bank0[request]]) begin
-        eligible[request] = 1'b0;
-      end
-      wants[request] = eligible[request] ? bank_mask[request] : '0;
+      logic [BANKS-1:0] busy;
+      busy = pair[request] ? busy_pair : busy_single;
+      eligible[request] = req_valid[request] && !second_valid[request/SLOTS] && !bank_blocked && !(|(bank_mask[request] & busy));
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [BANKS-1:0] seen;
-      seen = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        older_wants[lane*SLOTS+slot] = seen;
-        seen = seen | wants[lane*SLOTS+slot];
+  end
+
+  // Bank conflicts between slots of different lanes
+  logic [REQUESTS-1:0] conflict [REQUESTS];
+
+  always_comb begin
+    for (int request = 0; request < REQUESTS; request++) begin
+      for (int other = 0; other < REQUESTS; other++) begin
+        conflict[request][other] = |(bank_mask[request] & bank_mask[other]);
       end
-      lane_wants[lane] = seen;
     end
   end
 
   // Lane rotation
   // The first lane in the rotation moves on by one every cycle, common to all
-  // banks, and within a lane the older slot comes first.
-  logic [1:0]       rotation;
-  logic [LANES-1:0] lane_before [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        int lane_rank;
-        int other_rank;
-        lane_rank = (lane + LANES - int'(rotation)) % LANES;
-        other_rank = (other + LANES - int'(rotation)) % LANES;
-        lane_before[lane][other] = other_rank < lane_rank;
-      end
-    end
-  end
+  // banks.
+  logic [1:0] rotation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -170,28 +143,62 @@ module cache_xbar #(
     end
   end
 
-  // Bank winners and whole-slot grant
-  logic [BANKS-1:0]    beaten [REQUESTS];
-  logic [REQUESTS-1:0] winner;
+  // Greedy grant
+  // Lanes are served in the rotating order, each taking its oldest eligible
+  // slot that needs no bank granted to an earlier lane. We build the grant
+  // for every rotation in parallel and pick one by the rotation register, so
+  // the chain from one lane to the next is a single conflict check.
+  logic [REQUESTS-1:0] order_grant [LANES];
 
   always_comb begin
-    for (int request = 0; request < REQUESTS; request++) begin
-      beaten[request] = older_wants[request];
-      for (int other = 0; other < LANES; other++) begin
-        if (lane_before[request/SLOTS][other]) begin
-          beaten[request] = beaten[request] | lane_wants[other];
+    for (int first = 0; first < LANES; first++) begin
+      order_grant[first] = '0;
+      for (int position = 0; position < LANES; position++) begin
+        int  lane;
+        logic older_free;
+        lane = (first + position) % LANES;
+        older_free = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic free;
+          free = eligible[lane*SLOTS+slot];
+          for (int other = 0; other < REQUESTS; other++) begin
+            if (other / SLOTS != lane && ((other / SLOTS + LANES - first) % LANES) < position) begin
+              free = free && !(order_grant[first][other] && conflict[lane*SLOTS+slot][other]);
+            end
+          end
+          order_grant[first][lane*SLOTS+slot] = free && !older_free;
+          older_free = older_free | free;
         end
       end
-      winner[request] = eligible[request] && !(|(bank_mask[request] & beaten[request]));
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic older_winner;
-      older_winner = 1'b0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        req_grant[lane*SLOTS+slot] = winner[lane*SLOTS+slot] && !older_winner;
-        older_winner = older_winner | winner[lane*SLOTS+slot];
+  end
+
+  always_comb begin
+    req_grant = order_grant[0];
+    for (int first = 1; first < LANES; first++) begin
+      if (rotation == 2'(first)) begin
+        req_grant = order_grant[first];
       end
     end
+  end
+
+  // Slot bank vectors follow the slot fields
+  for (genvar request = 0; request < REQUESTS; request++) begin : g_request_check
+    logic [BANKS-1:0] decoded;
+
+    always_comb begin
+      decoded = '0;
+      if (req_need0[request]) begin
+        decoded[bank0[request]] = 1'b1;
+      end
+      if (req_need1[request]) begin
+        decoded[bank1[request]] = 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      req_valid[request] |-> (bank_mask[request] == decoded
+        && pair[request] == (req_need0[request] && req_need1[request] && bank0[request] == bank1[request])));
   end
 
   // Pair seconds
@@ -211,13 +218,32 @@ module cache_xbar #(
     end
   end
 
+  // The second half is loaded as an AND-OR of the granted pair in every cycle
+  // but the one that sends it, so the late grant reaches a data input and not
+  // a clock gate enable. The bank mux reads it one cycle later.
   always_ff @(posedge clk) begin
-    for (int request = 0; request < REQUESTS; request++) begin
-      if (req_grant[request] && pair[request]) begin
-        second_bank[request/SLOTS] <= bank1[request];
-        second_set[request/SLOTS] <= set1[request];
-        second_tag[request/SLOTS] <= tag1[request];
-        second_ctx[request/SLOTS] <= context_id[request];
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0]  bank;
+      logic [7:0]  set;
+      logic [14:0] tag;
+      logic [3:0]  context_out;
+      bank = '0;
+      set = '0;
+      tag = '0;
+      context_out = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic take;
+        take = req_grant[lane*SLOTS+slot] && pair[lane*SLOTS+slot];
+        bank = bank | ({3{take}} & bank1[lane*SLOTS+slot]);
+        set = set | ({8{take}} & set1[lane*SLOTS+slot]);
+        tag = tag | ({15{take}} & tag1[lane*SLOTS+slot]);
+        context_out = context_out | ({4{take}} & context_id[lane*SLOTS+slot]);
+      end
+      if (!second_valid[lane]) begin
+        second_bank[lane] <= bank;
+        second_set[lane] <= set;
+        second_tag[lane] <= tag;
+        second_ctx[lane] <= context_out;
       end
     end
   end

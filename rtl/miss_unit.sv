@@ -127,7 +127,7 @@ module miss_unit #(
     allocate = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       match[entry] = entry_valid[entry] && entry_block[entry] == taken_block;
-      free[entry] = !entry_valid[entry] && !outstanding[entry] && !(m_axi_arvalid && m_axi_arid == 3'(entry));
+      free[entry] = !entry_valid[entry] && !outstanding[entry] && !(ar_pending && ar_pending_id == 3'(entry));
       if (match[entry]) begin
         merge_entry = 3'(entry);
       end
@@ -146,6 +146,9 @@ module miss_unit #(
   end
 
   // AR issue
+  // The port flops drive nothing else, and the logic inside reads copies.
+  logic               ar_pending;
+  logic [2:0]         ar_pending_id;
   logic [ENTRIES-1:0] candidate;
   logic               issue;
   logic [2:0]         issue_entry;
@@ -158,25 +161,30 @@ module miss_unit #(
         issue_entry = 3'(entry);
       end
     end
-    issue = !reset && |candidate && (!m_axi_arvalid || m_axi_arready);
+    issue = !reset && |candidate && (!ar_pending || m_axi_arready);
   end
 
   always_ff @(posedge clk) begin
     if (persist_reset) begin
       m_axi_arvalid <= 1'b0;
+      ar_pending <= 1'b0;
     end else if (issue) begin
       m_axi_arvalid <= 1'b1;
+      ar_pending <= 1'b1;
     end else if (m_axi_arready) begin
       m_axi_arvalid <= 1'b0;
+      ar_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (persist_reset) begin
       m_axi_arid <= '0;
+      ar_pending_id <= '0;
       m_axi_araddr <= '0;
     end else if (issue) begin
       m_axi_arid <= issue_entry;
+      ar_pending_id <= issue_entry;
       m_axi_araddr <= {cfg_index_base[39:5] + 35'(entry_block[issue_entry]), 5'd0};
     end
   end
@@ -189,7 +197,7 @@ module miss_unit #(
     if (reset) begin
       fill_issued <= 1'b0;
     end else begin
-      fill_issued <= m_axi_arvalid && m_axi_arready;
+      fill_issued <= ar_pending && m_axi_arready;
     end
   end
 
@@ -199,12 +207,12 @@ module miss_unit #(
   logic         response_slave_error;
   logic         response_last;
   logic         response_release;
-  logic         ready;
+  logic         response_ready;
 
   always_ff @(posedge clk) begin
     if (persist_reset) begin
       response_valid <= 1'b0;
-    end else if (m_axi_rvalid && ready) begin
+    end else if (m_axi_rvalid && response_ready) begin
       response_valid <= 1'b1;
     end else if (response_release) begin
       response_valid <= 1'b0;
@@ -212,7 +220,7 @@ module miss_unit #(
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid && ready) begin
+    if (m_axi_rvalid && response_ready) begin
       response_id <= m_axi_rid;
       response_slave_error <= m_axi_rresp[1];
       response_last <= m_axi_rlast;
@@ -225,13 +233,13 @@ module miss_unit #(
   // reset by one cycle, so ready is low in every cycle of the reset.
   always_ff @(posedge clk) begin
     if (reset_early) begin
-      ready <= 1'b0;
+      m_axi_rready <= 1'b0;
+      response_ready <= 1'b0;
     end else begin
-      ready <= !ready && (!response_valid || response_release);
+      m_axi_rready <= !response_ready && (!response_valid || response_release);
+      response_ready <= !response_ready && (!response_valid || response_release);
     end
   end
-
-  assign m_axi_rready = ready;
 
   // Response decode
   fill_state_t fill_state;
@@ -358,8 +366,8 @@ module miss_unit #(
 
   always_comb begin
     request_bit = '0;
-    if (m_axi_arvalid) begin
-      request_bit[m_axi_arid] = 1'b1;
+    if (ar_pending) begin
+      request_bit[ar_pending_id] = 1'b1;
     end
     accept_bit = request_bit & {ENTRIES{m_axi_arready}};
     response_bit = '0;
@@ -381,7 +389,7 @@ module miss_unit #(
     end
   end
 
-  assign reads_outstanding = |outstanding || m_axi_arvalid;
+  assign reads_outstanding = |outstanding || ar_pending;
 
   // Lane pulses
   logic [WAITERS-1:0] merge_bits [ENTRIES];

@@ -48,6 +48,8 @@ module rank_lane #(
   output logic [103:0] req_block0,
   output logic [3:0]   req_need1,
   output logic [103:0] req_block1,
+  output logic [31:0]  req_banks,
+  output logic [3:0]   req_pair,
   input  logic [3:0]   req_grant,
 
   // Returns from the crossbar
@@ -262,6 +264,22 @@ module rank_lane #(
   assign s2_need0 = !s2_lower_zero && !s2_held_lower;
   assign s2_need1 = !s2_held_upper && !(s2_need0 && s2_same_block);
 
+  // Banks of the step, one-hot, for the crossbar's arbitration
+  logic [7:0] s2_banks;
+  logic       s2_pair;
+
+  always_comb begin
+    s2_banks = '0;
+    if (s2_need0) begin
+      s2_banks[s2_lower[8:6]] = 1'b1;
+    end
+    if (s2_need1) begin
+      s2_banks[s2_upper[8:6]] = 1'b1;
+    end
+  end
+
+  assign s2_pair = s2_need0 && s2_need1 && s2_lower[8:6] == s2_upper[8:6];
+
   // Request buffer entry: request fields, then what the rank cycles need
   localparam int REQUEST_WIDTH = 77;
 
@@ -290,6 +308,8 @@ module rank_lane #(
   localparam int SLOTS = 4;
 
   logic [REQUEST_WIDTH-1:0] request [SLOTS];
+  logic [7:0]               request_banks [SLOTS];
+  logic                     request_pair [SLOTS];
   logic [SLOTS-1:0]         request_taken;
   logic [SLOTS-1:0]         request_shift;
   logic [SLOTS-1:0]         shifted_valid;
@@ -326,8 +346,12 @@ module rank_lane #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (push_slot[slot]) begin
         request[slot] <= s2_request;
+        request_banks[slot] <= s2_banks;
+        request_pair[slot] <= s2_pair;
       end else if (request_shift[slot] && slot < SLOTS - 1) begin
         request[slot] <= request[(slot < SLOTS - 1) ? slot + 1 : slot];
+        request_banks[slot] <= request_banks[(slot < SLOTS - 1) ? slot + 1 : slot];
+        request_pair[slot] <= request_pair[(slot < SLOTS - 1) ? slot + 1 : slot];
       end
     end
   end
@@ -339,6 +363,8 @@ module rank_lane #(
       req_block0[26*slot +: 26] = request[slot][30:5];
       req_need1[slot] = request[slot][31];
       req_block1[26*slot +: 26] = request[slot][57:32];
+      req_banks[8*slot +: 8] = request_banks[slot];
+      req_pair[slot] = request_pair[slot];
     end
   end
 
@@ -449,6 +475,19 @@ module rank_lane #(
     end
   end
 
+  // The upper rank unit takes channel 1 exactly when the step needs the block
+  // of l on its own, so we keep copies of that bit beside the last stage and
+  // the wide select starts from local flops instead of the return valid.
+  localparam int SELECT_COPIES = 8;
+
+  logic [SELECT_COPIES-1:0] upper_select;
+
+  always_ff @(posedge clk) begin
+    if (delay_valid[LAST-1] && !ret_pair_first) begin
+      upper_select <= {SELECT_COPIES{delay_info[LAST-1][5]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (granted) begin
       delay_info[0] <= granted_info;
@@ -502,7 +541,11 @@ module rank_lane #(
   assign ret_any = |ret_valid;
   assign ret_last = ret_any && !ret_pair_first;
   assign upper_load = ret_last;
-  assign upper_block = ret_valid[1] ? ret_data1 : ret_data0;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      upper_block[bit_index] = upper_select[bit_index / (256 / SELECT_COPIES)] ? ret_data1[bit_index] : ret_data0[bit_index];
+    end
+  end
   assign step_hit0 = ret_valid[0] ? ret_hit[0] : saved_hit0;
 
   rank_unit u_rank_lower (
@@ -1053,15 +1096,38 @@ module rank_lane #(
   end
 
   // Start position of a read of length L: word and offset of L-1
-  logic [7:0]  claim_last;
-  logic [15:0] claim_scaled;
-  logic [3:0]  claim_word;
-  logic [7:0]  claim_offset;
+  // The length is registered at the claim and the position a cycle later, and
+  // the context takes it in the cycle after that. A start must come at least
+  // two cycles after its claim, which the loader's store writes ensure.
+  logic [7:0] claim_held_length;
+  logic [3:0] start_word;
+  logic [3:0] start_offset;
+  logic [3:0] claim_word;
+  logic [3:0] claim_offset;
 
-  assign claim_last = claim_length - 8'd1;
-  assign claim_scaled = 16'(claim_last) * 16'd205;
-  assign claim_word = claim_scaled[14:11];
-  assign claim_offset = claim_last - 8'(claim_word) * 8'd10;
+  always_ff @(posedge clk) begin
+    if (claim_valid) begin
+      claim_held_length <= claim_length;
+    end
+  end
+
+  // Word w holds the position when L > 10w and L <= 10w + 10. The offset
+  // L - 1 - 10w needs only the low four bits of L.
+  always_comb begin
+    start_word = '0;
+    start_offset = '0;
+    for (int w = 0; w < 15; w++) begin
+      logic in_word;
+      in_word = claim_held_length > 8'(10 * w) && claim_held_length <= 8'(10 * w + 10);
+      start_word = start_word | ({4{in_word}} & 4'(w));
+      start_offset = start_offset | ({4{in_word}} & (claim_held_length[3:0] - 4'(10 * w + 1)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claim_word <= start_word;
+    claim_offset <= start_offset;
+  end
 
   // Half table write
   logic keep_half;
@@ -1083,6 +1149,8 @@ module rank_lane #(
     logic       context_clk;
     logic       picked;
     logic       claimed;
+    logic       claim_first;
+    logic       claim_second;
     logic       started;
     logic       written;
     logic       emitted;
@@ -1256,6 +1324,20 @@ module rank_lane #(
       end
     end
 
+    // Start position load, two cycles behind the claim
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        claim_first <= 1'b0;
+        claim_second <= 1'b0;
+      end else begin
+        claim_first <= claimed;
+        claim_second <= claim_first;
+      end
+    end
+
+    start_after_position: assert property (@(posedge context_clk) disable iff (reset !== 1'b0)
+      started |-> !claim_first);
+
     // Miss handshake bits
     always_ff @(posedge context_clk) begin
       if (reset) begin
@@ -1290,9 +1372,9 @@ module rank_lane #(
       if (claimed) begin
         read_id_reg <= claim_id;
       end
-      if (claimed) begin
+      if (claim_second) begin
         word_reg <= claim_word;
-        offset_reg <= claim_offset[3:0];
+        offset_reg <= claim_offset;
       end else if (written && !s10_miss && s10_any && !s10_last_position) begin
         word_reg <= s10_child_word;
         offset_reg <= s10_child_offset;

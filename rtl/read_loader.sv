@@ -58,6 +58,7 @@ module read_loader #(
   logic [127:0]         beat_data;
   logic                 beat_last;
   logic                 beat_first;
+  logic                 take_ready;
   logic                 beat_take;
   logic                 beat_consume;
   logic                 beat_valid_next;
@@ -98,7 +99,7 @@ module read_loader #(
   // A beat taken at the port is held here until the parser consumes it. The
   // in-packet flag follows tlast at the port and survives a core reset, so
   // the rest of a packet cut by the reset is recognised and dropped.
-  assign beat_take = s_axis_tvalid && s_axis_tready;
+  assign beat_take = s_axis_tvalid && take_ready;
   assign beat_valid_next = beat_take || (beat_valid && !beat_consume);
 
   always_ff @(posedge clk) begin
@@ -125,11 +126,14 @@ module read_loader #(
     end
   end
 
+  // The port flop drives nothing else, and the logic inside reads a copy.
   always_ff @(posedge clk) begin
     if (reset || reset_early) begin
       s_axis_tready <= 1'b0;
+      take_ready <= 1'b0;
     end else begin
       s_axis_tready <= !beat_valid_next && (accept_new || (beat_take ? !s_axis_tlast : in_packet));
+      take_ready <= !beat_valid_next && (accept_new || (beat_take ? !s_axis_tlast : in_packet));
     end
   end
 

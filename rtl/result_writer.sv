@@ -34,6 +34,8 @@ module result_writer #(
   logic [127:0]         hold_data;
   logic                 output_free;
   logic                 output_load;
+  logic                 output_valid;
+  logic                 output_end;
   logic                 sent;
   logic                 sent_end;
 
@@ -68,7 +70,7 @@ module result_writer #(
     end
   end
 
-  assign output_free = !m_axis_tvalid || m_axis_tready;
+  assign output_free = !output_valid || m_axis_tready;
   assign output_load = hold_valid && output_free;
   assign hold_valid_next = transfer || (hold_valid && !output_load);
 
@@ -103,20 +105,25 @@ module result_writer #(
 
   // Output register
   // Valid and data survive a core reset alone, so a record on the port
-  // completes its handshake.
+  // completes its handshake. The port flops drive nothing else, and the
+  // logic inside reads copies.
   always_ff @(posedge clk) begin
     if (persist_reset) begin
       m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (output_load) begin
       m_axis_tvalid <= 1'b1;
+      output_valid <= 1'b1;
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load) begin
       m_axis_tdata <= hold_data;
+      output_end <= hold_data[127];
     end
   end
 
@@ -127,9 +134,9 @@ module result_writer #(
     if (reset) begin
       sent <= 1'b0;
     end else begin
-      sent <= m_axis_tvalid && m_axis_tready;
+      sent <= output_valid && m_axis_tready;
     end
-    sent_end <= m_axis_tdata[127];
+    sent_end <= output_end;
   end
 
   assign hit_sent = sent && !sent_end;
