@@ -1,0 +1,1400 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of aln_engine
+module aln_engine_tb;
+
+  // register offsets
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] SEARCH = 12'h008;
+  localparam logic [11:0] SENTINEL_ROW = 12'h00C;
+  localparam logic [11:0] LAST_ROW = 12'h010;
+  localparam logic [11:0] INDEX_BASE_LO = 12'h014;
+  localparam logic [11:0] INDEX_BASE_HI = 12'h018;
+  localparam logic [11:0] COUNT_A = 12'h020;
+  localparam logic [11:0] READS_DONE = 12'h040;
+  localparam logic [11:0] HITS = 12'h044;
+  localparam logic [11:0] STEPS = 12'h048;
+  localparam logic [11:0] FILLS = 12'h04C;
+  localparam logic [11:0] COUNTER_CLEAR = 12'h050;
+  localparam logic [11:0] MBIST_RESULT = 12'h060;
+  localparam logic [11:0] MBIST_FAIL_MAP = 12'h064;
+  localparam logic [11:0] IDENT = 12'h0FC;
+  localparam logic [31:0] IDENT_VALUE = 32'h414C_4E01;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // read kinds of the case files
+  localparam int KIND_NORMAL = 0;
+  localparam int KIND_FORMAT = 1;
+  localparam int KIND_ERROR = 2;
+  localparam int KIND_MAYBE_ERROR = 3;
+  localparam int KIND_MAYBE_TRUNCATED = 4;
+
+  // cycles for a reset to reach the port registers
+  localparam int CORE_RESET_LAG = 8;
+  localparam int CFG_RESET_LAG = 12;
+
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_READS = 1024;
+  localparam int MAX_HITS = 8192;
+  localparam int MAX_BATCHES = 8;
+
+  // clocks and static inputs
+  real         period_ns = 0.833;
+  logic        clk = 0;
+  logic        test_clk = 0;
+  logic        rst_n = 0;
+  logic        cfg_rst_n = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic        mbist_mode = 0;
+  logic        mbist_start = 0;
+
+  // design ports
+  logic         cfg_phase;
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tvalid = 0;
+  logic         s_axis_tready;
+  logic         s_axis_tlast = 0;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 0;
+  logic         m_axis_tlast;
+  logic [39:0]  m_axi_araddr;
+  logic [2:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [2:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [11:0]  s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 0;
+  logic [11:0]  s_axil_araddr = '0;
+  logic         s_axil_arvalid = 0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 0;
+  logic [15:0]  scan_out;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  aln_engine dut (
+    .clk            (clk),
+    .test_clk       (test_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_phase      (cfg_phase),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_mode     (mbist_mode),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
+  );
+
+  logic checking = 0;
+  int   memory_violations;
+
+  axi_index_memory memory (
+    .clk        (clk),
+    .checking   (checking && (rst_n || cfg_rst_n)),
+    .araddr     (m_axi_araddr),
+    .arid       (m_axi_arid),
+    .arlen      (m_axi_arlen),
+    .arsize     (m_axi_arsize),
+    .arburst    (m_axi_arburst),
+    .arvalid    (m_axi_arvalid),
+    .arready    (m_axi_arready),
+    .rdata      (m_axi_rdata),
+    .rid        (m_axi_rid),
+    .rresp      (m_axi_rresp),
+    .rlast      (m_axi_rlast),
+    .rvalid     (m_axi_rvalid),
+    .rready     (m_axi_rready),
+    .violations (memory_violations)
+  );
+
+  // case files
+  logic [131:0] beats [0:MAX_BEATS-1];
+  logic [127:0] reads [0:MAX_READS-1];
+  logic [71:0]  hits [0:MAX_HITS-1];
+  logic [127:0] batches [0:MAX_BATCHES-1];
+  logic [35:0]  errors [0:15];
+  logic [31:0]  meta [0:7];
+  logic [31:0]  small_config [0:7];
+  logic [31:0]  large_config [0:7];
+  int           beat_count = 0;
+  int           read_count = 0;
+  int           batch_count = 0;
+  int           error_count = 0;
+  int           beat_read [0:MAX_BEATS-1];
+  bit           beat_first [0:MAX_BEATS-1];
+
+  // run settings
+  string test_name = "search";
+  int    seed = 1;
+  int    lanes = 2;
+  int    failures = 0;
+  longint cycle = 0;
+  longint idle_cycles = 0;
+  int    progress_limit = 60000;
+  longint cycle_limit = 400000;
+
+  // read scoreboard
+  bit header_accepted [0:MAX_READS-1];
+  bit packet_done [0:MAX_READS-1];
+  bit ended [0:MAX_READS-1];
+  bit excused [0:MAX_READS-1];
+  bit cut [0:MAX_READS-1];
+  bit skipped [0:MAX_READS-1];
+  int hit_pointer [0:MAX_READS-1];
+  int open_reads [0:MAX_BATCHES-1];
+  int hits_received = 0;
+  int ends_received = 0;
+  int truncated_ends = 0;
+  int error_ends = 0;
+  int format_ends = 0;
+
+  // stream source
+  int  stream_index = 0;
+  int  stream_limit = 0;
+  int  gap_percent = 0;
+  bit  source_valid = 0;
+  bit  no_accept = 0;
+  logic [63:0] source_random = 64'h1234_5678_9ABC_DEF1;
+
+  // result sink
+  int  sink_percent = 100;
+  bit  sink_long_low = 0;
+  bit  sink_block = 0;
+  int  sink_low_min = 300;
+  int  sink_low_max = 1500;
+  int  sink_high_min = 10;
+  int  sink_high_max = 80;
+  int  sink_phase_left = 0;
+  bit  sink_phase_high = 1;
+  bit  sink_ready = 0;
+  bit  result_waiting = 0;
+  logic [127:0] result_held = '0;
+  logic [63:0] sink_random = 64'hCAFE_F00D_1357_2468;
+
+  // reset tracking
+  int rst_low_cycles = 0;
+  int cfg_low_cycles = 0;
+
+  // last AXI4-Lite handshake times
+  realtime write_accept_time = 0;
+  realtime read_accept_time = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.311;
+    forever begin
+      #1.25;
+      test_clk = ~test_clk;
+    end
+  end
+
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[31:0];
+  endfunction
+
+  function automatic int random_range(inout logic [63:0] state, input int low, input int high);
+    if (high <= low)
+      return low;
+    return low + int'(next_random(state) % (high - low + 1));
+  endfunction
+
+  // failures and the end of a run
+  task automatic finish_run();
+    if (failures > 0 || memory_violations > 0) begin
+      $display("BENCH FAIL: %0d bench errors, %0d index memory errors", failures,
+               memory_violations);
+      $error("testbench found errors");
+    end else begin
+      $display("records: %0d hits, %0d ends (%0d format, %0d memory error, %0d truncated)",
+               hits_received, ends_received, format_ends, error_ends, truncated_ends);
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL: %s (cycle %0d)", text, cycle);
+  endfunction
+
+  // read table fields
+  function automatic logic [31:0] read_id(int read);
+    return reads[read][31:0];
+  endfunction
+
+  function automatic int first_hit(int read);
+    return int'(reads[read][47:32]);
+  endfunction
+
+  function automatic int hit_total(int read);
+    return int'(reads[read][63:48]);
+  endfunction
+
+  function automatic int hit_prefix(int read);
+    return int'(reads[read][79:64]);
+  endfunction
+
+  function automatic int read_kind(int read);
+    return int'(reads[read][83:80]);
+  endfunction
+
+  function automatic int read_batch(int read);
+    return int'(reads[read][87:84]);
+  endfunction
+
+  function automatic int model_steps(int read);
+    return int'(reads[read][103:88]);
+  endfunction
+
+  function automatic int read_length(int read);
+    return int'(reads[read][111:104]);
+  endfunction
+
+  function automatic int header_beat(int read);
+    for (int beat = 0; beat < beat_count; beat++) begin
+      if (beat_first[beat] && beat_read[beat] == read)
+        return beat;
+    end
+    return beat_count;
+  endfunction
+
+  function automatic int batch_first_beat(int batch);
+    return int'(batches[batch][31:0]);
+  endfunction
+
+  function automatic int batch_beats(int batch);
+    return int'(batches[batch][63:32]);
+  endfunction
+
+  function automatic int batch_first_read(int batch);
+    return int'(batches[batch][79:64]);
+  endfunction
+
+  function automatic int batch_reads(int batch);
+    return int'(batches[batch][95:80]);
+  endfunction
+
+  // records of one read
+  function automatic void take_hit(int read, logic [127:0] record);
+    int limit;
+    int found;
+    logic [71:0] expected;
+    logic [71:0] received;
+
+    if (record[123:98] != '0 || record[126:124] != 3'b000)
+      fail($sformatf("read %0d: hit record with reserved bits set %h", read, record));
+    received = {record[97:96], record[95:64], record[63:32]};
+    limit = read_kind(read) == KIND_ERROR ? hit_prefix(read) : hit_total(read);
+    found = -1;
+    for (int position = hit_pointer[read]; position < limit; position++) begin
+      expected = hits[first_hit(read) + position];
+      if (expected[65:0] == received[65:0]) begin
+        found = position;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("read %0d (ID %h): unexpected hit k=%0d l=%0d z=%0d, expected hit %0d of %0d",
+                     read, read_id(read), record[63:32], record[95:64], record[97:96],
+                     hit_pointer[read], limit));
+      if (hit_pointer[read] < limit) begin
+        expected = hits[first_hit(read) + hit_pointer[read]];
+        $display("  expected k=%0d l=%0d z=%0d", expected[31:0], expected[63:32], expected[65:64]);
+      end
+      return;
+    end
+    if (found != hit_pointer[read])
+      skipped[read] = 1;
+    hit_pointer[read] = found + 1;
+    hits_received++;
+  endfunction
+
+  function automatic void take_end(int read, logic [127:0] record);
+    bit format_flag;
+    bit error_flag;
+    bit truncated_flag;
+    bit complete;
+    int kind;
+
+    kind = read_kind(read);
+    format_flag = record[124];
+    error_flag = record[125];
+    truncated_flag = record[126];
+    complete = !skipped[read] && hit_pointer[read] == hit_total(read);
+    if (record[123:32] != '0)
+      fail($sformatf("read %0d: end record with nonzero fields %h", read, record));
+    if (format_flag)
+      format_ends++;
+    if (error_flag)
+      error_ends++;
+    if (truncated_flag)
+      truncated_ends++;
+
+    case (kind)
+      KIND_FORMAT: begin
+        if (!format_flag || error_flag || truncated_flag || hit_pointer[read] != 0)
+          fail($sformatf("read %0d: format error expected, end flags %b", read, record[126:124]));
+      end
+      KIND_ERROR: begin
+        if (!error_flag || format_flag || truncated_flag)
+          fail($sformatf("read %0d: memory error expected, end flags %b", read, record[126:124]));
+        else if (skipped[read] || hit_pointer[read] != hit_prefix(read))
+          fail($sformatf("read %0d: %0d hits before the error, expected %0d", read,
+                         hit_pointer[read], hit_prefix(read)));
+      end
+      KIND_MAYBE_ERROR: begin
+        if (format_flag || truncated_flag)
+          fail($sformatf("read %0d: unexpected end flags %b", read, record[126:124]));
+        else if (!error_flag && !complete)
+          fail($sformatf("read %0d: ended after %0d of %0d hits without a flag", read,
+                         hit_pointer[read], hit_total(read)));
+      end
+      KIND_MAYBE_TRUNCATED: begin
+        if (format_flag || error_flag)
+          fail($sformatf("read %0d: unexpected end flags %b", read, record[126:124]));
+        else if (!truncated_flag && !complete)
+          fail($sformatf("read %0d: ended after %0d of %0d hits without a flag", read,
+                         hit_pointer[read], hit_total(read)));
+      end
+      default: begin
+        if (record[126:124] != 3'b000)
+          fail($sformatf("read %0d (ID %h): unexpected end flags %b", read, read_id(read),
+                         record[126:124]));
+        else if (!complete)
+          fail($sformatf("read %0d (ID %h): ended after %0d of %0d hits (gaps %0d)", read,
+                         read_id(read), hit_pointer[read], hit_total(read), skipped[read]));
+      end
+    endcase
+    ended[read] = 1;
+    ends_received++;
+    if (!excused[read])
+      open_reads[read_batch(read)]--;
+  endfunction
+
+  function automatic void take_record(logic [127:0] record);
+    int read;
+    read = int'(record[15:0]);
+    if (read >= read_count || read_id(read) != record[31:0]) begin
+      fail($sformatf("record with unknown read ID %h: %h", record[31:0], record));
+      return;
+    end
+    if (!header_accepted[read]) begin
+      fail($sformatf("record for read %0d before its header was sent", read));
+      return;
+    end
+    if (cut[read] && read_kind(read) != KIND_FORMAT) begin
+      fail($sformatf("record for read %0d, whose packet a reset cut", read));
+      return;
+    end
+    if (ended[read]) begin
+      fail($sformatf("record for read %0d after its end record: %h", read, record));
+      return;
+    end
+    if (record[127])
+      take_end(read, record);
+    else
+      take_hit(read, record);
+  endfunction
+
+  // monitor: samples outputs before each rising edge
+  always @(posedge clk) begin
+    bit progress;
+    bit both_reset;
+
+    cycle++;
+    progress = 0;
+    both_reset = !rst_n && !cfg_rst_n;
+    rst_low_cycles = rst_n ? 0 : rst_low_cycles + 1;
+    cfg_low_cycles = cfg_rst_n ? 0 : cfg_low_cycles + 1;
+
+    if (checking) begin
+      // unknown controls
+      if ($isunknown({cfg_phase, s_axis_tready, m_axis_tvalid, m_axi_arvalid, m_axi_rready,
+                      s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                      s_axil_rvalid, mbist_done, mbist_fail}))
+        fail($sformatf("unknown value on a control output: cfg_phase %b s_axis_tready %b m_axis_tvalid %b m_axi_arvalid %b m_axi_rready %b s_axil %b%b%b%b%b mbist %b%b",
+                       cfg_phase, s_axis_tready, m_axis_tvalid, m_axi_arvalid, m_axi_rready,
+                       s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                       s_axil_rvalid, mbist_done, mbist_fail));
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
+        fail("unknown result data");
+      if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arid}))
+        fail("unknown AR payload");
+
+      // ports of a domain in reset accept nothing
+      if (rst_low_cycles > CORE_RESET_LAG) begin
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready high during core reset");
+        if (m_axi_rready !== 1'b0)
+          fail("m_axi_rready high during core reset");
+      end
+      if (cfg_low_cycles > CFG_RESET_LAG) begin
+        if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
+          fail("AXI4-Lite ready or valid high during configuration reset");
+      end
+      if (both_reset && rst_low_cycles > CORE_RESET_LAG) begin
+        if (m_axis_tvalid !== 1'b0 || m_axi_arvalid !== 1'b0)
+          fail("output valid high while both resets are asserted");
+      end
+
+      // result stream rules
+      if (m_axis_tvalid === 1'b1 && m_axis_tlast !== 1'b1)
+        fail("m_axis_tlast low with tvalid");
+      if (result_waiting && !both_reset) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid dropped before tready");
+        else if (m_axis_tdata !== result_held)
+          fail("m_axis_tdata changed before tready");
+      end
+    end
+
+    // result handshake
+    if (m_axis_tvalid === 1'b1 && sink_ready) begin
+      progress = 1;
+      if (checking)
+        take_record(m_axis_tdata);
+    end
+    result_waiting = m_axis_tvalid === 1'b1 && !sink_ready;
+    result_held = m_axis_tdata;
+
+    // read stream handshake
+    if (source_valid && s_axis_tready === 1'b1) begin
+      progress = 1;
+      if (no_accept)
+        fail($sformatf("s_axis beat %0d accepted while the engine must not take reads",
+                       stream_index));
+      if (beat_first[stream_index])
+        header_accepted[beat_read[stream_index]] = 1;
+      if (beats[stream_index][128])
+        packet_done[beat_read[stream_index]] = 1;
+      stream_index++;
+      source_valid = 0;
+    end
+    if (!source_valid && stream_index < stream_limit)
+      source_valid = random_range(source_random, 0, 99) >= gap_percent;
+
+    // result sink readiness
+    if (sink_long_low) begin
+      if (sink_phase_left <= 0) begin
+        sink_phase_high = !sink_phase_high;
+        if (sink_phase_high)
+          sink_phase_left = random_range(sink_random, sink_high_min, sink_high_max);
+        else
+          sink_phase_left = random_range(sink_random, sink_low_min, sink_low_max);
+      end
+      sink_phase_left--;
+      sink_ready = sink_phase_high;
+    end else begin
+      sink_ready = random_range(sink_random, 0, 99) < sink_percent;
+    end
+    if (sink_block)
+      sink_ready = 0;
+
+    // watchdog
+    if (m_axi_arvalid === 1'b1 && m_axi_arready)
+      progress = 1;
+    if (m_axi_rvalid && m_axi_rready === 1'b1)
+      progress = 1;
+    if (s_axil_arvalid && s_axil_arready === 1'b1)
+      progress = 1;
+    idle_cycles = progress ? 0 : idle_cycles + 1;
+    if (idle_cycles > progress_limit) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles", progress_limit));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // Inputs change on the falling edge. cfg_clk comes from a divider flop inside
+  // the design, so an input changed on the rising edge would race its flops.
+  always @(negedge clk) begin
+    s_axis_tvalid <= source_valid;
+    if (stream_index < beat_count) begin
+      s_axis_tdata <= beats[stream_index][127:0];
+      s_axis_tlast <= beats[stream_index][128];
+    end
+    m_axis_tready <= sink_ready;
+  end
+
+  // AXI4-Lite on the edges of cfg_clk
+  task automatic cfg_edge();
+    do
+      @(posedge clk);
+    while (cfg_phase !== 1'b1);
+  endtask
+
+  task automatic reg_write_strobe(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+
+    cfg_edge();
+    @(negedge clk);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1;
+    s_axil_bready = 1;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      cfg_edge();
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        address_done = 1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        data_done = 1;
+      if (address_done && data_done)
+        write_accept_time = $realtime;
+      @(negedge clk);
+      if (address_done)
+        s_axil_awvalid = 0;
+      if (data_done)
+        s_axil_wvalid = 0;
+    end
+    do
+      cfg_edge();
+    while (s_axil_bvalid !== 1'b1);
+    response = s_axil_bresp;
+    @(negedge clk);
+    s_axil_bready = 0;
+  endtask
+
+  task automatic reg_read_response(input logic [11:0] address, output logic [31:0] data,
+                                   output logic [1:0] response);
+    cfg_edge();
+    @(negedge clk);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1;
+    s_axil_rready = 1;
+    do
+      cfg_edge();
+    while (s_axil_arready !== 1'b1);
+    read_accept_time = $realtime;
+    @(negedge clk);
+    s_axil_arvalid = 0;
+    do
+      cfg_edge();
+    while (s_axil_rvalid !== 1'b1);
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge clk);
+    s_axil_rready = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    reg_write_strobe(address, data, 4'hF, response);
+    if (response !== OKAY)
+      fail($sformatf("write of %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    reg_read_response(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  // engine control
+  task automatic program_index(input int image, input int budget, input int threshold);
+    logic [39:0] base;
+    base = image == 1 ? memory.large_base : memory.small_base;
+    for (int base_index = 0; base_index < 4; base_index++)
+      reg_write(COUNT_A + 12'(4 * base_index),
+                image == 1 ? large_config[base_index] : small_config[base_index]);
+    reg_write(SENTINEL_ROW, image == 1 ? large_config[4] : small_config[4]);
+    reg_write(LAST_ROW, image == 1 ? large_config[5] : small_config[5]);
+    reg_write(INDEX_BASE_LO, base[31:0]);
+    reg_write(INDEX_BASE_HI, {24'd0, base[39:32]});
+    reg_write(SEARCH, {26'd0, 2'(threshold), 2'd0, 2'(budget)});
+  endtask
+
+  task automatic program_batch(input int batch);
+    program_index(int'(batches[batch][104]), int'(batches[batch][97:96]),
+                  int'(batches[batch][101:100]));
+  endtask
+
+  // the loader may take reads only after an enable
+  task automatic enable_engine();
+    reg_write(CONTROL, 32'h0000_0101);
+    no_accept = 0;
+  endtask
+
+  task automatic disable_engine();
+    reg_write(CONTROL, 32'h0000_0100);
+    no_accept = 1;
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] status;
+    do
+      reg_read(STATUS, status);
+    while ((status & mask) !== value);
+  endtask
+
+  task automatic wait_stopped();
+    wait_status(32'hF, 32'h0);
+  endtask
+
+  task automatic send_batch(input int batch);
+    stream_limit = batch_first_beat(batch) + batch_beats(batch);
+  endtask
+
+  task automatic wait_batch(input int batch);
+    while (open_reads[batch] > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_header(input int read);
+    while (!header_accepted[read])
+      @(posedge clk);
+  endtask
+
+  task automatic wait_results_drained();
+    repeat (50)
+      @(posedge clk);
+    while (m_axis_tvalid === 1'b1)
+      @(posedge clk);
+  endtask
+
+  task automatic run_batch(input int batch);
+    send_batch(batch);
+    wait_batch(batch);
+  endtask
+
+  // reads cut or ended by a reset need no end record
+  task automatic excuse_reads_in_flight();
+    for (int read = 0; read < read_count; read++) begin
+      if (header_accepted[read] && !ended[read] && !excused[read]) begin
+        excused[read] = 1;
+        open_reads[read_batch(read)]--;
+        if (!packet_done[read])
+          cut[read] = 1;
+      end
+    end
+  endtask
+
+  task automatic set_memory(input int minimum, input int maximum, input int ready_percent);
+    memory.configure(minimum, maximum, ready_percent, seed);
+  endtask
+
+  task automatic check_counters(input int tolerance);
+    logic [31:0] value;
+    int expected_steps;
+    reg_read(READS_DONE, value);
+    if (int'(value) < ends_received - tolerance || int'(value) > ends_received)
+      fail($sformatf("READS_DONE %0d, end records received %0d", value, ends_received));
+    reg_read(HITS, value);
+    if (int'(value) < hits_received - tolerance || int'(value) > hits_received)
+      fail($sformatf("HITS %0d, hit records received %0d", value, hits_received));
+    reg_read(FILLS, value);
+    if (int'(value) != memory.requests && tolerance == 0)
+      fail($sformatf("FILLS %0d, index reads seen %0d", value, memory.requests));
+    expected_steps = 0;
+    for (int read = 0; read < read_count; read++) begin
+      if (read_kind(read) == KIND_NORMAL && ended[read] && !excused[read])
+        expected_steps += model_steps(read);
+    end
+    reg_read(STEPS, value);
+    if (int'(value) < expected_steps && tolerance == 0)
+      fail($sformatf("STEPS %0d below the model's %0d", value, expected_steps));
+  endtask
+
+  // case loading
+  task automatic load_case(input string name);
+    string folder;
+    int packet;
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "beats.hex"}, beats);
+    $readmemh({folder, "reads.hex"}, reads);
+    $readmemh({folder, "hits.hex"}, hits);
+    $readmemh({folder, "batches.hex"}, batches);
+    $readmemh({folder, "errors.hex"}, errors);
+    beat_count = int'(meta[0]);
+    read_count = int'(meta[1]);
+    batch_count = int'(meta[3]);
+    error_count = int'(meta[4]);
+    packet = 0;
+    for (int beat = 0; beat < beat_count; beat++) begin
+      beat_read[beat] = packet;
+      beat_first[beat] = beat == 0 || beats[beat - 1][128];
+      if (beats[beat][128])
+        packet++;
+    end
+    if (packet != read_count)
+      fail($sformatf("case %s: %0d packets for %0d reads", name, packet, read_count));
+    for (int batch = 0; batch < batch_count; batch++)
+      open_reads[batch] = batch_reads(batch);
+    for (int entry = 0; entry < error_count; entry++) begin
+      memory.add_error(memory.small_base + 40'(errors[entry][31:0]) * 40'd32,
+                       int'(errors[entry][35:32]));
+    end
+  endtask
+
+  // power-up reset with both domains
+  task automatic power_up();
+    no_accept = 1;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (CORE_RESET_LAG + 2)
+      @(posedge clk);
+    checking = 1;
+    repeat (20)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    cfg_rst_n = 1;
+    repeat (10)
+      @(posedge clk);
+  endtask
+
+  // runs
+
+  task automatic run_batches(input int first, input int last);
+    for (int batch = first; batch <= last; batch++) begin
+      if (batch > first) begin
+        wait_results_drained();
+        disable_engine();
+        wait_stopped();
+      end
+      program_batch(batch);
+      enable_engine();
+      run_batch(batch);
+    end
+  endtask
+
+  task automatic test_search();
+    set_memory(0, 60, 80);
+    gap_percent = 30;
+    sink_percent = 70;
+    load_case("search");
+    power_up();
+    run_batches(0, batch_count - 1);
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_misses();
+    set_memory(0, 2, 100);
+    gap_percent = 0;
+    sink_percent = 100;
+    load_case("misses");
+    power_up();
+    run_batches(0, batch_count - 1);
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_pool();
+    set_memory(2, 20, 90);
+    gap_percent = 5;
+    sink_percent = 90;
+    load_case("pool");
+    power_up();
+    run_batches(0, batch_count - 1);
+    wait_results_drained();
+    check_counters(0);
+    $display("FIGURE truncated_reads %0d", truncated_ends);
+    if (truncated_ends == 0)
+      fail("no read ended truncated although the stack pool was oversubscribed");
+  endtask
+
+  task automatic test_backpressure();
+    set_memory(2, 30, 90);
+    gap_percent = 20;
+    sink_long_low = 1;
+    load_case("backpressure");
+    power_up();
+    run_batches(0, batch_count - 1);
+    sink_long_low = 0;
+    sink_percent = 100;
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_errors();
+    set_memory(0, 40, 80);
+    gap_percent = 20;
+    sink_percent = 80;
+    load_case("errors");
+    power_up();
+    program_batch(0);
+    enable_engine();
+    wait_status(32'h1, 32'h1);
+
+    // responses on IDs that are not outstanding are dropped
+    for (int id = 0; id < 8; id += 3)
+      memory.add_spurious(id);
+    repeat (100)
+      @(posedge clk);
+    if (memory.spurious_ids.size() != 0 || memory.spurious_presented)
+      fail("responses on IDs that are not outstanding were not accepted");
+    run_batch(0);
+    wait_results_drained();
+    check_counters(0);
+    if (format_ends != 7 || error_ends == 0)
+      fail($sformatf("%0d format errors and %0d memory errors reported", format_ends, error_ends));
+  endtask
+
+  task automatic test_capacity();
+    set_memory(50, 300, 70);
+    gap_percent = 20;
+    sink_percent = 80;
+    load_case("capacity");
+    power_up();
+    run_batches(0, batch_count - 1);
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] steps_before;
+    logic [31:0] steps_after;
+    logic [31:0] fills_before;
+    logic [31:0] fills_after;
+    realtime start_time;
+    realtime end_time;
+    int first;
+    int count;
+    real cycles;
+    real rate;
+
+    set_memory(6, 16, 100);
+    gap_percent = 0;
+    sink_percent = 100;
+    load_case("workload");
+    power_up();
+    program_batch(0);
+    enable_engine();
+    run_batch(0);
+
+    // sustained window while reads still load
+    first = batch_first_read(1);
+    count = batch_reads(1);
+    send_batch(1);
+    wait_header(first + 70);
+    reg_read(FILLS, fills_before);
+    reg_read(STEPS, steps_before);
+    start_time = read_accept_time;
+    $display("FIGURE workload_start_ns %0d", longint'(start_time));
+    wait_header(first + count - 4);
+    reg_read(STEPS, steps_after);
+    end_time = read_accept_time;
+    reg_read(FILLS, fills_after);
+    $display("FIGURE workload_end_ns %0d", longint'(end_time));
+    cycles = (end_time - start_time) / period_ns;
+    rate = real'(steps_after - steps_before) / (cycles * real'(lanes));
+    $display("FIGURE lane_ext_per_cycle %0.3f", rate);
+    if (fills_after != fills_before)
+      fail($sformatf("%0d index reads during the warm window", fills_after - fills_before));
+    wait_batch(1);
+    wait_results_drained();
+
+    // one exact read on an idle engine
+    repeat (100)
+      @(posedge clk);
+    reg_read(STEPS, steps_before);
+    run_batch(2);
+    repeat (40)
+      @(posedge clk);
+    reg_read(STEPS, steps_after);
+    $display("FIGURE exact_read_slots %0d", steps_after - steps_before);
+    if (steps_after - steps_before != model_steps(batch_first_read(2)))
+      fail($sformatf("exact read took %0d steps, the model %0d", steps_after - steps_before,
+                     model_steps(batch_first_read(2))));
+    check_counters(0);
+
+    // counters clear together
+    reg_write(COUNTER_CLEAR, 32'h1);
+    expect_register(READS_DONE, 32'h0);
+    expect_register(HITS, 32'h0);
+    expect_register(STEPS, 32'h0);
+    expect_register(FILLS, 32'h0);
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] seen;
+    int write_delay;
+    int read_delay;
+    logic [63:0] order_random;
+
+    order_random = 64'h0F1E_2D3C_4B5A_6978 ^ 64'(seed);
+    set_memory(4, 20, 100);
+    load_case("search");
+    power_up();
+
+    // reset values and access rules
+    expect_register(IDENT, IDENT_VALUE);
+    expect_register(CONTROL, 32'h0000_0100);
+    expect_register(STATUS, 32'h0);
+    expect_register(SEARCH, 32'h0);
+    expect_register(READS_DONE, 32'h0);
+    expect_register(STEPS, 32'h0);
+    expect_register(MBIST_RESULT, 32'h0);
+    expect_register(MBIST_FAIL_MAP, 32'h0);
+    reg_read_response(12'h01C, data, response);
+    if (data !== 32'h0 || response !== SLVERR)
+      fail($sformatf("unmapped read gave %h with %b", data, response));
+    reg_read_response(12'h100, data, response);
+    if (data !== 32'h0 || response !== SLVERR)
+      fail($sformatf("unmapped read gave %h with %b", data, response));
+    reg_write_strobe(12'h034, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("unmapped write answered %b", response));
+    reg_write_strobe(IDENT, 32'h0, 4'hF, response);
+    if (response !== OKAY)
+      fail($sformatf("write to IDENT answered %b", response));
+    expect_register(IDENT, IDENT_VALUE);
+    reg_write(SENTINEL_ROW, 32'hFFFF_FFFF);
+    reg_write_strobe(SENTINEL_ROW, 32'h1234_5678, 4'b0101, response);
+    expect_register(SENTINEL_ROW, 32'hFF34_FF78);
+    reg_write(INDEX_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(INDEX_BASE_LO, 32'hFFFF_FFE0);
+    reg_write(INDEX_BASE_HI, 32'hFFFF_FFFF);
+    expect_register(INDEX_BASE_HI, 32'h0000_00FF);
+    reg_write(SEARCH, 32'hFFFF_FFFF);
+    expect_register(SEARCH, 32'h0000_0033);
+    reg_write(CONTROL, 32'h0000_0300);
+    expect_register(CONTROL, 32'h0000_0300);
+    reg_write(CONTROL, 32'h0000_0100);
+    expect_register(COUNTER_CLEAR, 32'h0);
+
+    // a write and a read of one register in flight together
+    old_value = 32'h0000_0033;
+    for (int trial = 0; trial < 8; trial++) begin
+      new_value = {26'd0, 2'(trial >> 2), 2'd0, 2'(trial)};
+      write_delay = random_range(order_random, 0, 3);
+      read_delay = random_range(order_random, 0, 3);
+      fork
+        begin
+          repeat (write_delay)
+            cfg_edge();
+          reg_write(SEARCH, new_value);
+        end
+        begin
+          repeat (read_delay)
+            cfg_edge();
+          reg_read(SEARCH, seen);
+        end
+      join
+      if (write_accept_time < read_accept_time) begin
+        if (seen !== new_value)
+          fail($sformatf("read after an accepted write saw %h, expected %h", seen, new_value));
+      end else if (seen !== old_value) begin
+        fail($sformatf("read accepted at %0t, write at %0t, saw %h, expected the old %h",
+                       read_accept_time, write_accept_time, seen, old_value));
+      end
+      old_value = new_value;
+    end
+
+    // idle engine with register traffic
+    program_index(0, 1, 1);
+    enable_engine();
+    wait_status(32'h1, 32'h1);
+    repeat (200)
+      @(posedge clk);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int access = 0; access < 600; access++) begin
+      case (access % 4)
+        0: reg_read(STATUS, data);
+        1: reg_read(STEPS, data);
+        2: reg_write(SEARCH, 32'h11);
+        default: reg_read(IDENT, data);
+      endcase
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    expect_register(STATUS, 32'h1);
+    expect_register(FILLS, 32'h0);
+    expect_register(STEPS, 32'h0);
+    if (memory.requests != 0)
+      fail("index reads on an idle engine");
+    reg_write(COUNTER_CLEAR, 32'h1);
+
+    // shift and capture under reset, then reads in functional mode again
+    checking = 0;
+    @(negedge clk);
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (20)
+      @(posedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    repeat (40)
+      @(posedge test_clk);
+    scan_en = 0;
+    repeat (40)
+      @(posedge test_clk);
+    scan_en = 1;
+    repeat (20)
+      @(posedge test_clk);
+    scan_en = 0;
+    test_mode = 0;
+    repeat (20)
+      @(posedge clk);
+    power_up();
+    stream_index = batch_first_beat(batch_count - 1);
+    program_batch(batch_count - 1);
+    enable_engine();
+    run_batch(batch_count - 1);
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    int count;
+    logic [31:0] data;
+    int ends_before;
+    int waited;
+    int target;
+    bit held;
+
+    set_memory(80, 200, 60);
+    gap_percent = 10;
+    sink_percent = 60;
+    load_case("core_reset");
+    power_up();
+    program_batch(0);
+    enable_engine();
+    send_batch(0);
+
+    // reset in mid-packet with misses outstanding and both outputs held
+    first = batch_first_read(0);
+    target = first + 24;
+    while (read_length(target) < 120)
+      target++;
+    stream_limit = header_beat(target);
+    sink_block = 1;
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    held = 0;
+    while (!held && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+      if (m_axi_arvalid === 1'b1 && !m_axi_arready) begin
+        memory.hold_arready = 1;
+        repeat (2)
+          @(posedge clk);
+        held = m_axi_arvalid === 1'b1;
+        memory.hold_arready = held;
+      end
+    end
+    gap_percent = 50;
+    send_batch(0);
+    wait_header(target);
+    if (m_axi_arvalid !== 1'b1 || m_axis_tvalid !== 1'b1 || packet_done[target]
+        || memory.outstanding_small == 0)
+      fail($sformatf("core reset scenario not reached: arvalid %b tvalid %b packet %b misses %0d",
+                     m_axi_arvalid, m_axis_tvalid, packet_done[target],
+                     memory.outstanding_small));
+    @(negedge clk);
+    rst_n = 0;
+    repeat (30)
+      @(posedge clk);
+
+    // access in the first cycle after the reset ends
+    @(negedge clk);
+    rst_n = 1;
+    memory.hold_arready = 0;
+    sink_block = 0;
+    gap_percent = 10;
+    excuse_reads_in_flight();
+    ends_before = ends_received;
+    @(posedge clk);
+
+    // configuration survives, engine restarts by itself
+    expect_register(CONTROL, 32'h0000_0101);
+    expect_register(SEARCH, 32'h0000_0011);
+    expect_register(LAST_ROW, small_config[5]);
+    wait_batch(0);
+    run_batch(1);
+    wait_results_drained();
+    reg_read(READS_DONE, data);
+    if (int'(data) > ends_received - ends_before || int'(data) < ends_received - ends_before - 1)
+      fail($sformatf("READS_DONE %0d after the core reset, %0d end records", data,
+                     ends_received - ends_before));
+    count = 0;
+    for (int read = 0; read < read_count; read++)
+      count += cut[read];
+    if (count != 1)
+      fail($sformatf("%0d packets cut by the core reset, expected 1", count));
+  endtask
+
+  task automatic test_cfg_reset();
+    int first;
+    logic [31:0] data;
+
+    set_memory(20, 100, 80);
+    gap_percent = 10;
+    sink_percent = 80;
+    load_case("cfg_reset");
+    power_up();
+    program_batch(0);
+    enable_engine();
+
+    // half the batch in flight
+    first = batch_first_read(0);
+    stream_limit = header_beat(first + 16);
+    while (stream_index < stream_limit)
+      @(posedge clk);
+    repeat (40)
+      @(posedge clk);
+    if (memory.outstanding_small == 0)
+      $display("note: no index read outstanding at the configuration reset");
+
+    // configuration reset alone
+    @(negedge clk);
+    cfg_rst_n = 0;
+    repeat (20)
+      @(posedge clk);
+    no_accept = 1;
+    stream_limit = batch_first_beat(0) + batch_beats(0);
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    cfg_rst_n = 1;
+
+    // access in the first cfg_clk cycle after the reset ends
+    expect_register(CONTROL, 32'h0000_0100);
+    expect_register(SEARCH, 32'h0);
+    expect_register(LAST_ROW, 32'h0);
+
+    // reads in flight finish on the shadow copy
+    for (int read = first; read < first + 16; read++) begin
+      while (!ended[read])
+        @(posedge clk);
+    end
+    wait_stopped();
+    no_accept = 0;
+    program_batch(0);
+    enable_engine();
+    wait_batch(0);
+    wait_results_drained();
+    disable_engine();
+    wait_stopped();
+    program_batch(1);
+    enable_engine();
+    run_batch(1);
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_enable();
+    int first;
+    logic [31:0] status;
+    longint old_request;
+
+    set_memory(60, 200, 80);
+    gap_percent = 10;
+    sink_percent = 80;
+    load_case("enable");
+    power_up();
+    program_batch(0);
+    enable_engine();
+    send_batch(0);
+    while (stream_index < stream_limit)
+      @(posedge clk);
+    repeat (30)
+      @(posedge clk);
+    if (memory.outstanding_small == 0)
+      fail("no index read outstanding when the engine is disabled");
+
+    // new index while the old reads finish
+    disable_engine();
+    program_batch(1);
+    enable_engine();
+    reg_read(STATUS, status);
+    if (status[3:0] !== 4'b1100 && open_reads[0] > 0)
+      fail($sformatf("STATUS %h while reads are in flight, expected draining and busy", status));
+    send_batch(1);
+    first = batch_first_read(1);
+    wait_header(first);
+    if (memory.outstanding_small != 0)
+      fail("reads of the new index accepted while reads of the old index are outstanding");
+    old_request = memory.last_request_cycle[0];
+    wait_batch(0);
+    wait_batch(1);
+    if (memory.last_request_cycle[0] != old_request)
+      fail("read of the old index after the new index started");
+    wait_results_drained();
+    check_counters(0);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    mbist_mode = 1;
+    progress_limit = 200000;
+    set_memory(4, 20, 100);
+    load_case("search");
+    power_up();
+    repeat (20)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high before the start");
+
+    // start pulse off the clock grid
+    #0.37;
+    mbist_start = 1;
+    while (mbist_done !== 1'b1)
+      @(posedge clk);
+    $display("FIGURE mbist_cycles %0d", cycle);
+    if (mbist_fail !== 1'b0)
+      fail("mbist_fail high");
+    reg_read(MBIST_RESULT, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("MBIST_RESULT %h", data));
+    expect_register(MBIST_FAIL_MAP, 32'h0);
+    reg_read(STATUS, data);
+    if (data[5:4] !== 2'b01)
+      fail($sformatf("STATUS %h after BIST", data));
+    mbist_start = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (mbist_done !== 1'b1)
+        fail("mbist_done fell");
+    end
+  endtask
+
+  initial begin
+    for (int read = 0; read < MAX_READS; read++) begin
+      header_accepted[read] = 0;
+      packet_done[read] = 0;
+      ended[read] = 0;
+      excused[read] = 0;
+      cut[read] = 0;
+      skipped[read] = 0;
+      hit_pointer[read] = 0;
+    end
+    for (int batch = 0; batch < MAX_BATCHES; batch++)
+      open_reads[batch] = 0;
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      beat_read[beat] = 0;
+      beat_first[beat] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    source_random = source_random ^ 64'(seed);
+    sink_random = sink_random ^ (64'(seed) << 7);
+    $readmemh("tests/cases/index/small_config.hex", small_config);
+    $readmemh("tests/cases/index/large_config.hex", large_config);
+    $display("run %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "search": test_search();
+      "misses": test_misses();
+      "pool": test_pool();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "capacity": test_capacity();
+      "workload": test_workload();
+      "idle": test_idle();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "enable": test_enable();
+      "bist": test_bist();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20)
+      @(posedge clk);
+    finish_run();
+  end
+
+endmodule
