@@ -143,26 +143,48 @@ module engine_control #(
     end
   end
 
+  // Each counter adds to its low byte, and a wrap of the low byte loads the
+  // upper bits from a copy already incremented in an earlier cycle. A wrap
+  // comes at most every 64 cycles, so the copy is always current and the
+  // count is exact in every cycle.
+  localparam int COUNTERS = 4;
+
+  logic [2:0]  event_amount [COUNTERS];
+  logic [7:0]  count_low [COUNTERS];
+  logic [23:0] count_high [COUNTERS];
+  logic [23:0] count_high_next [COUNTERS];
+  logic [8:0]  count_low_sum [COUNTERS];
+
+  assign event_amount[0] = {2'd0, end_sent};
+  assign event_amount[1] = {2'd0, hit_sent};
+  assign event_amount[2] = step_total;
+  assign event_amount[3] = {2'd0, fill_issued};
+
+  always_comb begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      count_low_sum[counter] = {1'b0, count_low[counter]} + 9'(event_amount[counter]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset || counter_clear) begin
-      reads_done_count <= 32'd0;
-      hits_count <= 32'd0;
-      steps_count <= 32'd0;
-      fills_count <= 32'd0;
-    end else begin
-      if (end_sent) begin
-        reads_done_count <= reads_done_count + 32'd1;
-      end
-      if (hit_sent) begin
-        hits_count <= hits_count + 32'd1;
-      end
-      if (step_total != 3'd0) begin
-        steps_count <= steps_count + {29'd0, step_total};
-      end
-      if (fill_issued) begin
-        fills_count <= fills_count + 32'd1;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (reset || counter_clear) begin
+        count_low[counter] <= '0;
+        count_high[counter] <= '0;
+        count_high_next[counter] <= 24'd1;
+      end else begin
+        count_low[counter] <= count_low_sum[counter][7:0];
+        if (count_low_sum[counter][8]) begin
+          count_high[counter] <= count_high_next[counter];
+        end
+        count_high_next[counter] <= count_high[counter] + 24'd1;
       end
     end
   end
+
+  assign reads_done_count = {count_high[0], count_low[0]};
+  assign hits_count = {count_high[1], count_low[1]};
+  assign steps_count = {count_high[2], count_low[2]};
+  assign fills_count = {count_high[3], count_low[3]};
 
 endmodule

@@ -65,6 +65,7 @@ module miss_unit #(
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_issued;
   logic [25:0]        entry_block [ENTRIES];
+  logic [34:0]        entry_address [ENTRIES];
   logic [WAITERS-1:0] entry_waiters [ENTRIES];
 
   // Scoreboard, cleared only by both resets
@@ -185,7 +186,7 @@ module miss_unit #(
     end else if (issue) begin
       m_axi_arid <= issue_entry;
       ar_pending_id <= issue_entry;
-      m_axi_araddr <= {cfg_index_base[39:5] + 35'(entry_block[issue_entry]), 5'd0};
+      m_axi_araddr <= {entry_address[issue_entry], 5'd0};
     end
   end
 
@@ -346,6 +347,7 @@ module miss_unit #(
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate && allocate_entry == 3'(entry)) begin
         entry_block[entry] <= taken_block;
+        entry_address[entry] <= cfg_index_base[39:5] + 35'(taken_block);
       end
       if (allocate && allocate_entry == 3'(entry)) begin
         entry_waiters[entry] <= waiter_bit & ~waiter_clear;

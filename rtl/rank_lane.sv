@@ -150,6 +150,12 @@ module rank_lane #(
   logic        error_pending [CONTEXTS];
   logic        recorded [CONTEXTS];
 
+  // Row flags of the context's interval and of its top entry, kept beside
+  // the rows so that cycle 2 needs no wide compare:
+  // {same block, l past sentinel, k-1 past sentinel, k = 0}
+  logic [3:0]  row_flags [CONTEXTS];
+  logic [3:0]  top_flags [CONTEXTS];
+
   // State flags, registered copies of the state decode for the pickers
   logic [15:0] ready_mask;
   logic [15:0] sleep_mask;
@@ -254,13 +260,30 @@ module rank_lane #(
     endcase
   end
 
+  // Flags of a read's first interval, from the stable shadow copy
+  logic [3:0] start_flags;
+
+  always_ff @(posedge clk) begin
+    start_flags <= {&cfg_last_row[31:6], cfg_last_row >= cfg_sentinel, 2'b11};
+  end
+
+  logic [3:0] s2_flags;
+
+  always_comb begin
+    case (s2_mode)
+      START: s2_flags = start_flags;
+      RERANK: s2_flags = top_flags[s2_ctx];
+      default: s2_flags = row_flags[s2_ctx];
+    endcase
+  end
+
   // Row k-1 is all ones when k is zero, which no real row reaches
-  assign s2_lower_zero = &s2_lower;
-  assign s2_lower_past = s2_lower >= cfg_sentinel;
-  assign s2_upper_past = s2_upper >= cfg_sentinel;
+  assign s2_lower_zero = s2_flags[0];
+  assign s2_lower_past = s2_flags[1];
+  assign s2_upper_past = s2_flags[2];
+  assign s2_same_block = s2_flags[3];
   assign s2_held_lower = half_valid[s2_ctx] && !half_upper[s2_ctx];
   assign s2_held_upper = half_valid[s2_ctx] && half_upper[s2_ctx];
-  assign s2_same_block = s2_lower[31:6] == s2_upper[31:6];
   assign s2_need0 = !s2_lower_zero && !s2_held_lower;
   assign s2_need1 = !s2_held_upper && !(s2_need0 && s2_same_block);
 
@@ -482,9 +505,17 @@ module rank_lane #(
 
   logic [SELECT_COPIES-1:0] upper_select;
 
+  // Row masks of both rank units, decoded from the offsets a cycle early
+  logic [63:0] lower_mask;
+  logic [63:0] upper_mask;
+
   always_ff @(posedge clk) begin
     if (delay_valid[LAST-1] && !ret_pair_first) begin
       upper_select <= {SELECT_COPIES{delay_info[LAST-1][5]}};
+      for (int j = 0; j < 64; j++) begin
+        lower_mask[j] <= j <= int'(delay_info[LAST-1][11:6]);
+        upper_mask[j] <= j <= int'(delay_info[LAST-1][17:12]);
+      end
     end
   end
 
@@ -505,8 +536,6 @@ module rank_lane #(
   logic [3:0] d8_ctx;
   logic       d8_need0;
   logic       d8_need1;
-  logic [5:0] d8_lower_offset;
-  logic [5:0] d8_upper_offset;
   logic       d8_lower_past;
   logic       d8_upper_past;
   logic       d8_lower_zero;
@@ -514,19 +543,16 @@ module rank_lane #(
   logic       d8_held_upper;
   logic [1:0] d8_half_slot;
 
-  assign {
-    d8_half_slot,
-    d8_held_upper,
-    d8_held_lower,
-    d8_lower_zero,
-    d8_upper_past,
-    d8_lower_past,
-    d8_upper_offset,
-    d8_lower_offset,
-    d8_need1,
-    d8_need0,
-    d8_ctx
-  } = delay_info[LAST];
+  // The offsets at bits 17:6 went into the row masks a cycle earlier
+  assign d8_ctx = delay_info[LAST][3:0];
+  assign d8_need0 = delay_info[LAST][4];
+  assign d8_need1 = delay_info[LAST][5];
+  assign d8_lower_past = delay_info[LAST][18];
+  assign d8_upper_past = delay_info[LAST][19];
+  assign d8_lower_zero = delay_info[LAST][20];
+  assign d8_held_lower = delay_info[LAST][21];
+  assign d8_held_upper = delay_info[LAST][22];
+  assign d8_half_slot = delay_info[LAST][24:23];
 
   // Cycle 8: symbol counts
   logic         ret_any;
@@ -552,7 +578,7 @@ module rank_lane #(
     .clk           (clk),
     .load          (ret_valid[0]),
     .block         (ret_data0),
-    .offset        (d8_lower_offset),
+    .row_mask      (lower_mask),
     .past_sentinel (d8_lower_past),
     .count_a       (cfg_count_a),
     .count_c       (cfg_count_c),
@@ -565,7 +591,7 @@ module rank_lane #(
     .clk           (clk),
     .load          (upper_load),
     .block         (upper_block),
-    .offset        (d8_upper_offset),
+    .row_mask      (upper_mask),
     .past_sentinel (d8_upper_past),
     .count_a       (cfg_count_a),
     .count_c       (cfg_count_c),
@@ -754,14 +780,18 @@ module rank_lane #(
   logic [1:0]  s9_quality;
   logic [1:0]  s9_next_bound;
 
+  logic [3:0]  s9_push_flags;
+
   // A push only happens on a fresh step, whose interval is the context's own
   always_comb begin
     if (mode[s9_ctx] == START) begin
       s9_push_lower = '1;
       s9_push_upper = cfg_last_row;
+      s9_push_flags = start_flags;
     end else begin
       s9_push_lower = lower_row[s9_ctx];
       s9_push_upper = upper_row[s9_ctx];
+      s9_push_flags = row_flags[s9_ctx];
     end
   end
 
@@ -835,7 +865,8 @@ module rank_lane #(
 
   // Pool entry layout
   assign stack_wdata = {
-    41'd0,
+    37'd0,
+    top_flags[s9_ctx],
     top_link_valid[s9_ctx],
     top_link[s9_ctx],
     top_mask[s9_ctx],
@@ -846,9 +877,19 @@ module rank_lane #(
     top_lower[s9_ctx]
   };
 
+  // The memory is accessed before the step's outcome is known, so its pins
+  // see registers only. A fresh step that may spill writes the top to the
+  // head entry of the pool, which stays free unless the spill happens, and
+  // a re-rank step that may empty its top reads the next entry.
+  logic stack_write;
+  logic stack_read;
+
+  assign stack_write = s9_valid && !s9_miss && s9_fresh && s9_top_valid && pool_valid;
+  assign stack_read = s9_valid && !s9_miss && !s9_fresh && s9_link_valid;
+
   // Chains of ended reads are walked back only in cycles without a step
   assign reclaim_read = reclaim_active && !reclaim_wait && !s9_valid;
-  assign stack_ce = spill || refill || reclaim_read;
+  assign stack_ce = stack_write || stack_read || reclaim_read;
 
   always_comb begin
     if (s9_valid && s9_fresh) begin
@@ -876,7 +917,7 @@ module rank_lane #(
   sram_256x128 u_stack (
     .clk         (clk),
     .ce          (stack_ce),
-    .we          (spill),
+    .we          (stack_write),
     .addr        (stack_addr),
     .wdata       (stack_wdata),
     .rdata       (stack_rdata),
@@ -892,10 +933,7 @@ module rank_lane #(
   );
 
   // Cycle 10 registers
-  logic        s10_valid;
-  logic [3:0]  s10_ctx;
   logic        s10_miss;
-  logic        s10_fresh;
   logic        s10_any;
   logic        s10_last_position;
   logic        s10_push;
@@ -916,20 +954,33 @@ module rank_lane #(
   logic [3:0]  s10_push_word;
   logic [3:0]  s10_push_offset;
   logic [1:0]  s10_push_mismatches;
+  logic [3:0]  s10_push_flags;
+  logic [15:0] s10_written;
+  logic        s10_to_hit;
+  logic        s10_to_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s10_valid <= 1'b0;
+      s10_written <= '0;
     end else begin
-      s10_valid <= s9_valid;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        s10_written[c] <= s9_valid && s9_ctx == 4'(c);
+      end
+    end
+  end
+
+  // Next state of a step without a miss, decided a cycle ahead. The top
+  // flags of a busy context cannot change before its own writeback.
+  always_ff @(posedge clk) begin
+    if (s9_valid) begin
+      s10_to_hit <= any_candidate && s9_last_position;
+      s10_to_end <= !any_candidate && !(s9_fresh ? s9_top_valid : s9_link_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (s9_valid) begin
-      s10_ctx <= s9_ctx;
       s10_miss <= s9_miss;
-      s10_fresh <= s9_fresh;
       s10_any <= any_candidate;
       s10_last_position <= s9_last_position;
       s10_push <= push;
@@ -950,6 +1001,7 @@ module rank_lane #(
       s10_push_word <= s9_word;
       s10_push_offset <= s9_offset;
       s10_push_mismatches <= s9_mismatches;
+      s10_push_flags <= s9_push_flags;
     end
   end
 
@@ -962,9 +1014,11 @@ module rank_lane #(
   logic [3:0]  new_top_mask;
   logic [7:0]  new_top_link;
   logic        new_top_link_valid;
+  logic [3:0]  new_top_flags;
 
   always_comb begin
     if (s10_refill) begin
+      new_top_flags = stack_rdata[90:87];
       new_top_lower = stack_rdata[31:0];
       new_top_upper = stack_rdata[63:32];
       new_top_word = stack_rdata[67:64];
@@ -982,6 +1036,30 @@ module rank_lane #(
       new_top_mask = s10_remaining;
       new_top_link = s10_pool_entry;
       new_top_link_valid = s10_spill;
+      new_top_flags = s10_push_flags;
+    end
+  end
+
+  // Flags of the child interval
+  // They reach the context a cycle after its writeback, which is still
+  // before its next cycle 2 even when it is picked at once.
+  logic [3:0]  child_flags;
+  logic [15:0] child_flags_write;
+
+  always_ff @(posedge clk) begin
+    child_flags <= {
+      s10_child_lower[31:6] == s10_child_upper[31:6],
+      s10_child_upper >= cfg_sentinel,
+      s10_child_lower >= cfg_sentinel,
+      &s10_child_lower
+    };
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      child_flags_write <= '0;
+    end else begin
+      child_flags_write <= s10_written & {16{!s10_miss && s10_any}};
     end
   end
 
@@ -1193,6 +1271,8 @@ module rank_lane #(
     logic        truncated_reg;
     logic        format_error_reg;
     logic        memory_error_reg;
+    logic [3:0]  row_flags_reg;
+    logic [3:0]  top_flags_reg;
 
     assign state[c] = state_reg;
     assign free_mask[c] = free_mask_reg;
@@ -1230,12 +1310,14 @@ module rank_lane #(
     assign truncated[c] = truncated_reg;
     assign format_error[c] = format_error_reg;
     assign memory_error[c] = memory_error_reg;
+    assign row_flags[c] = row_flags_reg;
+    assign top_flags[c] = top_flags_reg;
 
     assign context_clk = (c < CONTEXTS / 2) ? clk : clk_aux;
     assign picked = pick[c];
     assign claimed = claim_valid && claim_ctx == 4'(c) && state[c] == FREE;
     assign started = start_valid && start_ctx == 4'(c) && state[c] == LOADING;
-    assign written = s10_valid && s10_ctx == 4'(c);
+    assign written = s10_written[c];
     assign emitted = emit_grant_valid && emit_grant[c];
 
     // Next state
@@ -1269,12 +1351,12 @@ module rank_lane #(
               end else begin
                 next_state = READY;
               end
-            end else if (s10_any) begin
-              next_state = s10_last_position ? EMIT_HIT : READY;
-            end else if (s10_fresh) begin
-              next_state = top_valid[c] ? READY : EMIT_END;
+            end else if (s10_to_hit) begin
+              next_state = EMIT_HIT;
+            end else if (s10_to_end) begin
+              next_state = EMIT_END;
             end else begin
-              next_state = top_link_valid[c] ? READY : EMIT_END;
+              next_state = READY;
             end
           end
         end
@@ -1305,6 +1387,41 @@ module rank_lane #(
       endcase
     end
 
+    // Decoded flags of the next state
+    // Each flag is formed from the transitions into its state, so that the
+    // late pick, emit and writeback inputs pass few gates.
+    logic miss_end;
+    logic miss_sleep;
+    logic written_busy;
+    logic freed;
+    logic next_free;
+    logic next_ready;
+    logic next_sleep;
+    logic next_hit;
+    logic next_end;
+
+    assign miss_end = error_pending[c] || wake_error[c];
+    assign miss_sleep = (recorded[c] || miss_record[c]) && !(wake_pending[c] || wake[c]);
+    assign written_busy = written && state[c] == BUSY;
+    assign freed = (state[c] == EMIT_END && emitted && !(top_valid[c] && top_link_valid[c]))
+        || (state[c] == RECLAIM && reclaim_done && reclaim_ctx == 4'(c));
+
+    assign next_free = (state[c] == FREE && !(claim_valid && claim_ctx == 4'(c))) || freed;
+    assign next_ready = started
+        || (state[c] == READY && !picked)
+        || (written_busy && (s10_miss ? !miss_end && !miss_sleep : !s10_to_hit && !s10_to_end))
+        || (state[c] == SLEEP && !wake_error[c] && !picked && wake[c])
+        || (state[c] == EMIT_HIT && emitted && top_valid[c]);
+    assign next_sleep = (written_busy && s10_miss && !miss_end && miss_sleep)
+        || (state[c] == SLEEP && !wake_error[c] && !picked && !wake[c]);
+    assign next_hit = (written_busy && !s10_miss && s10_to_hit)
+        || (state[c] == EMIT_HIT && !emitted);
+    assign next_end = (state[c] == LOADING && !started && fmt_valid && fmt_ctx == 4'(c))
+        || (written_busy && (s10_miss ? miss_end : s10_to_end))
+        || (state[c] == SLEEP && wake_error[c])
+        || (state[c] == EMIT_HIT && emitted && !top_valid[c])
+        || (state[c] == EMIT_END && !emitted);
+
     // State and its decoded flags
     always_ff @(posedge context_clk) begin
       if (reset) begin
@@ -1316,11 +1433,11 @@ module rank_lane #(
         end_mask_reg <= 1'b0;
       end else begin
         state_reg <= next_state;
-        free_mask_reg <= next_state == FREE;
-        ready_mask_reg <= next_state == READY;
-        sleep_mask_reg <= next_state == SLEEP;
-        emit_request_reg <= next_state == EMIT_HIT || next_state == EMIT_END;
-        end_mask_reg <= next_state == EMIT_END;
+        free_mask_reg <= next_free;
+        ready_mask_reg <= next_ready;
+        sleep_mask_reg <= next_sleep;
+        emit_request_reg <= next_hit || next_end;
+        end_mask_reg <= next_end;
       end
     end
 
@@ -1362,7 +1479,7 @@ module rank_lane #(
       if (reset) begin
         waiter_clear_reg <= 1'b0;
       end else begin
-        waiter_clear_reg <= claimed || (next_state == FREE && state[c] != FREE);
+        waiter_clear_reg <= claimed || freed;
       end
     end
 
@@ -1385,6 +1502,9 @@ module rank_lane #(
         lower_row_reg <= s10_child_lower;
         upper_row_reg <= s10_child_upper;
         mismatches_reg <= s10_child_mismatches;
+      end
+      if (child_flags_write[c]) begin
+        row_flags_reg <= child_flags;
       end
 
       // Mode of the next step
@@ -1419,6 +1539,7 @@ module rank_lane #(
         top_mismatches_reg <= new_top_mismatches;
         top_link_reg <= new_top_link;
         top_link_valid_reg <= new_top_link_valid;
+        top_flags_reg <= new_top_flags;
       end
       if (written && !s10_miss && (s10_push || s10_refill || s10_mask_update)) begin
         top_mask_reg <= new_top_mask;

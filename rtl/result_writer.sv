@@ -74,16 +74,33 @@ module result_writer #(
   assign output_load = hold_valid && output_free;
   assign hold_valid_next = transfer || (hold_valid && !output_load);
 
+  // The next grant is formed for both values of tready, which then only
+  // selects between them, so the port sees a single gate to the registers
+  logic [LANES-1:0]     ready_if_sent;
+  logic [LANES-1:0]     ready_if_held;
+  logic [LANE_BITS-1:0] following_lane;
+  logic                 grant_if_sent;
+  logic                 grant_if_held;
+
+  assign grant_if_sent = !transfer && pick_valid;
+  assign grant_if_held = !(transfer || (hold_valid && output_valid)) && pick_valid;
+  assign following_lane = int'(pick_lane) == LANES - 1 ? '0 : pick_lane + 1'b1;
+
+  always_comb begin
+    for (int g = 0; g < LANES; g++) begin
+      ready_if_sent[g] = grant_if_sent && pick_lane == LANE_BITS'(g);
+      ready_if_held[g] = grant_if_held && pick_lane == LANE_BITS'(g);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rec_ready <= '0;
       next_lane <= '0;
     end else begin
-      for (int g = 0; g < LANES; g++) begin
-        rec_ready[g] <= !hold_valid_next && pick_valid && pick_lane == LANE_BITS'(g);
-      end
-      if (!hold_valid_next && pick_valid) begin
-        next_lane <= int'(pick_lane) == LANES - 1 ? '0 : pick_lane + 1'b1;
+      rec_ready <= m_axis_tready ? ready_if_sent : ready_if_held;
+      if (m_axis_tready ? grant_if_sent : grant_if_held) begin
+        next_lane <= following_lane;
       end
     end
   end
