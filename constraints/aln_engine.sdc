@@ -34,12 +34,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Configuration clock
 # The divider output is the AO22 that also bypasses it in shift, where the
 # configuration flops shift with group 3 and cfg_clk does not exist. The
-# flow leaves the mode pins free, so there we cut the bypass arc by hand.
+# same bypass passes clk through while both resets are asserted outside test
+# mode, to reset the configuration logic at power-up. No transfer is timed
+# then, because the whole configuration domain is in reset. We therefore cut
+# the bypass arc in every mode but shift, the flow included, where the mode
+# pins are free.
 set cfg_period [expr {2 * $clk_period}]
 if {$constraint_mode ne "shift"} {
-  if {$constraint_mode eq "flow"} {
-    set_disable_timing -from B1 -to Y $divider_mux
-  }
+  set_disable_timing -from B1 -to Y $divider_mux
   set divider_output [get_pins -of_objects $divider_mux -filter "direction == output"]
   create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -divide_by 2 $divider_output
   set_clock_uncertainty -setup 25 [get_clocks cfg_clk]

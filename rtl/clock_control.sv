@@ -3,7 +3,8 @@
 // Beneath it, each group has a gate for lane logic and one for its share of
 // the common logic. They open by activity in functional mode, by the shift
 // sequencer in shift and by the capture window in capture. The configuration clock is the
-// shared clock of group 3 divided by two, bypassed in shift.
+// shared clock of group 3 divided by two, bypassed in shift and during a
+// power-up reset.
 
 module clock_control #(
   parameter int LANES = 4
@@ -32,7 +33,7 @@ module clock_control #(
 );
 
   localparam int GROUPS = 4;
-  localparam int STRETCH = 8;
+  localparam int STRETCH = 2;
 
   logic              select_test;
   logic              capture_mode;
@@ -47,6 +48,7 @@ module clock_control #(
   logic              cfg_reset_core;
   logic              cfg_reset_core_early;
   logic              power_reset;
+  logic              power_up;
   logic [STRETCH-1:0] power_stretch;
   logic              stretch_active;
   logic              cfg_reset_synced;
@@ -158,13 +160,18 @@ module clock_control #(
 
   // Configuration clock
   // The divider holds only while both resets are asserted, as at power-up,
-  // so a reset of either domain alone never stops the configuration clock.
+  // so a reset of either domain alone never keeps it from dividing. While it
+  // holds outside test mode, clk itself passes to the configuration clock,
+  // so that the configuration logic is reset too.
+  assign power_up = power_reset && !test_mode;
+
   clock_divider u_divider (
-    .clk     (shared_clk[3]),
-    .reset   (power_reset),
-    .bypass  (select_test),
-    .clk_out (cfg_clk),
-    .phase   (divider_phase)
+    .clk      (shared_clk[3]),
+    .reset    (power_reset),
+    .power_up (power_up),
+    .bypass   (select_test),
+    .clk_out  (cfg_clk),
+    .phase    (divider_phase)
   );
 
   always_ff @(posedge shared_clk[3]) begin
@@ -172,9 +179,10 @@ module clock_control #(
   end
 
   // Configuration reset
-  // The configuration clock is stopped at power-up, so its synchronizer
-  // holds no value when the clock starts. We keep the configuration reset
-  // asserted for four configuration clock edges after the divider starts.
+  // After a power-up reset the configuration clock steps from clk back to
+  // half its rate, with one period of a single clk cycle at the switch. We
+  // keep the configuration reset asserted for two more clk cycles, so that
+  // its release is timed over a whole configuration clock period.
   always_ff @(posedge shared_clk[3]) begin
     power_stretch <= {power_stretch[STRETCH-2:0], power_reset};
   end

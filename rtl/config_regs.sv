@@ -1,8 +1,9 @@
 // Configuration registers behind the AXI4-Lite slave, with the engine control.
-// The slave runs on the configuration clock and takes one write and one read
-// at a time; a write whose address and data are both held goes ahead of a
-// waiting read. The engine control on the core clock keeps the shadow copy,
-// the enable state machine and the event counters.
+// The slave runs on the configuration clock and holds one write and one read
+// at a time. A write goes ahead of a held read only if its address and data
+// were both taken before the read address, otherwise the read goes first or in
+// the same cycle and returns the old value. The engine control on the core
+// clock keeps the shadow copy, the enable state machine and the event counters.
 
 module config_regs #(
   parameter int LANES = 4
@@ -98,6 +99,8 @@ module config_regs #(
   logic [3:0]  w_strobe;
   logic        ar_full;
   logic [9:0]  ar_word;
+  logic        read_before_write;
+  logic        write_held;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -141,8 +144,9 @@ module config_regs #(
   assign aw_take = s_axil_awvalid && s_axil_awready;
   assign w_take = s_axil_wvalid && s_axil_wready;
   assign ar_take = s_axil_arvalid && s_axil_arready;
-  assign write_exec = aw_full && w_full && !s_axil_bvalid;
-  assign read_exec = ar_full && !s_axil_rvalid && !(aw_full && w_full);
+  assign write_held = aw_full && w_full;
+  assign read_exec = ar_full && !s_axil_rvalid && (read_before_write || !write_held);
+  assign write_exec = write_held && !s_axil_bvalid && !(ar_full && read_before_write && !read_exec);
   assign aw_full_next = aw_take || (aw_full && !write_exec);
   assign w_full_next = w_take || (w_full && !write_exec);
   assign ar_full_next = ar_take || (ar_full && !read_exec);
@@ -156,6 +160,17 @@ module config_regs #(
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
+    end
+  end
+
+  // Order of a held read and a held write
+  // A read taken while the write still lacks its address or data is older,
+  // and so is any read still held when a write completes.
+  always_ff @(posedge cfg_clk) begin
+    if (write_exec) begin
+      read_before_write <= 1'b1;
+    end else if (ar_take) begin
+      read_before_write <= !write_held;
     end
   end
 
@@ -209,8 +224,11 @@ module config_regs #(
     endcase
   end
 
+  // The response fields are reset too, so that no port is unknown in reset
   always_ff @(posedge cfg_clk) begin
-    if (write_exec) begin
+    if (slave_reset) begin
+      s_axil_bresp <= OKAY;
+    end else if (write_exec) begin
       s_axil_bresp <= write_mapped ? OKAY : SLVERR;
     end
   end
@@ -359,7 +377,10 @@ module config_regs #(
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (read_exec) begin
+    if (slave_reset) begin
+      s_axil_rdata <= 32'd0;
+      s_axil_rresp <= OKAY;
+    end else if (read_exec) begin
       s_axil_rdata <= read_value;
       s_axil_rresp <= read_mapped ? OKAY : SLVERR;
     end
