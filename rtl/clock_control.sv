@@ -74,6 +74,7 @@ module clock_control #(
     .GROUPS (GROUPS)
   ) u_sequencer (
     .test_clk     (test_clk),
+    .shift_mode   (select_test),
     .handed_over  (test_active),
     .group_enable (group_enable)
   );
