@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows 1 to 19 are the
 faults found then. Rows S1 to S6 are cases from a later reading of the same
-plan, all of which held. The specification describes the design with every fix
-in place. A result stays open until its test or run has passed on the design.
+plan, all of which held. Rows I1 to I5 are faults found while the design was
+built and verified. The specification describes the design with every fix in
+place. A result stays open until its test or run has passed on the design. The
+testbench results are from its twelve runs on the current RTL, which all pass
+in both simulators that the project uses.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +27,10 @@ in place. A result stays open until its test or run has passed on the design.
        set 113, so their fills evict each other for ever.
      - serious
      - The bank serves a same-bank pair in two consecutive cycles and returns
-       both blocks. The hit half of a two-block step waits in the half-result
-       register while the missing half replays alone.
+       both blocks. The hit half of a two-block step waits in one of the
+       lane's four half-result slots while the missing half replays alone.
      - ``test=search``, ``test=capacity``
-     - open
+     - passed
    * - 2
      - The step at position 70 reads word 7 but prunes with D(69) from word 6.
        With one low-quality error at 70, budget 1, D(69) = 0 and D(70) = 1,
@@ -35,7 +38,7 @@ in place. A result stays open until its test or run has passed on the design.
      - serious
      - Bits 61:60 of word w carry D(10w - 1).
      - ``test=search``
-     - open
+     - passed
    * - 3
      - Every step read the single-port read store, so the 15 loader writes of
        a read took issue slots, and an exact 150-base read cost 165 cycles.
@@ -43,7 +46,7 @@ in place. A result stays open until its test or run has passed on the design.
      - Each context keeps its current word in registers and reads the store
        only on a word change or a re-rank. The loader writes in free cycles.
      - ``test=workload``
-     - open
+     - passed, 150 slots
    * - 4
      - c2 misses block X in cycle 5 and joins its entry in cycle 7. The fill
        lands in cycle 8 and wakes c2, which only goes to sleep at its
@@ -52,7 +55,7 @@ in place. A result stays open until its test or run has passed on the design.
      - A wake-pending bit per context. A miss written back with it set
        replays at once.
      - ``test=misses``
-     - open
+     - passed
    * - 5
      - The plan cited a paper whose blocks store the count at the last row and
        subtract. Adding a prefix popcount to that count gives O(C, 3) = 3
@@ -63,7 +66,7 @@ in place. A result stays open until its test or run has passed on the design.
        correction), defined bit by bit in the interface description. The model
        is built from that text.
      - ``test=search``
-     - open
+     - passed
    * - 6
      - The lane clock gate opened only with a live context, so the loader's
        writes to an idle lane, the synchronous resets and the self-test of the
@@ -72,7 +75,8 @@ in place. A result stays open until its test or run has passed on the design.
      - The gate also opens from one cycle before a claim, with steps in flight
        or records queued, during core reset and in self-test mode.
      - ``test=idle``, four-state reset check, ``test=bist``
-     - open
+     - ``test=idle`` and ``test=bist`` passed, the four-state reset check
+       is open
    * - 7
      - A core reset alone with eight misses out cleared the miss table. New
        misses reused IDs 0 to 7 and an old beat filled a new entry with the
@@ -83,7 +87,7 @@ in place. A result stays open until its test or run has passed on the design.
        core reset alone. Records are single beats. The shadow copy reloads at
        the next start.
      - ``test=core_reset``
-     - open
+     - passed
    * - 8
      - Tags live in SRAM, which starts random, so the cache gave false hits
        after power-up, and a new index base left stale lines.
@@ -92,7 +96,7 @@ in place. A result stays open until its test or run has passed on the design.
        every core reset and every rising enable. The engine uses the index
        base only from the shadow copy loaded at start.
      - gate-level runs from random memories, ``test=enable``
-     - open
+     - ``test=enable`` passed, gate-level runs open
    * - 9
      - A read whose last 20 bases are below the threshold pushes at each of its
        first 20 steps, beyond the 16 entries of a context's stack.
@@ -100,7 +104,7 @@ in place. A result stays open until its test or run has passed on the design.
      - The 256 entries of a lane form one pool with a free map and links. A
        push into an empty pool marks the read truncated.
      - ``test=pool``
-     - open
+     - passed
    * - 10
      - Eight data and eight tag macros in one row are 333 um wide against a
        core of about 337 um, and the 84 um stacks did not fit the 79 um
@@ -146,7 +150,7 @@ in place. A result stays open until its test or run has passed on the design.
        is lost and none takes an issue slot. This replaces the first fix,
        see row S3.
      - ``test=backpressure``
-     - open
+     - passed
    * - 15
      - The root mux switched asynchronous clocks with no glitch protection,
        and the test-mode divider bypass made ``cfg_clk`` equal ``clk`` in
@@ -161,11 +165,12 @@ in place. A result stays open until its test or run has passed on the design.
      - An error response, or ``rlast`` low, is not cached, and its waiting
        reads end with the memory-error flag.
      - ``test=errors``
-     - open
+     - passed
    * - 17
      - The rank's popcount and 32-bit add in one cycle take about 0.87 ns.
      - minor
-     - The adder tree is split over both rank cycles.
+     - The popcount is split into 16-row partial counts in the first rank
+       cycle, which the second adds to the block's counts.
      - placed timing of the rank stages
      - open
    * - 18
@@ -181,7 +186,7 @@ in place. A result stays open until its test or run has passed on the design.
      - minor
      - The bank-load estimate and the tests include them.
      - ``test=search``
-     - open
+     - passed
    * - S1
      - Block A's read is out on ID 3 when ``cfg_rst_n`` alone clears the ID
        scoreboard. The next miss reuses ID 3 for block B, and A's data is
@@ -191,7 +196,7 @@ in place. A result stays open until its test or run has passed on the design.
      - The scoreboard and the in-packet flag clear only while both resets are
        asserted.
      - ``test=cfg_reset``
-     - open
+     - passed
    * - S2
      - With a read of block 7 out at 600 cycles of latency, the enable is
        cleared, the base changed and the enable set within 100 cycles. The
@@ -202,7 +207,7 @@ in place. A result stays open until its test or run has passed on the design.
        outstanding and no packet in progress, then loads the shadow copy and
        sweeps.
      - ``test=enable``
-     - open
+     - passed
    * - S3
      - With the result queue full, a read that ends at position 57 loses its
        end record, because only contexts at position 0 waited for room.
@@ -213,7 +218,7 @@ in place. A result stays open until its test or run has passed on the design.
        there is room, and the lane gate stays open while the queue holds a
        record.
      - ``test=backpressure``
-     - open
+     - passed
    * - S4
      - With ``scan_en`` low for 50 ns, ``clk`` gives up to 60 edges instead of
        two, and the count varies. Going back to shift, groups whose quarters
@@ -232,14 +237,67 @@ in place. A result stays open until its test or run has passed on the design.
      - The AR and result output registers keep their transfer through a core
        reset alone until it is accepted, and clear only with both resets.
      - ``test=core_reset``
-     - open
+     - passed
    * - S6
      - With the SRAM clock 50 ps late, a path from a register into a macro
        needs 113 ps at the fast corner instead of 63, about six hold buffers
        on each of 3,312 inputs and 7% of the cell area.
      - minor
      - The SRAM clock pins sit about 50 ps early, so 13 ps is needed, which
-       a flop's own delay covers. Cycle 4 keeps about 590 ps for arbitration,
-       and the loop's spare cycle can take it if needed.
+       a flop's own delay covers. Cycle 4 keeps about 590 ps for the set and
+       tag mux into the macros, and arbitration has cycle 3 to itself.
      - hold at the fast corner, hold-buffer share, placed timing of cycle 4
+     - open
+   * - I1
+     - A lane offered only the head of its request buffer, so one lost bank
+       cost the whole lane a cycle, about 0.77 steps per lane per cycle at four
+       lanes. Offering every slot with a winner per bank still gave 0.948 at
+       two lanes, under the 0.95 target, because banks won by slots that were
+       not granted stayed idle.
+     - serious
+     - Every slot competes, and the lanes in a rotating order each take their
+       oldest slot whose banks are still free.
+     - ``test=workload``, crossbar and lane bench
+     - passed, 0.983
+   * - I2
+     - The divider held ``cfg_clk`` while both resets were asserted, so the
+       configuration logic got no edge and was never reset. In four-state
+       simulation the AXI4-Lite ready and valid outputs stayed unknown until
+       about three cycles after release, and every run failed.
+     - serious
+     - During a power-up reset ``cfg_clk`` follows ``clk`` through the
+       divider's bypass, switched on the falling edge of ``clk``.
+     - every run in four-state simulation from time 0
+     - passed
+   * - I3
+     - In ``test=idle`` a read accepted in the same cycle as the last of a
+       write's address and data returned the new value, against the interface
+       description.
+     - minor
+     - The slave marks which of a held read and a held write is older. Such a
+       read goes first and returns the old value, and a write waits behind an
+       older read.
+     - ``test=idle``, ``test=enable``
+     - passed
+   * - I4
+     - A context can stay a waiter of a miss-table entry after it has left
+       that step, for example by replaying at once on a wake from another
+       fill. If its read then ends and the context takes a new read, the
+       entry's late error response ends the new read with the memory-error
+       flag. Found by reasoning.
+     - serious
+     - A context that frees or is claimed clears its waiter bit in every
+       entry.
+     - ``test=errors``, ``test=misses``, though neither forces the case
+     - passed
+   * - I5
+     - The shift sequencer started when the root mux reported the hand-over,
+       whose moment depends on the phase of ``clk``, so group 0's first pulse
+       could move by one ``test_clk`` cycle between patterns. Found by
+       reasoning.
+     - serious
+     - The sequencer counts eight ``test_clk`` cycles from the rise of
+       ``scan_en``, and an assertion checks that the hand-over has completed
+       by then.
+     - scan shift simulation
      - open

@@ -24,7 +24,11 @@ single-clock timing on ``clk``. A master on a separate 600 MHz clock must be
 phase-aligned to ``cfg_clk`` by the same means.
 
 ``cfg_clk`` keeps its period through a reset of either domain alone, so
-``cfg_phase`` never skips or doubles except at power-up.
+``cfg_phase`` never skips or doubles except at power-up. While both resets are
+asserted outside test mode, ``cfg_clk`` follows ``clk`` through the divider's
+bypass so that the configuration logic is reset, and ``cfg_phase`` stays low.
+Dividing resumes about three ``clk`` cycles after the first reset is
+released.
 
 Reset sequencing
 ----------------
@@ -46,6 +50,10 @@ Later, either reset may be used alone:
   registers and so the enable. The engine finishes its reads in flight. The
   AXI4-Lite master should be reset together with it, because a transaction in
   progress gets no response.
+
+A port keeps working for a few ``clk`` edges after its reset pin falls, while
+the reset passes its synchronizer, and a transfer it accepts then is handled
+normally. The interface description gives the number of edges for each port.
 
 The fabric must answer every index read, also across a core reset. A read that
 never returns keeps its ID out of use and keeps the engine from starting again,
@@ -114,9 +122,9 @@ read outstanding on each.
 The streams have no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``.
 Every beat carries all 16 bytes.
 
-A sustained engine takes a 150-base read (nine beats) about every 40 core
+A sustained engine takes a 150-base read (nine beats) about every 75 core
 cycles and gives a few records per read, so the read distributor sees about
-4.3 GB/s per engine at 1.2 GHz. Index reads depend on the hit rate. Each engine
+2.3 GB/s per engine at 1.2 GHz. Index reads depend on the hit rate. Each engine
 keeps at most eight outstanding.
 
 Power grid and bumps
@@ -152,38 +160,40 @@ Test modes
    * - 0
      - ``scan_in[3:0]``
      - 1st ``test_clk`` pulse
-     - lane 0 and shared share 0
+     - lane 0 pipeline and contexts 0 to 7, loader, bank 0
    * - 1
      - ``scan_in[7:4]``
      - 2nd
-     - lane 1 and shared share 1
+     - lane 1 pipeline and contexts 0 to 7, banks 1 and 2
    * - 2
      - ``scan_in[11:8]``
      - 3rd
-     - lane 2 and shared share 2
+     - lane 0 contexts 8 to 15, crossbar, bank 3, self-test controller
    * - 3
      - ``scan_in[15:12]``
      - 4th
-     - lane 3, shared share 3 and the configuration registers
+     - lane 1 contexts 8 to 15, configuration registers, clocking, miss unit,
+       result writer, banks 4 to 7
 
 Each group's ``scan_out`` bits match its ``scan_in`` bits. Chains are balanced
 to one flop within a group. Their lengths and polarities come with the stitched
 netlist, since the kit's scan flops have an inverted output only.
 
-Shift starts with ``test_mode`` and ``scan_en`` high. The block keeps every
-group closed for eight ``test_clk`` cycles after ``scan_en`` rises, while the
-root clock hands over to ``test_clk``, and group 0 takes the ninth rising edge.
-From then on group g shifts on every fourth edge, so each chain runs at
-100 MHz and only one group switches at a time. The tester holds each group's
-``scan_in`` stable around that group's edge and samples its ``scan_out`` before
-the group's next edge.
+Shift starts with ``test_mode`` and ``scan_en`` high. The tester drives
+``scan_en`` on ``test_clk``, and the block counts from it. If ``scan_en`` rises
+after ``test_clk`` edge 0, edges 1 to 9 reach no group while the root clock
+hands over to ``test_clk``, and group 0 takes edge 10. This does not depend on
+the phase of ``clk``. From then on group g shifts on every fourth edge, so each
+chain runs at 100 MHz and only one group switches at a time. The tester holds
+each group's ``scan_in`` stable around that group's edge and samples its
+``scan_out`` before the group's next edge.
 
 For capture the tester drops ``scan_en``. Once the root clock has handed over to
 ``clk``, the block gives every flop exactly CONTROL[9:8] + 1 pulses of ``clk``
 at speed. CONTROL is on a chain, so each pattern loads its own count, and two
 pulses (launch and capture) is the reset value. The tester waits at least 16
 ``test_clk`` cycles before raising ``scan_en`` again. In capture ``cfg_clk``
-rises on every other ``clk`` pulse. The divider's flop is on no chain, so a
+rises on every other ``clk`` pulse. The divider's flops are on no chain, so a
 pattern that captures in the configuration domain must model its state, which
 follows from the number of group-3 pulses since the last reset.
 
@@ -195,13 +205,14 @@ and MBIST_FAIL_MAP registers give the result.
 ``LANES``
 ---------
 
-``LANES`` sets the number of rank lanes, from 2 to 4. It is fixed at the first
-synthesis to the value whose cell count comes nearest 83,000, and 4 is planned.
+``LANES`` sets the number of rank lanes, from 2 to 4. It was fixed at the
+first synthesis to the value whose cell count comes nearest 83,000. Four lanes
+gave 134,979 cells and two gave 75,778, so the block is built with two lanes.
 Each lane adds 16 contexts, one stack macro and one read-store macro, so the
-block has 16 + 2 x ``LANES`` macros, and the self-test's macro numbering
-follows it. Sustained throughput on hits scales with ``LANES``. With fewer than
-four lanes, the groups without a lane hold only their share of the common
-logic. The ports do not change.
+block has 16 + 2 x ``LANES`` macros, 20 in all, and the self-test's macro
+numbering follows it. Sustained throughput on hits scales with ``LANES``. The
+block keeps four lane clock gates at every ``LANES``, and with two lanes each
+lane spreads over two shift groups. The ports do not change.
 
 Power
 -----
@@ -219,7 +230,7 @@ Power
      -
      - ``test=workload``, final netlist
    * - Macro power at full access
-     - 56 mW
+     - 48 mW
      -
      - fixed by the macro figures
    * - Standard-cell power, idle

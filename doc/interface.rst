@@ -6,8 +6,8 @@ each one in an FM-index that it fetches through an AXI4 read master, and sends
 one record per hit and one end record per read on a second 128-bit stream.
 Software sets it up over AXI4-Lite. This document gives everything that can be
 seen at the ports and registers, so that a testbench and a reference model can
-be written from it alone. The figures are for the parameter ``LANES`` = 4
-unless a row says otherwise.
+be written from it alone. The engine is built with the parameter ``LANES`` =
+2, and the figures are for that value unless a row says otherwise.
 
 Ports
 -----
@@ -666,11 +666,11 @@ otherwise.
    * - 0x060
      - MBIST_RESULT
      - RO
-     - [0] done, [1] fail, [12:8] index of the first failing macro
+     - [0] done, [1] fail, [12:8] index of the first failing macro (0 to 19)
    * - 0x064
      - MBIST_FAIL_MAP
      - RO
-     - [23:0] one bit per macro
+     - [19:0] one bit per macro, numbered as in `Test and self-test`_
    * - 0x0FC
      - IDENT
      - RO
@@ -741,12 +741,36 @@ Resets at the ports
 -------------------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Each is taken asynchronously and released through its own synchronizer, so the
-logic leaves reset two to three cycles of its clock after the pin rises. The
-table of outstanding read IDs, the loader's in-packet flag, and the AR and
-result output registers are cleared only while both resets are asserted, as at
-power-up. No port accepts a transfer while the logic behind it
-is in reset.
+Its assertion and its release both pass a synchronizer. The table of
+outstanding read IDs, the loader's in-packet flag, and the AR and result output
+registers are cleared only while both resets are asserted, as at power-up. No
+port accepts a transfer while the logic behind it is in reset.
+
+The synchronizers delay the reset, so a port stops a few ``clk`` edges after
+its pin falls. Before those edges the logic behind the port is not yet in
+reset, and a transfer accepted then is handled normally. The edges below are
+counted from the pin, and where two are given the count depends on the phase
+of ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Reset
+     - Outputs that fall to 0
+     - By ``clk`` edge
+   * - ``cfg_rst_n`` alone falls
+     - AXI4-Lite ready and valid
+     - 6th or 7th
+   * - Both fall together
+     - AXI4-Lite ready and valid
+     - 4th or 5th
+   * - ``rst_n`` alone falls
+     - ``s_axis_tready``, ``m_axi_rready``
+     - 4th
+
+After ``cfg_rst_n`` alone rises, the AXI4-Lite readies are high again after 8
+``clk`` edges, and after a power-up reset after 7.
 
 .. list-table::
    :header-rows: 1
@@ -787,11 +811,11 @@ is in reset.
      - A self-test in progress stops, and done and fail clear
      - Unchanged
 
-A reset acts from the first clock edge after its pin falls, so a transfer
-completed in that cycle counts as taken before the reset. ``cfg_clk`` keeps its
-period through a reset of either domain alone. After either reset, a transfer
-may be offered in the first cycle after the pin rises, and the port takes it
-once its logic is out of reset.
+``cfg_clk`` keeps its period through a reset of either domain alone. While
+both resets are asserted it follows ``clk``, and ``cfg_phase`` stays low, as
+the integration notes describe. After either reset, a transfer may be offered
+in the first cycle after the pin rises, and the port takes it once its logic is
+out of reset.
 
 Where requests meet
 -------------------
@@ -802,10 +826,10 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Two lanes need one cache bank in one cycle
-     - The bank takes the request that has waited longer, with ties broken by
-       a lane priority that rotates every cycle. The other waits. Records do
-       not change, only their timing.
+   * - Lanes need one cache bank in one cycle
+     - The lanes are served in an order that rotates every cycle, and each
+       lane takes its oldest buffered step whose banks are still free. The
+       others wait. Records do not change, only their timing.
    * - Both blocks of one step lie in one bank
      - The bank serves them in two consecutive cycles and returns them
        together. The step takes one issue slot and one more cycle.
@@ -819,7 +843,7 @@ Where requests meet
        second read is issued. One fill wakes every waiter.
    * - Misses from several banks in one cycle, or a full miss table
      - One miss is taken a cycle, round robin over the banks. A miss that is
-       not taken is replayed, which STEPS counts again.
+       not taken is replayed at once, which STEPS counts again.
    * - Loader and lane on one lane's read store
      - The lane goes first and the loader waits, which can hold
        ``s_axis_tready`` low. The lane never reads a context that is being
@@ -830,13 +854,15 @@ Where requests meet
    * - Contexts of one lane on the stack pool
      - A push that finds the pool empty truncates its own read. Which read that
        is depends on timing.
-   * - Records from the four lanes
+   * - Records from the lanes
      - One record a cycle enters the output register, round robin over the
        lanes. Within a read the order is kept, across reads it is free.
    * - A write and a read of one register in flight together
      - The read returns the new value if the write's address and data were both
-       accepted in an earlier cycle than the read address, and the old value
-       otherwise.
+       accepted in an earlier cycle than the read address. A read accepted in
+       the same cycle as the later of the two, or before it, returns the old
+       value. A write also waits behind an older read that cannot go yet
+       because the master has not taken the previous read data.
    * - COUNTER_CLEAR against counted events
      - The clear takes effect before the write response. Events between the
        acceptance of the write and its response may or may not be counted.
@@ -903,10 +929,14 @@ result per macro, numbered as below.
      - cache data, banks 0 to 7
    * - 8 to 15
      - cache tags, banks 0 to 7
-   * - 16 to 16 + LANES - 1
-     - stack pools, lanes 0 to LANES - 1
-   * - 16 + LANES to 16 + 2 LANES - 1
-     - read stores, lanes 0 to LANES - 1
+   * - 16 and 17
+     - stack pools, lanes 0 and 1
+   * - 18 and 19
+     - read stores, lanes 0 and 1
+
+In general the stacks take 16 to 16 + ``LANES`` - 1 and the read stores the
+next ``LANES`` indices. Bits of MBIST_FAIL_MAP above the last macro read as
+0.
 
 ``mbist_mode`` may change only while ``rst_n`` is asserted. The self-test
 overwrites every macro, which does no harm, since the tag sweep at the next

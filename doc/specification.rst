@@ -6,8 +6,11 @@ takes reads of up to 150 bases, searches each one backwards through the index
 with up to three substitutions at low-quality positions, and reports the
 suffix-array intervals that match. The chip carries 32 engines, so we harden
 the engine once as one flat block, ``aln_engine``, in ASAP7 at 1.2 GHz, and the
-chip places it 32 times. The planned size is about 83,000 placed cells and 24
-SRAM macros with ``LANES`` = 4.
+chip places it 32 times. The plan assumed four rank lanes, about 83,000 placed
+cells and 24 SRAM macros. The first synthesis gave 134,979 cells at four lanes
+and 75,778 at two (see the run record of the first synthesis), so the engine is
+built with ``LANES`` = 2. It then carries 20 macros, which are 8 cache data
+macros, 8 tag macros, 2 stacks and 2 read stores.
 
 The ports, formats, search rules and registers are fixed in the interface
 description. This document covers how the engine works inside, its clocks,
@@ -28,8 +31,8 @@ with one end record when its stack is empty.
 On a cache hit, a step takes 11 cycles from issue until its context is ready
 again, so a lane keeps about 11 of its 16 contexts in flight. A miss sends an
 index read out on the AXI4 master, and the context sleeps until the fill wakes
-it to replay the step. When every step hits, each lane retires one extension a
-cycle, and an exact 150-base read takes 150 lane slots.
+it to replay the step. When every step hits, each lane retires almost one
+extension a cycle, and an exact 150-base read takes 150 lane slots.
 
 Units
 -----
@@ -48,7 +51,7 @@ Units
      - Read-stream slave. Parses packets, claims a context, writes the lane's
        read store in the cycles the lane leaves free, starts the context.
    * - ``rank_lane``
-     - ``u_lane_0`` to ``u_lane_3``
+     - ``g_lane[0].u_lane``, ``g_lane[1].u_lane``
      - LANES
      - 16 contexts, scheduler, request buffer, two rank units, extend unit,
        stack pool, emit picker and result queue
@@ -60,8 +63,8 @@ Units
    * - ``rank_unit``
      - in each lane
      - 2
-     - Masked popcount and add over one 256-bit block, with the sentinel
-       correction, split over two cycles
+     - Masked popcount over one 256-bit block in four 16-row partial counts,
+       then the add, with the sentinel correction, over two cycles
    * - ``extend_unit``
      - in each lane
      - 1
@@ -69,10 +72,10 @@ Units
    * - ``cache_xbar``
      - ``u_xbar``
      - 1
-     - Arbitration of lane requests onto the eight banks, and the pipelined
-       256-bit return to the lane channels
+     - Allocation of the lanes' request slots to the eight banks, and the
+       pipelined 256-bit return to the lane channels
    * - ``cache_bank``
-     - ``u_bank_0`` to ``u_bank_7``
+     - ``g_bank[0].u_bank`` to ``g_bank[7].u_bank``
      - 8
      - Direct-mapped bank of 256 blocks. Tag compare, output register, fills,
        tag sweep.
@@ -125,11 +128,11 @@ The step loop
      - Block indices of k - 1 and l, need bits, read-store read on a word
        change or a re-rank, entry into the request buffer
    * - 3
-     - lane to bank
-     - Request register at the head of the buffer, wire to the bank block
-   * - 4
      - crossbar
-     - Arbitration, grant, SRAM address and tag into the bank
+     - Allocation of banks to the buffered requests of every lane, grant
+   * - 4
+     - crossbar to bank
+     - Set and tag of the granted request into the bank's SRAM and register
    * - 5
      - bank
      - Tag and data read, tag compare, bank output register
@@ -138,36 +141,57 @@ The step loop
      - Return mux at the channel middle, then the register at the lane input
    * - 8, 9
      - lane
-     - Rank, with the popcount and the 32-bit add split over both cycles
+     - Rank, with 16-row partial counts in cycle 8 and the sums in cycle 9
    * - 10, 11
      - lane
-     - Extend, decision, context write and wakeup
+     - Extend, decision and stack access in cycle 10, context write and
+       wakeup in cycle 11
    * - 12
      - lane
      - The context can be picked again
 
-Each lane has a four-entry request buffer. Its head is the cycle-3 request,
-and the lane stops picking while the buffer, counting the step in cycle 2, has
-no free entry. A step needs the block of k - 1 (unless k = 0) and the block of
-l, and one fetch serves both when they are the same block. Two fetches are
-needed while the interval spans more than a block, which happens near the start
-of every search, and when a narrow interval straddles a block edge, about twice
-in an exact read.
+Cycle 2 forms the block indices and need bits without a 32-bit compare. Each
+context keeps four flags of its interval beside k and l, and each stack entry
+keeps them for its own interval: k = 0, k - 1 at or past the sentinel row, l at
+or past the sentinel row, and k - 1 and l in one block. The flags of a child
+interval are computed in the cycle after its writeback, which is still before
+the context's next cycle 2.
 
-A step is granted whole. For each bank, a fill goes first, then the lane head
-that has waited longest, with ties broken by a lane priority that rotates
-every cycle and is common to all banks. A head is granted only if it wins every
-bank it needs, and a lane gets at most one grant a cycle. When both blocks of a
-step lie in one bank, the bank serves them in two consecutive cycles and the
-second block follows the first by a cycle. That lane gets no grant in the next
-cycle, so returns of two steps never meet at a lane, and no completion queue is
-needed.
+Each lane has a four-entry request buffer. It is a compacting queue with slot 0
+the oldest, and the lane stops picking while the buffer, counting the step in
+cycle 2, has no free slot. A step needs the block of k - 1 (unless k = 0) and
+the block of l, and one fetch serves both when they are the same block. Two
+fetches are needed while the interval spans more than a block, which happens
+near the start of every search, and when a narrow interval straddles a block
+edge, about twice in an exact read.
+
+Every valid slot of every lane competes for the banks in cycle 3, and a step
+is granted whole. Fills and the second blocks of same-bank pairs take their
+banks first. The lanes are then served in an order that rotates by one lane
+every cycle, and each lane in turn is granted its oldest slot whose banks are
+all still free, that is, not taken by a fill, a pair or an earlier lane's grant
+in this cycle. A lane gets at most one grant a cycle. The granted slot leaves
+the buffer and the younger ones move down at the same edge.
+
+For example, take two lanes with lane 0 first in the rotation. Lane 0's slot 0
+needs bank 3. Lane 1's slot 0 also needs bank 3, and its slot 1 needs banks 6
+and 7. Lane 0 is granted slot 0, and lane 1 is granted slot 1. In the next
+cycle lane 1 comes first, and its slot 0 gets bank 3 unless a fill holds it.
+In general a lane's slot 0 gets every bank that no fill or pair holds when the
+lane comes first, so no request waits for ever. Every return carries its
+context, so steps of one lane may finish in any order, and no completion queue
+is needed.
+
+When both blocks of a step lie in one bank, the bank serves them in two
+consecutive cycles and the second block follows the first by a cycle. That lane
+gets no grant in the next cycle, so returns of two steps never meet at a
+lane.
 
 A lookup that misses returns with a miss flag at the normal latency. The miss
 unit takes one miss a cycle, merges it with an entry for the same block or
 allocates a free entry whose ID is not outstanding, and tells the lane within
 three cycles of the lookup. A miss that the unit cannot take is not recorded,
-and the step simply replays. Each context has three bits for this:
+and the step replays at once. Each context has three bits for this:
 
 * ``wake_pending``, set by any wake from a fill,
 * ``error_pending``, set by a wake from a failed fill,
@@ -177,20 +201,41 @@ All three clear when the context is picked. At the writeback of a step that
 missed, an error ends the read with the memory-error flag, a recorded miss
 without a pending wake puts the context to sleep, and anything else makes it
 ready to replay at once. The pending wake covers a fill that lands between the
-lookup and the writeback, which would otherwise be lost. When one block of a
-two-block step hits and the other misses, the lane keeps the hit half's four
-ranks in the context's half-result register and the replay fetches only the
-missing half, so two blocks that alias in one set cannot evict each other for
-ever.
+lookup and the writeback, which would otherwise be lost.
+
+A context stays a waiter of an entry until that entry's fill or error, even if
+it has left the entry's step behind, for example by replaying at once on a wake
+from another fill. So a context that frees, or is claimed by the loader, pulses
+its waiter-clear line, and the miss unit removes it from every entry. A late
+wake or error of an earlier read can then never reach the next read in that
+context.
+
+When one block of a two-block step hits and the other misses, the lane keeps
+the hit half's four ranks and the replay fetches only the missing half, so two
+blocks that alias in one set cannot evict each other for ever. The halves are
+held in four slots shared by the lane's contexts, because a 128-bit register in
+every context would cost about 2,100 cells a lane. When all four slots are
+busy, the step keeps nothing and its replay fetches both blocks again. This
+cannot hold a lane up for ever. A slot holder needs one block on its replay,
+like any one-block step, and frees its slot when that step completes, so a
+waiting step finds a free slot later.
 
 Each context keeps its top stack entry in registers. A push over a valid top
 spills the old top to the lane's stack SRAM, and a re-rank that empties the top
-refills it with one read, so a step makes at most one stack access. The 256
-entries of a lane form one pool with a free map and a link in each entry,
-because a read with many low-quality bases near its end needs more than 16
-entries. Each context also keeps its current read-store word in registers and
-reads the store only on a word change or a re-rank, about one step in ten.
-That leaves the store port free for the loader in most cycles.
+refills it with one read. The 256 entries of a lane form one pool with a free
+map and a link in each entry, because a read with many low-quality bases near
+its end needs more than 16 entries. The SRAM is accessed in cycle 10, before
+the extend unit has decided, so its pins see registered signals only. The pool
+keeps up to three free entries queued ahead of the free map. A fresh step with
+a valid top writes the top to the entry at the head of that queue, and the
+entry is kept only when the step spills. A re-rank step whose top has a link
+reads the next entry, which is used only when the top empties. A step still
+makes at most one stack access. A read that ends on a memory error may leave a
+chain of entries behind, so its context walks that chain back to the free map
+before it frees, using cycles in which no step is in cycle 10. Each context
+also keeps its current read-store word in registers and reads the store only on
+a word change or a re-rank, about one step in ten. That leaves the store port
+free for the loader in most cycles.
 
 A step that ends a read or finds a hit puts its context into an emit state. A
 separate emit picker moves one such context a cycle into the lane's four-entry
@@ -206,11 +251,14 @@ Loop latency
 
 The requirement allows 12 cycles from issue until the context is ready again.
 The loop takes 11, so one cycle is spare. We keep it for a register stage that
-placement may need in the crossbar, or for cycle 4 if arbitration does not fit
-beside the early SRAM clock.
+placement may need in the crossbar.
 
-Cycle 4 is the tightest. The SRAM clock pins are placed about 50 ps early
-(see `SRAM clocks`_), which takes 50 ps from the path into the macros:
+Arbitration sits in cycle 3. It starts from the lanes' slot registers and ends
+at ordinary flops, the crossbar's per-bank select registers and the lanes'
+queue shift, so it has the whole period. Cycle 4 carries only the set and tag
+of each granted slot, through a one-hot mux from registered copies of the
+slots, to the macro pins. The SRAM clock pins are placed about 50 ps early
+(see `SRAM clocks`_), which takes 50 ps from that path:
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +276,18 @@ Cycle 4 is the tightest. The SRAM clock pins are placed about 50 ps early
      - -55
    * - Clock to output of a scan flop at the slow corner, about
      - -80
-   * - Left for arbitration, grant and the wire to the macro pins
+   * - Left for the set and tag mux and the wire to the macro pins
      - 623
    * - The same in nominal delay, with the 5% late derate taken off
      - 593
 
 About 590 ps holds a dozen levels of ASAP7 logic and a buffered wire of about
-100 um from the crossbar channel to the pair channels. Cycle 5 gains the same
-50 ps, and it needs only the SRAM's 218 ps read (240 ps derated) and a 15-bit
-compare. The rank cycles carry a 64-symbol masked popcount (about 250 ps) and a
-32-bit add (150 to 200 ps), one in each cycle.
+100 um from the crossbar channel to the pair channels, far more than the mux
+needs. Cycle 5 gains the same 50 ps, and it needs only the SRAM's 218 ps read
+(240 ps derated) and a 15-bit compare. The rank cycles share a 64-symbol masked
+popcount (about 250 ps) and a 32-bit add (150 to 200 ps). Cycle 8 counts each
+base in four partial counts of 16 rows and, beside them, adds the block's
+counts to C(a). Cycle 9 adds the partial counts to that sum.
 
 Contexts per lane
 ~~~~~~~~~~~~~~~~~
@@ -257,30 +307,47 @@ On a genome of 3.1 Gb an exact read's interval spans more than one block for
 about the first log4(3.1e9 / 64), or 13, steps, and a unique interval straddles
 a block edge with a chance of about 1 in 64 a step, about 2 more steps of 150.
 So about 10% of steps need two blocks, and a step makes 1.1 lookups on average.
-Four lanes then make about 4.4 lookups a cycle on eight banks, a mean load of
-0.55 a bank. A two-block step lands both blocks in one bank in about one case
-of eight, about 1% of all steps, and each costs one more cycle. Neighbouring
-blocks always sit in different banks, so straddling steps never do.
+Two lanes then make about 2.2 lookups a cycle on eight banks, a mean load of
+about 0.28 a bank (0.55 at four lanes). A two-block step lands both blocks in
+one bank in about one case of eight, about 1% of all steps, and each costs one
+more cycle. Neighbouring blocks always sit in different banks, so straddling
+steps never do.
 
 Conflicts cost latency and not slots only while the other steps of a lane can
-get past the one that waits. In this arbitration a lane offers only the head of
-its buffer, and it gets at most one grant a cycle, so a lost bank holds back
-the whole lane. A cycle-by-cycle estimate of the arbitration, with random banks
-and 10% two-block steps, gives about 0.77 grants per lane per cycle at four
-lanes and about 0.91 at two. That is below the 0.95 extensions per lane per
-cycle that the sustained run must show. Granting, in each lane, the oldest
-buffered step that wins all its banks instead of the head alone brings the
-same estimate to about 0.97, because returns carry their context and need no
-order within a lane. The sustained run measures the real figure, and this
-margin stays open until it has run.
+get past the one that waits, which is why every slot of the buffer competes. A
+lane that offered only the head of its buffer lost the whole cycle to one lost
+bank, and a cycle-by-cycle estimate with random banks and 10% two-block steps
+gave about 0.77 steps per lane per cycle at four lanes. Offering every slot,
+with each bank going to the first slot in the rotating order and each lane
+taking its oldest slot that had won all its banks, reached 0.948 at two lanes,
+because banks won by slots that were not granted stayed idle. The greedy
+allocation gives the following, against the 0.95 that the sustained run must
+show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Measurement, all hits
+     - Lanes
+     - Steps per lane per cycle
+   * - Crossbar and lane bench, random banks
+     - 2
+     - 0.990
+   * - Crossbar and lane bench, random banks
+     - 4
+     - 0.934
+   * - Sustained run of the testbench (``test=workload``)
+     - 2
+     - 0.983
 
 Loader and read store
 ~~~~~~~~~~~~~~~~~~~~~
 
 The loader writes one store word a cycle, so it takes one 128-bit beat every
 two cycles. A 150-base read is 15 words and takes about 18 cycles with its claim
-and start. Four lanes finish an exact 150-base read about every 40 cycles
-together, so the loader is busy less than half the time on exact reads, and
+and start. Two lanes finish an exact 150-base read about every 75 cycles
+together, so the loader is busy about a quarter of the time on exact reads, and
 less on inexact ones. The lane reads its store about one step in ten, so the
 loader finds the port free in about nine cycles of ten.
 
@@ -288,8 +355,9 @@ Results and misses
 ~~~~~~~~~~~~~~~~~~
 
 Typical reads give a record every few hundred steps, far below the one record a
-cycle that the output register passes. One-base reads can give four records a
-cycle, and then the emit states hold the contexts until the queue drains.
+cycle that the output register passes. One-base reads can give a record per
+lane every cycle, and then the emit states hold the contexts until the queue
+drains.
 
 Misses are bounded by the eight outstanding index reads. With a memory latency
 of T cycles the engine completes at most 8 / T fills a cycle (0.04 at 200
@@ -339,7 +407,8 @@ The kit's Liberty for these macros is typical only, so timing applies a 10%
 derate to them and every figure that rests on them is an estimate. A macro's
 read data is unknown in a cycle after ``ce`` was low, so every user registers
 what it needs in the cycle after a read. For IR analysis the macros draw 4.0,
-1.0, 2.5 and 1.5 mW each at full access rate, 56 mW in all at four lanes.
+1.0, 2.5 and 1.5 mW each at full access rate, 48 mW in all at two lanes
+(56 mW at four).
 
 Clocks, resets and modes
 ------------------------
@@ -377,9 +446,13 @@ The root clock is a glitch-free mux of ``clk`` and ``test_clk``. It selects
 two clock gates, one on each clock, whose enables are synchronized on the
 falling edge in their own domain and interlocked, followed by an OR.
 
-Just below the root sit eight clock gates, ``lane_clk[g]`` for lane g
-and ``shared_clk[g]`` for group g's share of the common logic. In functional
-mode the shared gates are always open. A lane's gate opens while any of these
+Just below the root sit eight clock gates, ``lane_clk[g]`` and
+``shared_clk[g]`` for each shift group g, the second one for the group's share
+of the common logic. There are four lane gates at every ``LANES``. With two
+lanes, lane g runs its pipeline and contexts 0 to 7 on ``lane_clk[g]`` and
+contexts 8 to 15 on ``lane_clk[g + 2]``, and both gates follow lane g's
+enable. Each lane's flops thus fall into two shift groups. In functional mode
+the shared gates are always open. A lane's gates open while any of these
 holds:
 
 * a context is live or claimed by the loader, from one cycle before the claim,
@@ -398,10 +471,20 @@ bits.
 ``cfg_clk`` comes from a toggle flop on ``shared_clk[3]`` and a clock mux
 cell. In shift the mux passes ``shared_clk[3]`` itself, so the configuration
 flops shift with group 3. In capture the divider stays in, and ``cfg_clk``
-keeps its 1.666 ns period. The divider's flop is on no chain. ``cfg_clk``
+keeps its 1.666 ns period. The divider's flops are on no chain. ``cfg_clk``
 keeps running through a reset of either domain alone, and its phase is set
 only while both resets are asserted. ``cfg_phase`` is a flop on the core clock
 that is high in the core cycle that ends on a rising edge of ``cfg_clk``.
+
+During a power-up reset, with both resets asserted outside test mode, the
+divider holds its phase and ``cfg_clk`` follows ``clk`` through the mux, so the
+configuration logic gets the edges it needs to be reset. The select comes from
+a flop on the falling edge of ``clk``, so the mux switches while ``clk`` is low
+and makes no short pulse, and dividing resumes about three ``clk`` cycles after
+the first of the two resets is released. The configuration reset is held for
+two more ``clk`` cycles, so that its release is timed over a whole period of
+the divided clock. Timing in the functional modes leaves out the bypass arc,
+because no transfer is timed during that reset.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -429,14 +512,16 @@ at least:
      - 13
      - met without buffers
 
-There are 3,312 macro inputs at four lanes (8 x 266, 8 x 42, 4 x 138 and
-4 x 74). A kit hold buffer adds 12 to 16 ps at the fast corner and takes
-0.058 um2, so one on every macro input costs about 1.2% of the cell area. A late
-clock would therefore take about 7% in hold buffers on the SRAM inputs alone,
-which is the whole limit, and an aligned one about 3%. The early clock costs
-50 ps of cycle 4 (see `Loop latency`_) and gives the same 50 ps to cycle 5. The
-registers that capture read data see the SRAM's 218 ps access after an early
-edge, so their hold is not at risk.
+There are 3,312 macro inputs at four lanes (8 x 266, 8 x 42, 4 x 138 and 4 x
+74), and 2,888 at two. A kit hold buffer adds 12 to 16 ps at the fast corner
+and takes 0.058 um2, so one on every macro input costs about 1.2% of the cell
+area. A late clock would therefore take about 7% in hold buffers on the SRAM
+inputs alone, which is the whole limit, and an aligned one about 3%. The early
+clock costs 50 ps of cycle 4 (see `Loop latency`_) and gives the same 50 ps to
+cycle 5. The registers that capture read data see the SRAM's 218 ps access
+after an early edge, so their hold is not at risk. With two lanes the cell area
+shrinks more than the number of macro inputs (by 45% against 13% at the first
+synthesis), so these shares only grow, and the early clock matters more.
 
 The skew target of 60 ps covers every register. The SRAM clock pins are held to
 their planned offset within the same spread.
@@ -446,12 +531,14 @@ Resets
 
 ``rst_n`` goes through a synchronizer on the shared core clock to become
 ``core_reset``, and ``cfg_rst_n`` through a synchronizer on ``cfg_clk`` to
-become ``cfg_reset``. Each is asserted asynchronously at its synchronizer and
-released through it. ``test_mode`` bypasses both synchronizers, so in test the
-logic sees the pins directly. All logic resets synchronously, because the
-kit's scan flops have no asynchronous reset, and only control state carries a
-reset. Since ``cfg_clk`` is derived from ``clk``, both resets are usable in the
-core domain.
+become ``cfg_reset``. Both the assertion and the release pass the
+synchronizer, because all logic resets synchronously. The kit's scan flops have
+no asynchronous reset, and only control state carries a reset. ``test_mode``
+bypasses both synchronizers, so in test the logic sees the pins directly. A
+second synchronizer takes ``cfg_rst_n`` into the core domain, where it marks
+a power-up reset (both resets asserted) for the persistent state and the
+divider. Since ``cfg_clk`` is derived from ``clk``, ``cfg_reset`` is also
+usable in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +575,9 @@ shadow copy. It does not touch the scoreboard or the in-packet flag, because
 reads are still outstanding and a packet may still be arriving.
 
 No port accepts a transfer while the logic behind it is in reset. The
-interface description lists what each port does in each reset.
+synchronizers delay the reset by a few clock edges, so a port stops accepting
+a few edges after its pin falls. The interface description gives those edges
+and what each port does in each reset.
 
 Enable state machine
 ~~~~~~~~~~~~~~~~~~~~
@@ -531,18 +620,45 @@ shows.
 Sixteen chains form four groups of four. Group g holds the flops under
 ``lane_clk[g]`` and ``shared_clk[g]``, and the common logic is divided among
 the shared clocks so that the four groups hold about the same number of flops.
+With two lanes, the synthesized netlist gives these groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Group
+     - Logic
+     - Flops
+   * - 0
+     - lane 0 pipeline and contexts 0 to 7, loader, bank 0
+     - 5,453
+   * - 1
+     - lane 1 pipeline and contexts 0 to 7, banks 1 and 2
+     - 5,456
+   * - 2
+     - lane 0 contexts 8 to 15, crossbar, bank 3, self-test controller
+     - 5,457
+   * - 3
+     - lane 1 contexts 8 to 15, configuration registers, clocking and
+       resets, miss unit, result writer, banks 4 to 7
+     - 5,601
+
 Chains are balanced to one flop within a group and never leave it. Every flop
-is on a chain except the synchronizers, the divider's flop, the shift sequencer
-and the capture controller. A lockup latch sits wherever a chain passes from
-one clock-gate branch to another.
+is on a chain except the synchronizers, the divider's flops, the shift
+sequencer and the capture controller. A lockup latch sits wherever a chain
+passes from one clock-gate branch to another.
 
 In shift, each group shifts in its own quarter of the 100 MHz shift cycle, so
 that no two groups switch together and the shift current stays within the
-tester's limit. The shift sequencer runs on ``test_clk``. It keeps every gate
-closed for a fixed eight ``test_clk`` cycles after ``scan_en`` rises, which
+tester's limit. The shift sequencer runs on ``test_clk``. It counts eight
+``test_clk`` cycles from the rise of ``scan_en`` with every gate closed, which
 covers the root mux's hand-over, and then its two-bit count opens group 0, 1,
-2, 3, 0 and so on, one ``test_clk`` pulse each. Group g therefore gets
-one pulse every 10 ns, 2.5 ns after group g - 1.
+2, 3, 0 and so on, one ``test_clk`` pulse each. Group g therefore gets one
+pulse every 10 ns, 2.5 ns after group g - 1. The count starts from ``scan_en``,
+which the tester drives on ``test_clk``, and not from the hand-over, whose
+moment depends on the phase of ``clk``, so the first shift pulse falls on the
+same ``test_clk`` edge in every pattern. An assertion checks that the
+hand-over has completed when group 0 opens.
 
 In capture, the capture controller on ``clk`` waits until ``scan_en`` has
 fallen and the root mux has handed over to ``clk``, then opens every gate for
@@ -555,45 +671,56 @@ Self-test
 
 ``mbist_ctrl`` runs March C- on all macros in parallel through the wrappers'
 BIST ports. Each macro has 256 words and March C- makes ten accesses per word,
-so a run takes about 2,600 core cycles. The lane gates stay open in self-test
-mode so that the lane macros get their clock.
+so a run takes about 2,600 core cycles (2,628 in ``test=bist``). The lane gates
+stay open in self-test mode so that the lane macros get their clock.
 
 Floorplan
 ---------
 
-The block is one flat level, because 83,000 cells fit the sign-off machine in
-one level. The outline is a 1.4:1 rectangle sized so that cells and macros fill
-60% of the core after the first synthesis.
+The block is one flat level, since the sign-off machine fits about 110,000
+cells in one level. The outline is a 1.4:1 rectangle. The floorplan step sizes
+the core from the synthesized netlist so that the cells, with the growth of
+the scan flops, and the macros fill 60% of it, and the floorplan run records
+the resulting core and die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
-     - Value
-     - Source
-   * - Placed cells
+     - Plan, 4 lanes
+     - Built, 2 lanes
+     - Source of the built figure
+   * - Cells
      - 83,000
-     - estimate
-   * - Cell area after scan and repair
+     - 75,778
+     - first synthesis
+   * - Cell area
      - 16,700 um2
-     - estimate
-   * - Macro area, 24 macros
+     - 11,536 um2
+     - first synthesis, before scan and repair
+   * - Macros
+     - 24
+     - 20
+     - ``LANES``
+   * - Macro area
      - 33,580 um2
+     - 29,366 um2
      - macro views
    * - Core area at 60%
      - 83,800 um2
-     - from the estimates
+     - from the netlist
+     - floorplan run
    * - Core, width x height
      - 342.5 x 244.7 um
-     - from the estimates
-   * - Die
-     - core plus the floorplan margin
-     - first synthesis
+     - from the netlist
+     - floorplan run
 
-The macro area is 8 x 2,793 + 8 x 351 + 4 x 1,404 + 4 x 702 um2. The figures
-marked as estimates are replaced by the synthesized ones once the cell count is
-known, and the rest of this section scales with them.
+The macro area is 8 x 2,793 + 8 x 351 + 2 x 1,404 + 2 x 702 um2 at two lanes.
+The RTL changes after the first synthesis added cells, so the floorplan step
+takes the cell area from the netlist that it places. The derivations below use
+the plan's core. The two-lane core is smaller, and the floorplan run and the
+floorplan check confirm the arrangement in it.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -611,19 +738,18 @@ So the banks form a block at the centre of the die:
   rows, with the return muxes and the clock root at its middle.
 
 The bank block is then 2 x (2 x 33.25 + 33), about 199 um wide, and
-2 x 84 + 25 = 193 um tall. That leaves strips of about 72 um on the west and
-east and about 26 um on the north and south.
+2 x 84 + 25 = 193 um tall. In the plan's core that leaves strips of about
+72 um on the west and east and about 26 um on the north and south.
 
-Lanes 0 and 2 take the west strip and lanes 1 and 3 the east strip, beside the
-crossbar channel's two ends. One column of both lanes' stacks and read stores
-along the edge would be 2 x (84 + 42) = 252 um, more than the core height, so
-the two stacks stand against the die edge and the two read stores in a second
-column beside them, with a pin channel between. The loader and result writer
-share the west strip with the stream pins, the miss unit sits in the north strip
-under the AXI4 pins, and the configuration registers, the test logic and the
-clock pins sit in the south strip. The west strip then holds two lanes and the
-stream units, about 6,200 um2 of cells in about 11,600 um2 left after its
-macros and pin channels, near 53%.
+Lane 0 takes the west strip and lane 1 the east strip, beside the crossbar
+channel's two ends, and banks 0 and 1 sit in lane 0's quarter of the bank
+block and banks 2 and 3 in lane 1's. Each lane's stack stands against the die
+edge at the north corner, and its read store against the north edge beside
+it, across a pin channel, both with their pins towards the core. The south
+corners are where lanes 2 and 3 would go. The loader and result writer share
+the middle of the west strip with the stream pins, the miss unit sits in the
+north strip under the AXI4 pins, and the configuration registers, the test
+logic and the clock pins sit in the south strip.
 
 Pins
 ~~~~
@@ -635,7 +761,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Mean pitch
+     - Mean pitch, plan's core
    * - west
      - ``s_axis_*``, ``m_axis_*``
      - 262
@@ -655,8 +781,8 @@ spare.
 Return wires against tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossbar is the wire-bound part of the loop. Each side of the bank block
-faces two lanes, and these cross it:
+The crossbar is the wire-bound part of the loop. With two lanes each side of
+the bank block faces one lane, and these cross it:
 
 .. list-table::
    :header-rows: 1
@@ -664,28 +790,32 @@ faces two lanes, and these cross it:
 
    * - Signals across the west side
      - Wires
-   * - Return data, 2 lanes x 2 channels x 256
-     - 1,024
+   * - Return data, 2 channels x 256
+     - 512
    * - Return control (valid, hit, context, pair flag)
-     - 18
-   * - Requests, 2 lanes x (valid, context, need bits, 2 x 26-bit block)
-     - 118
+     - 9
+   * - Requests, 4 slots x (valid, context, need bits, 2 x 26-bit block,
+       8-bit bank mask, pair flag)
+     - 272
    * - Grants
-     - 2
+     - 4
    * - Total
-     - about 1,160
+     - about 800
 
 The wires run east to west. In the 25 um crossbar channel they can use M2
 (about 650 tracks), M4 (520) and M6 (390). Over the two macro rows, 168 um
 tall, only M6 is open, with 2,625 tracks, because the macros block M1 to M4.
 That is about 4,200 horizontal tracks. If we allow half of them for rails,
 straps, via stacks of the M8 and M9 mesh and local wiring, about 2,100 remain
-against 1,160 wires, a use of 55%. The north side carries the fill data and the
-miss reports, about 550 wires across 199 um of vertical tracks on M5 and M7,
-which is far less demanding. Each pair channel carries about 830 vertical wires
-(two banks' return data, the fill bus and lookups) against about 1,900 vertical
-tracks on M3, M5 and M7 beside the tag macros. The global route's overflow map
-around the bank block confirms these figures.
+against 800 wires, a use of 38%. The plan's four lanes, with two lanes on a
+side and only the head of each buffer offered, needed about 1,160 wires, or
+55%. Four lanes that offer every slot would need about 1,600, or 76%. The north
+side carries the fill data and the miss reports, about 550 wires across 199 um
+of vertical tracks on M5 and M7, which is far less demanding. Each pair channel
+carries about 830 vertical wires (two banks' return data, the fill bus and
+lookups) against about 1,900 vertical tracks on M3, M5 and M7 beside the tag
+macros. The global route's overflow map around the bank block confirms these
+figures.
 
 Each return stage crosses at most about 170 um, from a pair channel to the
 middle of the crossbar channel and from there to the lane's input register,
@@ -704,8 +834,8 @@ The limit is 3% of the supply on each rail at 1.25 times the peak functional
 power, where peak means all lanes hitting and every bank read each cycle.
 Static drop grows linearly with current, so 3% at 1.25 times the peak is 2.4%
 at the peak itself. Sign-off computes the drop from the sustained workload's
-cell activity with every macro at its full-access power, 56 mW at four lanes.
-The workload keeps every lane issuing, but it reads about 4.4 banks a cycle,
+cell activity with every macro at its full-access power, 48 mW at two lanes.
+The workload keeps every lane issuing, but it reads about 2.2 banks a cycle,
 not eight, so sign-off's power can sit below the peak in the bank logic, and
 in the lanes too if the measured issue rate stays below one. Our own IR script
 therefore repeats the analysis at exactly 1.25 times the peak, with the bank
@@ -822,6 +952,10 @@ gate-level runs.
 increase for one exact 150-base read with no low-quality base, on an otherwise
 idle engine whose cache already holds the read's blocks.
 
+All twelve runs pass on the RTL in both simulators that the project uses. The
+sustained run gives ``lane_ext_per_cycle`` = 0.983 and ``exact_read_slots`` =
+150. The design review lists which run covers each finding.
+
 Sign-off runs the testbench on the RTL and on the netlists, with coverage from
 RTL freeze (90% of lines and branches) and mutants from the first passing
 bench. It also checks equivalence, clock-domain crossings, timing in all four
@@ -855,13 +989,13 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
    * - BIST on the netlist
      - ``test=bist`` on the final netlist
 
-The flow runs decide the physical figures. The first synthesis gives the cell
-count that fixes ``LANES`` and the die. The floorplan and placement run gives
-the utilization and the placed timing of the loop stages at the slow corner,
-cycle 4 and the rank cycles above all. The global route gives the overflow map
-around the bank block. The clock tree run gives the skew, the SRAM clock offset
-and hold at the fast corner, and the routed run gives timing in all four
-modes, IR drop, DRC and LVS.
+The flow runs decide the physical figures, and the run records keep them. The
+first synthesis gave the cell count that fixed ``LANES``. The floorplan and
+placement run gives the die, the utilization and the placed timing of the loop
+stages at the slow corner, cycles 3 and 4 and the rank cycles above all. The
+global route gives the overflow map around the bank block. The clock tree run
+gives the skew, the SRAM clock offset and hold at the fast corner, and the
+routed run gives timing in all four modes, IR drop, DRC and LVS.
 
 Out of scope
 ------------
