@@ -1,0 +1,162 @@
+# Build of aln_engine from RTL to the placed layout, its views and checks
+
+DESIGN = aln_engine
+LANES ?= 2
+
+PROJECT_DIR := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build/flow
+FLOW_BUILD := $(PROJECT_DIR)/$(BUILD)
+FLOW_DIR := $(PROJECT_DIR)/flow
+TOOLS_DIR := $(PROJECT_DIR)/tools
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+MACROS = fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64
+
+# RTL in the order of design.json
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SYNTH_SDC ?= constraints/flow.sdc
+FLOW_SDC ?= $(PROJECT_DIR)/$(SYNTH_SDC)
+
+include tools/tools.mk
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
+PLACED_DEF = $(BUILD)/place/$(DESIGN).def
+VIEWS_DIR = $(BUILD)/views
+
+.PHONY: all synth synth_counts floorplan place views equivalence check_floorplan check_floorplan_fails \
+  check_placed_slack signoff signoff_early ci clean FORCE
+all: place views equivalence check_floorplan
+
+# Stamps hold the hashes of a stage's inputs and settings, and change only
+# when those change, so a stage reruns on new content and not on a new date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json not readable"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) VTS=$(SYNTH_VTS) GATING=$(SYNTH_CLOCK_GATING))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call run_synthesis,$(SYNTH_DIR))
+
+synth: $(NETLIST)
+
+# Cell counts by unit, from a synthesis that keeps the units apart
+synth_counts:
+	$(call run_synthesis,$(BUILD)/synth_counts,synth_counts.tcl)
+
+# Floorplan, macros, pins, power grid and scan swap
+FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl \
+  flow/pin_place.tcl flow/macro_place.tcl flow/pdn.tcl flow/bumps.tcl tools/tools.mk
+
+$(BUILD)/floorplan/inputs.sha256: FORCE | $(NETLIST)
+	$(call content_stamp,$(FLOORPLAN_INPUTS),)
+
+$(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SYNTH_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,floorplan)
+	$(call run_layout_script,$(FLOW_DIR)/floorplan_def.tcl,floorplan_def)
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/2_floorplan.def $(BUILD)/floorplan/$(DESIGN).def
+	touch $@
+
+floorplan: $(BUILD)/floorplan/done
+
+# Global placement, scan stitching, detailed placement and timing repair
+$(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/done
+	$(call content_stamp,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl flow/placed_report.tcl,)
+
+$(PLACED_DEF): $(BUILD)/place/inputs.sha256
+	rm -f $(ORFS_RESULTS)/3_*
+	$(call run_layout,place)
+	$(call run_layout,place_repair_timing)
+	$(call run_layout_script,$(FLOW_DIR)/placed_report.tcl,placed_report)
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/3_place.def $@
+
+place: $(PLACED_DEF)
+
+# Picture and worst paths of the placement
+views: $(VIEWS_DIR)/placement.png
+
+$(VIEWS_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl
+	mkdir -p $(VIEWS_DIR)
+	cp $(ORFS_REPORTS)/placed_paths.txt $(VIEWS_DIR)/placed_paths.txt
+	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_OUT=$(abspath $@) \
+	PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(VIEWS_DIR)/picture.log 2>&1
+	test -s $@
+
+# Equivalence of the synthesized netlist with the RTL
+equivalence: $(BUILD)/equivalence/pass
+
+$(BUILD)/equivalence/pass: $(NETLIST)
+	$(call run_equivalence,$(BUILD)/equivalence)
+	touch $@
+
+# Floorplan and scan targets on the floorplan and the placed design
+define floorplan_check
+	mkdir -p $(dir $(3)); CHECK_DEF=$(abspath $(1)) CHECK_STAGE=$(2) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed' $(3); exit $$status
+endef
+
+check_floorplan: $(PLACED_DEF)
+	$(call floorplan_check,$(BUILD)/floorplan/$(DESIGN).def,floorplan,$(BUILD)/check/floorplan.txt)
+	$(call floorplan_check,$(PLACED_DEF),placed,$(BUILD)/check/placed.txt)
+
+# The check must refuse a placement with a rotated macro and a pin on the wrong side
+check_floorplan_fails: $(PLACED_DEF)
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/floorplan/make_bad_def.py $(PLACED_DEF) $(BUILD)/check_bad/bad.def
+	if ( $(call floorplan_check,$(BUILD)/check_bad/bad.def,placed,$(BUILD)/check_bad/placed.txt) ); then \
+	  echo "the floorplan check passed a bad placement"; exit 1; \
+	else \
+	  echo "the floorplan check refused the bad placement, as it should"; \
+	fi
+
+# Sign-off
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+signoff_early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Placed setup slack must be positive unless the pending list names the miss
+check_placed_slack: $(PLACED_DEF)
+	@wns=$$(awk '/^wns_slow_ps/ {print $$NF}' $(ORFS_REPORTS)/placed_paths.txt | head -1); \
+	tns=$$(awk '/^tns_slow_ps/ {print $$NF}' $(ORFS_REPORTS)/placed_paths.txt | head -1); \
+	test -n "$$wns" || { echo "FAIL placed slack: no figure in placed_paths.txt"; exit 1; }; \
+	echo "placed setup at the slow corner: WNS $$wns ps, TNS $$tns ps"; \
+	if awk -v w="$$wns" 'BEGIN { exit !(w < 0) }'; then \
+	  grep -q '^$(DESIGN):slack' signoff/pending 2>/dev/null \
+	    && echo "negative slack listed in signoff/pending" \
+	    || { echo "FAIL placed slack is negative and signoff/pending does not list it"; exit 1; }; \
+	fi
+
+# The test command of the README
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) place views
+	$(MAKE) check_floorplan check_floorplan_fails check_placed_slack
+	$(MAKE) signoff_early
+	$(MAKE) equivalence
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,52 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M5 over the macros, M7 to M9 under the bumps
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# Upper straps lie under the bump columns and rows, VDD first and VSS half a pitch on
+set mesh_width 1.6
+set m7_width 0.544
+set half_pitch [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $bump_pitch \
+    -spacing [expr {$half_pitch - $m7_width}] \
+    -offset [expr {$bump_offset(VDD) - $core_x0 - $m7_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_pitch \
+    -spacing [expr {$half_pitch - $mesh_width}] \
+    -offset [expr {$bump_offset(VDD) - $core_y0 - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $bump_pitch \
+    -spacing [expr {$half_pitch - $mesh_width}] \
+    -offset [expr {$bump_offset(VDD) - $core_x0 - $mesh_width / 2}]
+
+# Cut pitches keep the V6 and V8 arrays within the kit's spacing rules
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The fakeram supply pins are M4 rails across the whole macro, so M5 straps at
+# the standard pitch cross them and join the M6 straps above.
+define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
