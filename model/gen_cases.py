@@ -15,6 +15,8 @@ COMMAND = "python3 model/gen_cases.py"
 SMALL_LENGTH = 65535
 LARGE_LENGTH = 262143
 LARGE_A_COUNT = 131100
+FULL_LENGTH = 131071
+IMAGES = ("small", "large", "full_a", "full_b")
 POOL_ENTRIES = 256
 CONTEXTS = 16
 
@@ -213,7 +215,7 @@ class Case:
                 value |= record["count"] << 80
                 value |= record["budget"] << 96
                 value |= record["threshold"] << 100
-                value |= (1 if record["index"] == "large" else 0) << 104
+                value |= IMAGES.index(record["index"]) << 104
                 print(f"{value:032x}", file=stream)
         with open(os.path.join(folder, "errors.hex"), "w") as stream:
             print(header, file=stream)
@@ -330,6 +332,16 @@ def build_cases(root, seed):
     write_index(root, "small", small)
     write_index(root, "large", large)
 
+    # Two indexes of 2048 blocks, one block per cache line, for the tag sweep.
+    # They and the reads added for later checks come from a second stream, so
+    # the earlier cases stay as they were.
+    extra = random.Random(seed + 1)
+    full_a = FmIndex(random_bases(extra, FULL_LENGTH))
+    full_b = FmIndex(random_bases(extra, FULL_LENGTH))
+    for name, index in (("full_a", full_a), ("full_b", full_b)):
+        index.check_blocks([row for row in range(0, index.rows, 127)] + [index.last_row])
+        write_index(root, name, index)
+
     small_reads = Reads(generator, small)
     large_reads = Reads(generator, large)
     summary = {}
@@ -376,6 +388,20 @@ def build_cases(root, seed):
     for _ in range(8):
         reads.append(small_reads.absent(generator.randint(20, 150)))
     case.add_batch("small", small, 3, 2, finish(reads, generator))
+
+    # Short reads with several hits each, sent back to back, so that every
+    # context of both lanes is busy and many hits come from re-ranked entries
+    # while other contexts step at another mismatch count.
+    short_reads = Reads(extra, small)
+    reads = []
+    while len(reads) < 48:
+        length = extra.randint(9, 11)
+        read = Read(short_reads.sample(length), [extra.randint(0, 3) for _ in range(length)])
+        outcome = search(small, read.sequence, read.quality, lower_bounds(read.sequence, small.genome),
+                         1, 3)
+        if len(outcome.hits) >= 3 and outcome.max_depth <= 12:
+            reads.append(read)
+    case.add_batch("small", small, 1, 3, finish(reads, extra))
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     # many contexts missing the same blocks
@@ -499,9 +525,33 @@ def build_cases(root, seed):
                      step_limit=120)
              for _ in range(12)]
     case.add_batch("large", large, 2, 1, finish(reads, generator))
+
+    # every cache line filled from one index, then read back from the other
+    for name, index in (("full_a", full_a), ("full_b", full_b)):
+        case.add_batch(name, index, 0, 0, finish(covering_reads(extra, index), extra))
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     return summary, small, large
+
+
+def covering_reads(generator, index, candidates=600):
+    """Exact reads whose steps together fetch every block of the index."""
+    maker = Reads(generator, index)
+    pool = []
+    for _ in range(candidates):
+        read = maker.exact(MAX_LENGTH)
+        read.quality = [3] * MAX_LENGTH
+        outcome = search(index, read.sequence, read.quality, [0] * MAX_LENGTH, 0, 0)
+        pool.append((read, {block for step in outcome.steps for block in step.blocks}))
+    chosen = []
+    covered = set()
+    while len(covered) < index.blocks:
+        read, blocks = max(pool, key=lambda entry: len(entry[1] - covered))
+        if not blocks - covered:
+            raise RuntimeError("candidate reads miss some blocks")
+        chosen.append(read)
+        covered |= blocks
+    return chosen
 
 
 def choose_error_blocks(generator, reads, count):

@@ -182,6 +182,8 @@ module aln_engine_tb;
   logic [31:0]  meta [0:7];
   logic [31:0]  small_config [0:7];
   logic [31:0]  large_config [0:7];
+  logic [31:0]  full_a_config [0:7];
+  logic [31:0]  full_b_config [0:7];
   int           beat_count = 0;
   int           read_count = 0;
   int           batch_count = 0;
@@ -685,21 +687,29 @@ module aln_engine_tb;
   endtask
 
   // engine control
+  function automatic logic [31:0] config_word(int image, int position);
+    case (image)
+      0: return small_config[position];
+      1: return large_config[position];
+      2: return full_a_config[position];
+      default: return full_b_config[position];
+    endcase
+  endfunction
+
   task automatic program_index(input int image, input int budget, input int threshold);
     logic [39:0] base;
-    base = image == 1 ? memory.large_base : memory.small_base;
+    base = memory.image_base(image);
     for (int base_index = 0; base_index < 4; base_index++)
-      reg_write(COUNT_A + 12'(4 * base_index),
-                image == 1 ? large_config[base_index] : small_config[base_index]);
-    reg_write(SENTINEL_ROW, image == 1 ? large_config[4] : small_config[4]);
-    reg_write(LAST_ROW, image == 1 ? large_config[5] : small_config[5]);
+      reg_write(COUNT_A + 12'(4 * base_index), config_word(image, base_index));
+    reg_write(SENTINEL_ROW, config_word(image, 4));
+    reg_write(LAST_ROW, config_word(image, 5));
     reg_write(INDEX_BASE_LO, base[31:0]);
     reg_write(INDEX_BASE_HI, {24'd0, base[39:32]});
     reg_write(SEARCH, {26'd0, 2'(threshold), 2'd0, 2'(budget)});
   endtask
 
   task automatic program_batch(input int batch);
-    program_index(int'(batches[batch][104]), int'(batches[batch][97:96]),
+    program_index(int'(batches[batch][105:104]), int'(batches[batch][97:96]),
                   int'(batches[batch][101:100]));
   endtask
 
@@ -859,7 +869,16 @@ module aln_engine_tb;
     sink_percent = 70;
     load_case("search");
     power_up();
-    run_batches(0, batch_count - 1);
+    run_batches(0, batch_count - 2);
+
+    // short reads back to back fill every context of both lanes
+    wait_results_drained();
+    disable_engine();
+    wait_stopped();
+    program_batch(batch_count - 1);
+    enable_engine();
+    gap_percent = 0;
+    run_batch(batch_count - 1);
     wait_results_drained();
     check_counters(0);
   endtask
@@ -1104,34 +1123,110 @@ module aln_engine_tb;
       fail("index reads on an idle engine");
     reg_write(COUNTER_CLEAR, 32'h1);
 
-    // shift and capture under reset, then reads in functional mode again
-    checking = 0;
-    @(negedge clk);
-    rst_n = 0;
-    cfg_rst_n = 0;
-    repeat (20)
-      @(posedge clk);
-    test_mode = 1;
-    scan_en = 1;
-    repeat (40)
-      @(posedge test_clk);
-    scan_en = 0;
-    repeat (40)
-      @(posedge test_clk);
-    scan_en = 1;
-    repeat (20)
-      @(posedge test_clk);
-    scan_en = 0;
-    test_mode = 0;
-    repeat (20)
-      @(posedge clk);
-    power_up();
+    // Shift and capture for every pulse count. Capture comes after a shift,
+    // or straight from functional mode for the even counts.
+    for (int pulses = 1; pulses <= 4; pulses++) begin
+      reg_write(CONTROL, 32'(pulses - 1) << 8);
+      expect_register(CONTROL, 32'(pulses - 1) << 8);
+      checking = 0;
+      if (pulses % 2 == 0)
+        capture_and_check(pulses, 1);
+      shift_and_check(80);
+      capture_and_check(pulses, 0);
+      shift_and_check(24);
+      capture_and_check(pulses, 0);
+      leave_test_mode();
+    end
+
+    // reads in functional mode again
     stream_index = batch_first_beat(batch_count - 1);
     program_batch(batch_count - 1);
     enable_engine();
     run_batch(batch_count - 1);
     wait_results_drained();
     check_counters(0);
+  endtask
+
+  // The tester drives test_mode and scan_en just after a rising test_clk edge
+  task automatic tester_edge();
+    @(posedge test_clk);
+    #0.3;
+  endtask
+
+  // In shift, cfg_phase changes with every pulse of group 3, which first
+  // comes on edge 13 when scan_en rises after edge 0.
+  task automatic shift_and_check(input int edges);
+    logic previous;
+    bit expected;
+    int changes;
+
+    tester_edge();
+    test_mode = 1;
+    scan_en = 1;
+    @(negedge test_clk);
+    previous = cfg_phase;
+    changes = 0;
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      @(negedge test_clk);
+      expected = edge_number >= 13 && (edge_number - 13) % 4 == 0;
+      if (expected && cfg_phase === previous)
+        fail($sformatf("shift: cfg_phase held on test_clk edge %0d", edge_number));
+      if (!expected && cfg_phase !== previous)
+        fail($sformatf("shift: cfg_phase changed on test_clk edge %0d", edge_number));
+      if (cfg_phase !== previous)
+        changes++;
+      previous = cfg_phase;
+    end
+    if (changes != (edges - 9) / 4)
+      fail($sformatf("shift: cfg_phase changed %0d times in %0d test_clk edges", changes, edges));
+  endtask
+
+  // In capture, cfg_phase changes once for each of the CONTROL[9:8] + 1 pulses
+  task automatic capture_and_check(input int pulses, input bit from_functional);
+    logic previous;
+    int changes;
+
+    if (from_functional) begin
+      @(negedge clk);
+      test_mode = 1;
+    end else begin
+      tester_edge();
+      scan_en = 0;
+    end
+    previous = cfg_phase;
+    changes = 0;
+
+    // 20 test_clk cycles, more than the tester waits
+    repeat (60) begin
+      @(negedge clk);
+      if (cfg_phase !== previous)
+        changes++;
+      previous = cfg_phase;
+    end
+    if (changes != pulses && from_functional)
+      fail($sformatf("capture from functional mode: %0d cfg_phase changes for %0d pulses",
+                     changes, pulses));
+    if (changes != pulses && !from_functional)
+      fail($sformatf("capture after shift: %0d cfg_phase changes for %0d pulses", changes,
+                     pulses));
+  endtask
+
+  // Both resets act at once in test mode, so a short shift clears every
+  // group before the clocks return.
+  task automatic leave_test_mode();
+    tester_edge();
+    rst_n = 0;
+    cfg_rst_n = 0;
+    test_mode = 1;
+    scan_en = 1;
+    repeat (24)
+      @(posedge test_clk);
+    tester_edge();
+    scan_en = 0;
+    test_mode = 0;
+    repeat (10)
+      @(posedge clk);
+    power_up();
   endtask
 
   task automatic test_core_reset();
@@ -1278,6 +1373,7 @@ module aln_engine_tb;
 
   task automatic test_enable();
     int first;
+    int image;
     logic [31:0] status;
     longint old_request;
 
@@ -1314,6 +1410,25 @@ module aln_engine_tb;
     if (memory.last_request_cycle[0] != old_request)
       fail("read of the old index after the new index started");
     wait_results_drained();
+
+    // Every cache line is filled from one index, then the reads of a second
+    // index with other contents fetch every block after the new sweep.
+    set_memory(2, 12, 100);
+    gap_percent = 0;
+    sink_percent = 100;
+    for (int batch = 2; batch < batch_count; batch++) begin
+      disable_engine();
+      wait_stopped();
+      program_batch(batch);
+      memory.clear_fetched();
+      enable_engine();
+      run_batch(batch);
+      wait_results_drained();
+      image = int'(batches[batch][105:104]);
+      if (memory.fetched_blocks(image) != memory.image_blocks(image))
+        fail($sformatf("%0d of %0d blocks fetched after the sweep", memory.fetched_blocks(image),
+                       memory.image_blocks(image)));
+    end
     check_counters(0);
   endtask
 
@@ -1375,6 +1490,8 @@ module aln_engine_tb;
     sink_random = sink_random ^ (64'(seed) << 7);
     $readmemh("tests/cases/index/small_config.hex", small_config);
     $readmemh("tests/cases/index/large_config.hex", large_config);
+    $readmemh("tests/cases/index/full_a_config.hex", full_a_config);
+    $readmemh("tests/cases/index/full_b_config.hex", full_b_config);
     $display("run %s seed %0d", test_name, seed);
 
     case (test_name)

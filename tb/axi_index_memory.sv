@@ -1,4 +1,4 @@
-// AXI4 read slave that serves both index images and checks the master's rules
+// AXI4 read slave that serves the index images and checks the master's rules
 module axi_index_memory (
   input  logic         clk,
   input  logic         checking,
@@ -18,8 +18,10 @@ module axi_index_memory (
   output int           violations
 );
 
+  localparam int IMAGES = 4;
   localparam int SMALL_BLOCKS = 1024;
   localparam int LARGE_BLOCKS = 4096;
+  localparam int FULL_BLOCKS = 2048;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -32,8 +34,12 @@ module axi_index_memory (
 
   logic [255:0] small_image [0:SMALL_BLOCKS-1];
   logic [255:0] large_image [0:LARGE_BLOCKS-1];
+  logic [255:0] full_a_image [0:FULL_BLOCKS-1];
+  logic [255:0] full_b_image [0:FULL_BLOCKS-1];
   logic [39:0]  small_base = 40'h0A_FFFF_C000;
   logic [39:0]  large_base = 40'hF0_0001_0000;
+  logic [39:0]  full_a_base = 40'h00_0000_0000;
+  logic [39:0]  full_b_base = 40'h7F_FFFF_0000;
 
   // behaviour knobs
   int latency_min = 4;
@@ -58,7 +64,8 @@ module axi_index_memory (
   int     requests = 0;
   int     responses = 0;
   int     error_responses = 0;
-  longint last_request_cycle [2];
+  longint last_request_cycle [IMAGES];
+  bit     fetched [logic [39:0]];
   longint cycle = 0;
 
   // driven state, applied at the falling edge
@@ -84,8 +91,8 @@ module axi_index_memory (
     rid = '0;
     rresp = '0;
     rlast = 0;
-    last_request_cycle[0] = 0;
-    last_request_cycle[1] = 0;
+    for (int image = 0; image < IMAGES; image++)
+      last_request_cycle[image] = 0;
     for (int id = 0; id < 8; id++) begin
       pending[id] = 0;
       presented[id] = 0;
@@ -94,6 +101,8 @@ module axi_index_memory (
     end
     $readmemh("tests/cases/index/small.hex", small_image);
     $readmemh("tests/cases/index/large.hex", large_image);
+    $readmemh("tests/cases/index/full_a.hex", full_a_image);
+    $readmemh("tests/cases/index/full_b.hex", full_b_image);
   end
 
   function automatic logic [31:0] next_random();
@@ -124,22 +133,57 @@ module axi_index_memory (
     error_kind[address] = kind;
   endtask
 
+  // distinct block addresses fetched since the last clear
+  task automatic clear_fetched();
+    fetched.delete();
+  endtask
+
+  function automatic int fetched_blocks(int image);
+    int count;
+    count = 0;
+    foreach (fetched[address]) begin
+      if (image_of(address) == image)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [39:0] image_base(int image);
+    case (image)
+      0: return small_base;
+      1: return large_base;
+      2: return full_a_base;
+      default: return full_b_base;
+    endcase
+  endfunction
+
+  function automatic int image_blocks(int image);
+    case (image)
+      0: return SMALL_BLOCKS;
+      1: return LARGE_BLOCKS;
+      default: return FULL_BLOCKS;
+    endcase
+  endfunction
+
   function automatic int image_of(logic [39:0] address);
-    if (address >= small_base && address < small_base + 40'(SMALL_BLOCKS * 32))
-      return 0;
-    if (address >= large_base && address < large_base + 40'(LARGE_BLOCKS * 32))
-      return 1;
+    for (int image = 0; image < IMAGES; image++) begin
+      if (address >= image_base(image)
+          && address < image_base(image) + 40'(image_blocks(image) * 32))
+        return image;
+    end
     return -1;
   endfunction
 
   function automatic logic [255:0] block_data(logic [39:0] address);
-    int image;
-    image = image_of(address);
-    if (image == 0)
-      return small_image[(address - small_base) >> 5];
-    if (image == 1)
-      return large_image[(address - large_base) >> 5];
-    return '0;
+    int block;
+    block = int'((address - image_base(image_of(address))) >> 5);
+    case (image_of(address))
+      0: return small_image[block];
+      1: return large_image[block];
+      2: return full_a_image[block];
+      3: return full_b_image[block];
+      default: return '0;
+    endcase
   endfunction
 
   task automatic violation(string text);
@@ -183,7 +227,9 @@ module axi_index_memory (
       if (checking && address[4:0] != 5'd0)
         violation($sformatf("unaligned address %h", address));
       if (checking && image < 0)
-        violation($sformatf("address %h outside both index images", address));
+        violation($sformatf("address %h outside every index image", address));
+      if (checking)
+        fetched[address] = 1;
       pending[arid] = 1;
       presented[arid] = 0;
       pending_address[arid] = address;
