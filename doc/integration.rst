@@ -192,7 +192,9 @@ For capture the tester drops ``scan_en``. Once the root clock has handed over to
 ``clk``, the block gives every flop exactly CONTROL[9:8] + 1 pulses of ``clk``
 at speed. CONTROL is on a chain, so each pattern loads its own count, and two
 pulses (launch and capture) is the reset value. The tester waits at least 16
-``test_clk`` cycles before raising ``scan_en`` again. In capture ``cfg_clk``
+``test_clk`` cycles before raising ``scan_en`` again. The same window opens when
+``test_mode`` rises while ``scan_en`` stays low, so a capture can also start
+straight from functional mode. In capture ``cfg_clk``
 rises on every other ``clk`` pulse. The divider's flops are on no chain, so a
 pattern that captures in the configuration domain must model its state, which
 follows from the number of group-3 pulses since the last reset.
