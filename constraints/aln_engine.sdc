@@ -7,7 +7,7 @@ if {![info exists constraint_mode]} {
 # Clock network objects
 set root_clk_gate [get_cells u_clocks.u_root_mux.u_clk_gate.u_icg]
 set root_test_gate [get_cells u_clocks.u_root_mux.u_test_gate.u_icg]
-set divider_mux [get_cells u_clocks.u_divider.u_mux]
+set divider_gate [get_cells u_clocks.u_divider.u_gate.u_icg]
 set clk_side_first [get_cells u_clocks.u_root_mux.clk_sync_first*]
 set clk_side_second [get_cells u_clocks.u_root_mux.clk_sync_second*]
 set test_side_first [get_cells u_clocks.u_root_mux.test_sync_first*]
@@ -32,18 +32,14 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Configuration clock
-# The divider output is the AO22 that also bypasses it in shift, where the
-# configuration flops shift with group 3 and cfg_clk does not exist. The
-# same bypass passes clk through while both resets are asserted outside test
-# mode, to reset the configuration logic at power-up. No transfer is timed
-# then, because the whole configuration domain is in reset. We therefore cut
-# the bypass arc in every mode but shift, the flow included, where the mode
-# pins are free.
+# A gate below group 3's shared gate passes every other pulse of clk, so
+# cfg_clk rises on every second clk edge and stays high for half a clk
+# period. In shift the same gate passes every group 3 pulse and cfg_clk does
+# not exist, since the group clock reaches those flops through it.
 set cfg_period [expr {2 * $clk_period}]
 if {$constraint_mode ne "shift"} {
-  set_disable_timing -from B1 -to Y $divider_mux
-  set divider_output [get_pins -of_objects $divider_mux -filter "direction == output"]
-  create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -divide_by 2 $divider_output
+  set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
+  create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} $divider_output
   set_clock_uncertainty -setup 25 [get_clocks cfg_clk]
   set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 }

@@ -2,9 +2,9 @@
 // The root switch passes the core clock, or the test clock in scan shift.
 // Beneath it, each group has a gate for lane logic and one for its share of
 // the common logic. They open by activity in functional mode, by the shift
-// sequencer in shift and by the capture window in capture. The configuration clock is the
-// shared clock of group 3 divided by two, bypassed in shift and during a
-// power-up reset.
+// sequencer in shift and by the capture window in capture. The configuration clock is a
+// gate below group 3's shared gate that passes every other pulse, and every
+// pulse in shift and during a power-up reset.
 
 module clock_control #(
   parameter int LANES = 4
@@ -175,8 +175,14 @@ module clock_control #(
     .phase    (divider_phase)
   );
 
+  // The gate opens for the edge that follows a cycle with the toggle high,
+  // so the phase output carries the toggle's next value.
   always_ff @(posedge shared_clk[3]) begin
-    cfg_phase <= divider_phase;
+    if (power_reset) begin
+      cfg_phase <= 1'b0;
+    end else begin
+      cfg_phase <= !divider_phase;
+    end
   end
 
   // Configuration reset

@@ -1,4 +1,4 @@
-// Divide-by-two clock with bypasses for scan shift and power-up reset
+// Divide-by-two configuration clock from a clock gate on group 3's clock
 
 module clock_divider (
   input  logic clk,
@@ -10,9 +10,7 @@ module clock_divider (
 );
 
   logic toggle;
-  logic power_up_bypass;
-  logic select_clk;
-  logic select_toggle;
+  logic enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -22,26 +20,17 @@ module clock_divider (
     end
   end
 
-  // Power-up bypass
-  // During a power-up reset the configuration logic needs clock edges to be
-  // reset, so clk passes straight through. The select changes only on a
-  // falling edge of clk. On the way in the divided clock is cut while clk is
-  // low, and on the way out the toggle is still held at 0, so neither switch
-  // makes a short pulse.
-  always_ff @(negedge clk) begin
-    power_up_bypass <= power_up;
-  end
+  // The gate passes every other pulse of its clock, so the configuration
+  // clock sits on the same tree as the core flops and needs no tree of its
+  // own below a divider flop. In shift, and while both resets hold the
+  // toggle during a power-up reset, it passes every pulse, so the
+  // configuration flops shift with group 3 and are reset at power-up.
+  assign enable = toggle || bypass || power_up;
 
-  assign select_clk = bypass || power_up_bypass;
-  assign select_toggle = !select_clk;
-
-  // The generated clock is defined on this cell's output
-  AO22x2_ASAP7_75t_R u_mux (
-    .Y  (clk_out),
-    .A1 (toggle),
-    .A2 (select_toggle),
-    .B1 (clk),
-    .B2 (select_clk)
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (clk_out)
   );
 
   assign phase = toggle;
