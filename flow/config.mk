@@ -66,3 +66,6 @@ export SKIP_REPORT_METRICS = 1
 export OR_SEED = 7
 
 export NUM_CORES = 8
+
+# Clock tree, routing and the final stages
+include $(FLOW_DIR)/route.mk

@@ -100,10 +100,14 @@ foreach row_index {0 1} {
         place_at [dict get $datas $left] $left_x $y MY
         place_at [dict get $datas $right] $right_x $y R0
 
-        # Tags at the middle of the channel, each facing its own data macro
-        set tag_x [expr {($left_x + $data_width + $right_x - $tag_width) / 2}]
-        place_at [dict get $tags $left] $tag_x [expr {$y + $data_height - $tag_height}] R0
-        place_at [dict get $tags $right] $tag_x $y MY
+        # Tags in the channel, each facing its own data macro across a pin gap.
+        # Two tags are exactly as tall as a data macro, so stacked in one
+        # column they would abut, and the router shorted pins near the corner
+        # of one tag to the body of the other. Side by side they stand apart.
+        set tag_gap 6.048
+        place_at [dict get $tags $left] [expr {$left_x + $data_width + $tag_gap}] \
+            [expr {$y + $data_height - $tag_height}] R0 snap_up
+        place_at [dict get $tags $right] [expr {$right_x - $tag_gap - $tag_width}] $y MY snap_down
     }
 }
 
