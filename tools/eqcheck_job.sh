@@ -43,7 +43,7 @@ hints: ['in/hints']
 report_json: report.json
 log_file: eqcheck.log
 threads: $threads
-budget_wall_s: ${EQCHECK_BUDGET:-1200}
+budget_wall_s: ${EQCHECK_BUDGET:-600}
 JOB
 
 cd "$work"
