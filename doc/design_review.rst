@@ -227,8 +227,9 @@ in both simulators that the project uses.
      - A capture controller gives exactly CONTROL[9:8] + 1 pulses. Both
        hand-overs happen with all gates closed, and the sequencer starts at
        group 0 a fixed eight ``test_clk`` cycles after ``scan_en`` rises.
-     - scan shift simulation with its capture pulse check
-     - open
+     - ``test=idle`` counts the shift pulses of group 3 and the capture
+       pulses at the ports; the scan shift simulation of the netlist follows
+     - passed in RTL simulation
    * - S5
      - A core reset alone drops ``m_axi_arvalid`` for ID 5 while ``arready``
        is low, and ``m_axis_tvalid`` while ``tready`` is low, against AXI4.
@@ -247,7 +248,8 @@ in both simulators that the project uses.
        a flop's own delay covers. Cycle 4 keeps about 590 ps for the set and
        tag mux into the macros, and arbitration has cycle 3 to itself.
      - hold at the fast corner, hold-buffer share, placed timing of cycle 4
-     - open
+     - partly: in run 003 the SRAM clocks landed 33 to 70 ps early, one
+       27 ps late, and hold buffers took 4.0% of the cell area after the tree
    * - I1
      - A lane offered only the head of its request buffer, so one lost bank
        cost the whole lane a cycle, about 0.77 steps per lane per cycle at four
