@@ -164,7 +164,7 @@ views_routed: $(VIEWS_DIR)/routed.png
 
 $(VIEWS_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).gds flow/routed_picture.tcl
 	mkdir -p $(VIEWS_DIR)
-	PICTURE_DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) PICTURE_OUT=$(abspath $@) PICTURE_RESOLUTION=0.5 \
+	PICTURE_DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) PICTURE_OUT=$(abspath $@) PICTURE_RESOLUTION=0.6 \
 	PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit $(FLOW_DIR)/routed_picture.tcl > $(VIEWS_DIR)/routed_picture.log 2>&1
 	test -s $@

@@ -5,15 +5,13 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal layers over the cells, the power mesh above M7 left out so the
-# macros and the channels between them stay visible
+# Cells and macros alone; at this scale the wires of every layer cover the
+# whole die and hide the bank block and the channels
 set view {
     gui::fit
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Layers/M8" visible false
-    gui::set_display_controls "Layers/M9" visible false
-    gui::set_display_controls "Layers/V7" visible false
-    gui::set_display_controls "Layers/V8" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/*" visible true

@@ -111,3 +111,15 @@ reason = "ARLEN 0, ARSIZE 32 bytes and ARBURST INCR are fixed, and every result 
 
 [power]
 workload = "test=workload,seed=1"
+
+# lockup latches where a scan chain crosses from one gated clock branch to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last bit of a chain segment for half a cycle where the chain passes between clock-gate branches"
+
+# inputs that the interface defines but the block does not need
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "RRESP bit 1 alone tells an error (SLVERR, DECERR) from data (OKAY, EXOKAY), and the registers are whole 32-bit words, so the two low address bits are not decoded"
