@@ -62,3 +62,12 @@ worse of both corners, and area is standard-cell area without fillers.
      - 5,638
      - 12
      - 48,328 with macros (66%)
+   * - 005
+     - a74edfc, flow of fd39851
+     - GDS and one whole sign-off run
+     - -355 (sign-off, func SS; 6 endpoints)
+     - -1.6 (func SS)
+     - met in every mode and corner
+     - 5,728
+     - 0
+     - 18,082 (cells without fill and taps; 65% with macros)
