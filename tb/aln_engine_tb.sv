@@ -1154,11 +1154,16 @@ module aln_engine_tb;
   endtask
 
   // In shift, cfg_phase changes with every pulse of group 3, which first
-  // comes on edge 13 when scan_en rises after edge 0.
+  // comes on edge 13 when scan_en rises after edge 0. Once the chains are
+  // stitched, its flop shifts chain data instead, which may repeat a value,
+  // so a netlist with chains (seen as activity on scan_out, which the RTL
+  // ties low) is only held to changing on group 3's edges alone.
   task automatic shift_and_check(input int edges);
     logic previous;
     bit expected;
+    bit chains;
     int changes;
+    int first_held;
 
     tester_edge();
     test_mode = 1;
@@ -1166,18 +1171,24 @@ module aln_engine_tb;
     @(negedge test_clk);
     previous = cfg_phase;
     changes = 0;
+    chains = 0;
+    first_held = 0;
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       @(negedge test_clk);
+      if (scan_out !== '0)
+        chains = 1;
       expected = edge_number >= 13 && (edge_number - 13) % 4 == 0;
-      if (expected && cfg_phase === previous)
-        fail($sformatf("shift: cfg_phase held on test_clk edge %0d", edge_number));
+      if (expected && cfg_phase === previous && first_held == 0)
+        first_held = edge_number;
       if (!expected && cfg_phase !== previous)
         fail($sformatf("shift: cfg_phase changed on test_clk edge %0d", edge_number));
       if (cfg_phase !== previous)
         changes++;
       previous = cfg_phase;
     end
-    if (changes != (edges - 9) / 4)
+    if (!chains && first_held != 0)
+      fail($sformatf("shift: cfg_phase held on test_clk edge %0d", first_held));
+    if (!chains && changes != (edges - 9) / 4)
       fail($sformatf("shift: cfg_phase changed %0d times in %0d test_clk edges", changes, edges));
   endtask
 
