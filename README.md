@@ -28,7 +28,7 @@ run that made them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function: self-checking bench, twelve runs | all pass in both simulators | bench, run 005 |
+| Function: self-checking bench, twelve runs | all pass in both simulators on the RTL; on the netlists 23 of 24 gate-simulation items pass, the idle run's shift check failing on the final netlist's chains (bench changed since) | bench and gatesim, run 005 |
 | One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 005 |
 | Exact 150-base read in 150 lane slots | 150 | bench workload run, run 005 |
 | About 83,000 cells, LANES 2 to 4 | LANES = 2, 80,548 cells synthesized (134,979 at four lanes) | runs 001, 002 |
@@ -41,7 +41,7 @@ run that made them.
 | Idle power at most 15% of full load | open | |
 | SLVT at most 35% of cells | 0% | run 005 |
 | Hold buffers under 7% of cell area | open (repair buffers are 16% of cell area; their hold share is not yet measured) | run 005 |
-| Static IR within 3% at 1.25 x peak and shift power | open | |
+| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | 10.8% on VDD, 10.1% on VSS at sign-off's power, worst at the lane stacks in the corners | run 005 |
 | Line and branch coverage at least 90% | 98.7% lines, 97.8% branches | run 005 |
 | Mutants caught (85% of 30, 70% of 20 in control) | 93% and 80% | bench run B01 |
 | Sixteen balanced chains in four groups | 16 chains of 1,497 / 1,497 / 1,385 / 1,509 flops by group, balanced within each group only | run 005 |
