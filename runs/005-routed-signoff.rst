@@ -43,7 +43,7 @@ Sign-off (run of 90e2d4c's configuration on this layout)
 
 ::
 
-   PASS  lock, size, design, placement, grid, bench, coverage, lvs, equiv,
+   PASS  lock, size, design, placement, grid, bench, coverage, lvs, equiv, power, routing,
          electrical, parasitics, corners, rtl, macros
    FAIL  structure    5 of 7 items passed
            fail latch: 4 latches not listed ... scan_lockup_13_0, ...
@@ -66,6 +66,29 @@ shift sequencer in functional mode, the capture controller in shift, the
 test side of the root switch outside shift, and the raw reset behind the
 bypass. The next step is to give that logic cells that the flow keeps, or
 to cut those arcs by case analysis at the gate pins, with a reason for each.
-The checks that were still running when this record was written (drc, power,
-ir, gatesim, mutants, clocks and the constraint checks) are reported with the
-next record; signoff/pending lists what failed.
+The router's own check found no violation, and sign-off's routing check
+passed. Static IR drop failed on both rails:
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 10.848 % (at most 2.4), 75.9 mV at g_lane[1].u_lane.u_stack.u_ram (315.512, 188.736)
+           fail drop/VSS: 10.098 % (at most 2.4), 70.7 mV at g_lane[0].u_lane.u_stack.u_ram (10.52, 188.736)
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=idle,seed=1: ... BENCH FAIL: shift: cfg_phase held on test_clk edge 13
+
+The worst drop sits at the lane stacks in the north corners; its cause is not
+yet diagnosed. The gate-simulation miss is the bench's: on the final netlist
+cfg_phase's flop is on a scan chain and shifts chain data, so it may keep its
+value on a group 3 pulse. The bench now recognizes a netlist with chains by
+its scan_out activity and then checks only that cfg_phase changes on group
+3's edges alone (commit 9bac2da); that was not rerun on the netlist.
+
+The functional-mode paths from the shift sequencer into the gate enables now
+carry a bound like a crossing, with no hold check, in the modes where the
+mode pins hold the sequencer off (and the capture controller's in shift), so
+that the timer no longer times a test_clk to clk path that the logic never
+passes. A first attempt with plain false paths removed the bound altogether,
+which sign-off's constrained check refused in all four modes. The checks not
+listed here (drc, mutants, clocks and the constraint checks) were
+still running when this record was written.

@@ -62,8 +62,10 @@ The test command, which CI runs, is
 It runs the sign-off function checks (lock, design, bench and mutants), the
 flow at full size through placement with the floorplan and scan check and its
 failing case, the early sign-off on the placed DEF, and the equivalence check
-of the synthesized netlist. `make` alone builds every result from the committed
-files, and `make signoff` runs the whole sign-off. Results go to build/, which
+of the synthesized netlist. `make` alone builds the placed design from the
+committed files, `make final` takes it through the clock tree, routing and
+the ECO stage to the final DEF, netlist and GDS in build/flow/final, and
+`make signoff` runs the whole sign-off on them. Results go to build/, which
 should be a link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff` (the only sign-off;
