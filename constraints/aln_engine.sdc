@@ -13,6 +13,7 @@ set clk_side_second [get_cells u_clocks.u_root_mux.clk_sync_second*]
 set test_side_first [get_cells u_clocks.u_root_mux.test_sync_first*]
 set test_side_second [get_cells u_clocks.u_root_mux.test_sync_second*]
 set sequencer_registers [get_cells u_clocks.u_sequencer.*]
+set capture_registers [get_cells u_clocks.u_capture.*]
 
 # Root clock mux
 # The mode pins reach each side's gate through a synchronizer, which case
@@ -189,4 +190,20 @@ set_false_path -hold -from $clk_side_second -to $test_side_first
 if {$constraint_mode eq "flow"} {
   set_max_delay $clk_period -from $sequencer_registers -to [get_clocks clk]
   set_false_path -hold -from $sequencer_registers -to [get_clocks clk]
+}
+
+# Test enables outside their own mode
+# The gate enables take the sequencer's group select only while test_mode
+# and scan_en are both 1, and the capture window only while test_mode is 1
+# and scan_en is 0. The flow rebuilds the select logic in front of the
+# gates, after which case analysis of the mode pins no longer cuts these
+# arcs. Both cross between test_clk and clk, which share no period, so we
+# bound the other mode's source like a crossing and drop its hold check.
+if {$constraint_mode in {func capture mbist}} {
+  set_max_delay -ignore_clock_latency $clk_period -from $sequencer_registers
+  set_false_path -hold -from $sequencer_registers
+}
+if {$constraint_mode eq "shift"} {
+  set_max_delay -ignore_clock_latency $clk_period -from $capture_registers
+  set_false_path -hold -from $capture_registers
 }
