@@ -2,6 +2,7 @@
   "top": "aln_engine",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/clock_enable_select.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_divider.sv",
     "rtl/reset_sync.sv",

@@ -87,28 +87,7 @@ module clock_control #(
     .window           (capture_window)
   );
 
-  // Shared gates
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (!test_mode) begin
-        shared_enable[g] = 1'b1;
-      end else if (scan_en) begin
-        shared_enable[g] = group_enable[g];
-      end else begin
-        shared_enable[g] = capture_window;
-      end
-    end
-  end
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_shared
-    clock_gate u_gate (
-      .clk       (root_clk),
-      .enable    (shared_enable[g]),
-      .gated_clk (shared_clk[g])
-    );
-  end
-
-  // Lane gates
+  // Lane activity
   // The functional enable is registered on the always-running shared clock,
   // so it reaches the gates near the root a whole cycle ahead. Activity from
   // the loader therefore arrives one cycle before its claim.
@@ -116,19 +95,29 @@ module clock_control #(
     lane_func_enable <= lane_activity | {LANES{core_reset || mbist_mode}};
   end
 
+  // Gate enables
   // There is one lane gate in every group. With fewer than four lanes the
   // gates of the upper groups serve the second clock of the lower lanes, on
   // the same functional enable, so that each lane shifts in two groups.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (!test_mode) begin
-        lane_enable[g] = lane_func_enable[(g < LANES) ? g : g - LANES];
-      end else if (scan_en) begin
-        lane_enable[g] = group_enable[g];
-      end else begin
-        lane_enable[g] = capture_window;
-      end
-    end
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    clock_enable_select u_select (
+      .test_mode        (test_mode),
+      .scan_en          (scan_en),
+      .group_enable     (group_enable[g]),
+      .capture_window   (capture_window),
+      .lane_func_enable (lane_func_enable[(g < LANES) ? g : g - LANES]),
+      .shared_enable    (shared_enable[g]),
+      .lane_enable      (lane_enable[g])
+    );
+  end
+
+  // Shared and lane gates
+  for (genvar g = 0; g < GROUPS; g++) begin : g_shared
+    clock_gate u_gate (
+      .clk       (root_clk),
+      .enable    (shared_enable[g]),
+      .gated_clk (shared_clk[g])
+    );
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_lane
