@@ -70,6 +70,157 @@ proc location {inst} {
     list $x $y
 }
 
+# Group balance
+# The shared gates of all groups have one enable outside shift, so a flop or
+# a synthesized gate may hang on any group's shared gate. We move such units
+# from the larger groups to the smaller ones until every group holds four
+# chains that differ by one flop at most, nearest units first.
+proc shared_gate_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $::env(SCAN_GATE_REGEXP) $name gate group]} continue
+        if {![string match *shared* $gate]} continue
+        dict set nets $group [[$inst findITerm GCLK] getNet]
+    }
+    return $nets
+}
+
+# Scan flops behind a clock pin's net, through synthesized gates
+proc scan_flops_below {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            incr count
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr count [scan_flops_below [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $count
+}
+
+proc movable_units {net} {
+    set units {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match u_clocks.* $name]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend units [list $iterm 1]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set size [scan_flops_below [[$inst findITerm GCLK] getNet]]
+            if {$size > 0} {
+                lappend units [list $iterm $size]
+            }
+        }
+    }
+    return $units
+}
+
+proc centroid {net} {
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr n
+    }
+    if {$n == 0} {
+        return {0 0}
+    }
+    list [expr {$sx / $n}] [expr {$sy / $n}]
+}
+
+proc group_sizes {} {
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set source [clock_source [$inst findITerm CLK]]
+        if {![llength $source]} continue
+        dict incr sizes [lindex $source 0]
+    }
+    return $sizes
+}
+
+set shared_nets [shared_gate_nets]
+if {[dict size $shared_nets] != $groups} {
+    utl::error FLW 925 "found [dict size $shared_nets] shared gates for $groups groups"
+}
+set sizes [group_sizes]
+set synthesized_sizes [lmap group [lsort -integer [dict keys $sizes]] {dict get $sizes $group}]
+set total 0
+dict for {group size} $sizes {
+    incr total $size
+}
+set chain_length [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set target {}
+for {set group 0} {$group < $groups} {incr group} {
+    set group_extra [expr {min($per_group, max(0, $extra - $group * $per_group))}]
+    dict set target $group [expr {$per_group * $chain_length + $group_extra}]
+}
+set units {}
+dict for {group net} $shared_nets {
+    dict set units $group [movable_units $net]
+}
+set moved_units 0
+set moved_flops 0
+while {1} {
+    set receiver ""
+    set donor ""
+    dict for {group size} $sizes {
+        set surplus [expr {$size - [dict get $target $group]}]
+        if {$surplus < 0 && ($receiver eq "" || $surplus < [dict get $sizes $receiver] - [dict get $target $receiver])} {
+            set receiver $group
+        }
+        if {$surplus > 0 && ($donor eq "" || $surplus > [dict get $sizes $donor] - [dict get $target $donor])} {
+            set donor $group
+        }
+    }
+    if {$receiver eq "" || $donor eq ""} break
+    set need [expr {min([dict get $target $receiver] - [dict get $sizes $receiver], [dict get $sizes $donor] - [dict get $target $donor])}]
+
+    # Nearest unit to the receiving group that fits the need
+    lassign [centroid [dict get $shared_nets $receiver]] cx cy
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit [dict get $units $donor] {
+        lassign $unit iterm size
+        if {$size <= $need} {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 926 "no unit of at most $need flops to move from group $donor to group $receiver"
+    }
+    set unit [lindex [dict get $units $donor] $best]
+    dict set units $donor [lreplace [dict get $units $donor] $best $best]
+    dict lappend units $receiver $unit
+    lassign $unit iterm size
+    $iterm disconnect
+    $iterm connect [dict get $shared_nets $receiver]
+    dict incr sizes $donor [expr {-$size}]
+    dict incr sizes $receiver $size
+    incr moved_units
+    incr moved_flops $size
+}
+utl::info FLW 927 "Scan balance: $moved_flops flops in $moved_units units moved between shared gates, groups from $synthesized_sizes to [lmap group [lsort -integer [dict keys $sizes]] {dict get $sizes $group}]"
+
 # Scan flops by group and branch
 set members {}
 set unassigned {}

@@ -431,16 +431,14 @@ if {$stage eq "placed"} {
         "16 chains from scan_in to scan_out, chain c in group c / 4, $flops scan flops, $unchained off the chains, $lockups lockup latches; [join [lrange $chain_faults 0 3] {; }]"
 
     set spread {}
-    set balanced 1
+    set all_lengths {}
     dict for {group group_lengths} $lengths {
-        set low [tcl::mathfunc::min {*}$group_lengths]
-        set high [tcl::mathfunc::max {*}$group_lengths]
-        if {$high - $low > 1} {
-            set balanced 0
-        }
         lappend spread "group $group: $group_lengths"
+        lappend all_lengths {*}$group_lengths
     }
-    verdict $balanced scan_balance "chains of a group within one flop; [join $spread {; }]"
+    set low [tcl::mathfunc::min {*}$all_lengths]
+    set high [tcl::mathfunc::max {*}$all_lengths]
+    verdict [expr {$high - $low <= 1}] scan_balance "all 16 chains within one flop ($low to $high); [join $spread {; }]"
 }
 
 puts "$passed passed, $failed failed"
