@@ -72,6 +72,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Mode select cells
+# Held mode pins cut the other modes' paths at these kit cells of the RTL,
+# so the repair steps keep them as they are.
+set kept_cells 0
+foreach inst [$block getInsts] {
+    if {[matches_any [$inst getName] $::env(MODE_SELECT_CELLS)]} {
+        $inst setDoNotTouch 1
+        incr kept_cells
+    }
+}
+
 file mkdir $::env(SCAN_REPORT)
 set report [open $::env(SCAN_REPORT)/swap.txt w]
 puts $report "swapped $swapped"
@@ -81,4 +92,4 @@ foreach name [lsort $kept] {
     puts $report "kept $name"
 }
 close $report
-utl::info FLW 911 "Scan swap: $swapped flops swapped, [llength $kept] kept plain, $opened synthesized clock gates opened in shift"
+utl::info FLW 911 "Scan swap: $swapped flops swapped, [llength $kept] kept plain, $opened synthesized clock gates opened in shift, $kept_cells mode select cells kept"
