@@ -5,7 +5,6 @@ if {![info exists constraint_mode]} {
 }
 
 # Clock network objects
-set root_clk_gate [get_cells u_clocks.u_root_mux.u_clk_gate.u_icg]
 set root_test_gate [get_cells u_clocks.u_root_mux.u_test_gate.u_icg]
 set divider_gate [get_cells u_clocks.u_divider.u_gate.u_icg]
 set clk_side_first [get_cells u_clocks.u_root_mux.clk_sync_first*]
@@ -13,17 +12,19 @@ set clk_side_second [get_cells u_clocks.u_root_mux.clk_sync_second*]
 set test_side_first [get_cells u_clocks.u_root_mux.test_sync_first*]
 set test_side_second [get_cells u_clocks.u_root_mux.test_sync_second*]
 set sequencer_registers [get_cells u_clocks.u_sequencer.*]
-set capture_registers [get_cells u_clocks.u_capture.*]
 
 # Root clock mux
 # The mode pins reach each side's gate through a synchronizer, which case
-# analysis can't cross, so we cut the clock arc of the side that the mode
-# keeps closed. In shift that is the clk side, in every other mode and in
-# the flow the test_clk side.
-if {$constraint_mode eq "shift"} {
-  set_disable_timing -from CLK -to GCLK $root_clk_gate
-} else {
+# analysis can't cross. In the sign-off modes we hold the closed side's input
+# of the output OR at 0, the clk side in shift and the test_clk side in every
+# other mode, so that only the open side's clock passes. The flow cuts the
+# test_clk side's gate arc instead, since its tree builder traces from clk.
+if {$constraint_mode eq "flow"} {
   set_disable_timing -from CLK -to GCLK $root_test_gate
+} elseif {$constraint_mode eq "shift"} {
+  set_case_analysis 0 [get_pins u_clocks.u_root_mux.u_or/A]
+} else {
+  set_case_analysis 0 [get_pins u_clocks.u_root_mux.u_or/B]
 }
 
 # Core clock
@@ -190,20 +191,4 @@ set_false_path -hold -from $clk_side_second -to $test_side_first
 if {$constraint_mode eq "flow"} {
   set_max_delay $clk_period -from $sequencer_registers -to [get_clocks clk]
   set_false_path -hold -from $sequencer_registers -to [get_clocks clk]
-}
-
-# Test enables outside their own mode
-# The gate enables take the sequencer's group select only while test_mode
-# and scan_en are both 1, and the capture window only while test_mode is 1
-# and scan_en is 0. The flow rebuilds the select logic in front of the
-# gates, after which case analysis of the mode pins no longer cuts these
-# arcs. Both cross between test_clk and clk, which share no period, so we
-# bound the other mode's source like a crossing and drop its hold check.
-if {$constraint_mode in {func capture mbist}} {
-  set_max_delay -ignore_clock_latency $clk_period -from $sequencer_registers
-  set_false_path -hold -from $sequencer_registers
-}
-if {$constraint_mode eq "shift"} {
-  set_max_delay -ignore_clock_latency $clk_period -from $capture_registers
-  set_false_path -hold -from $capture_registers
 }
