@@ -70,6 +70,9 @@ define run_layout_script
 	  || { tail -60 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
+# The layout tool in batch mode for the project's report scripts: $(1) threads
+layout_batch = $(LAYPNR) -no_splash -threads $(1) -exit
+
 # LEFs for the open tools that read the placed DEF
 LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) \
   $(foreach m,$(MACROS),$(ASAP7_DIR)/lef/$(m).lef)
