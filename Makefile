@@ -28,7 +28,8 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
-  views_routed check_floorplan_fails check_placed_slack signoff signoff_early ci ci_equivalence clean FORCE
+  views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
+  signoff signoff_early ci ci_equivalence clean FORCE
 all: place views equivalence check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
@@ -197,14 +198,40 @@ check_floorplan_fails: $(PLACED_DEF)
 	  echo "the floorplan check refused the bad placement, as it should"; \
 	fi
 
+# Routed layout: router violations, unrouted nets, slack against the pending list
+ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
+  --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
+  --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
+
+check_routed: $(FINAL_DIR)/$(DESIGN).gds
+	mkdir -p $(BUILD)/check
+	$(ROUTED_CHECK) --report $(BUILD)/check/routed.txt
+
+check_routed_fails:
+	mkdir -p $(BUILD)/check_bad
+	if python3 scripts/check_routed.py --def tests/cases/routed/bad.def --drc tests/cases/routed/bad_drc.rpt \
+	    --timing tests/cases/routed/bad_eco.txt --pending tests/cases/routed/bad_pending \
+	    --report $(BUILD)/check_bad/routed.txt; then \
+	  echo "the routed check passed a bad layout"; exit 1; \
+	else \
+	  echo "the routed check refused the bad layout, as it should"; \
+	fi
+
+# Sign-off feed points follow the floorplan's die and M9 straps
+power_sources: $(BUILD)/floorplan/done
+	tclsh scripts/power_sources.tcl $(BUILD)/floorplan/$(DESIGN).def > $(BUILD)/floorplan/power.toml
+	cmp -s $(BUILD)/floorplan/power.toml signoff/$(DESIGN).power.toml \
+	  || { echo "FAIL signoff/$(DESIGN).power.toml differs from the floorplan's, see $(BUILD)/floorplan/power.toml"; exit 1; }
+	echo "PASS signoff/$(DESIGN).power.toml matches the floorplan"
+
 # Sign-off
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff_early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-signoff:
+signoff: final power_sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 # Placed setup slack must be positive unless the pending list names the miss
@@ -225,6 +252,8 @@ ci:
 	$(MAKE) place views
 	$(MAKE) check_floorplan check_floorplan_fails check_placed_slack
 	$(MAKE) signoff_early
+	$(MAKE) final views_routed power_sources
+	$(MAKE) check_routed check_routed_fails
 	$(MAKE) ci_equivalence
 
 # An equivalence proof that ends without a pass fails CI unless the pending
@@ -242,3 +271,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Reports of the targets that sign-off does not measure
+include scripts/reports.mk
