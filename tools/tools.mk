@@ -73,6 +73,13 @@ endef
 # The layout tool in batch mode for the project's report scripts: $(1) threads
 layout_batch = $(LAYPNR) -no_splash -threads $(1) -exit
 
+# Simulator commands of scripts/netsim.mk, with fields in braces filled for each run
+NETSIM_COMMAND = $(POPPY) sim -nospecify --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
+  --cache {work}/cache -f {files} --top {top} --seed {seed}
+NETSIM_RANDOM_START = -initreg random:{seed}
+NETSIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {from_ps}
+NETSIM_STOP = -timeout {stop_ps}
+
 # LEFs for the open tools that read the placed DEF
 LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) \
   $(foreach m,$(MACROS),$(ASAP7_DIR)/lef/$(m).lef)
