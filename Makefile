@@ -29,7 +29,7 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
-  signoff signoff_early ci ci_equivalence clean FORCE
+  fails signoff signoff_early ci ci_equivalence clean FORCE
 all: place views equivalence check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
@@ -232,7 +232,14 @@ signoff_early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 signoff: final power_sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) netsim || status=1; \
+	$(MAKE) reports || status=1; \
+	exit $$status
+
+# Each project check once on its bad input
+fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
+  reset_x_fails idle_power_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -272,5 +279,7 @@ clean:
 
 FORCE:
 
-# Reports of the targets that sign-off does not measure
+# Simulations of the final netlist, and reports of the targets that
+# sign-off does not measure
+include scripts/netsim.mk
 include scripts/reports.mk

@@ -67,11 +67,22 @@ foreach inst [$block getInsts] {
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
+# Flops that drive the root gates' enables are clocked from the root on
+# purpose and exchange data with no register of the tree, so they are
+# listed apart.
+set root_patterns [expr {[info exists ::env(SKEW_ROOT_FLOPS)] ? $::env(SKEW_ROOT_FLOPS) : ""}]
+set root_sinks {}
 set sinks {}
 dict for {name edge} $edges {
     set pin [get_pins $name]
     set inst [$pin instance]
     if {[get_property $inst is_clock_gate]} continue
+    set root_flop 0
+    foreach pattern $root_patterns {
+        if {[string match $pattern [get_full_name $inst]]} {
+            set root_flop 1
+        }
+    }
     with_output_to_variable text {report_arrival -digits 3 $pin}
     set marker [expr {$edge eq "rise" ? "^" : "v"}]
     set found ""
@@ -93,6 +104,10 @@ dict for {name edge} $edges {
     set latency [expr {($early + $late) / 2.0 - $edge_time}]
     set is_macro [expr {[get_property $inst ref_name] in $macro_masters}]
     set judged [expr {$is_macro ? $latency - $macro_offset : $latency}]
+    if {$root_flop} {
+        lappend root_sinks [list $name $found $latency]
+        continue
+    }
     lappend sinks [list $name $found $is_macro $latency $judged]
 }
 if {[llength $sinks] < 2} {
@@ -126,6 +141,12 @@ foreach macro [lsort -real -index 3 $macros] {
     lassign $macro name clock_name is_macro latency
     report_line [format "  macro %-44s %8.1f ps, %+6.1f from the register midpoint" $name $latency \
         [expr {$latency - ($register_low + $register_high) / 2.0}]]
+}
+
+if {[llength $root_sinks]} {
+    set latencies [lmap sink $root_sinks {lindex $sink 2}]
+    report_line [format "flops clocked from the root, left out: %d, at %.1f to %.1f ps" [llength $root_sinks] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 
 # Judged spread and its worst pair

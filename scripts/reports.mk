@@ -54,7 +54,9 @@ endef
 # Clock skew
 # Every mode and corner runs in a session of its own. The configuration
 # clock is divided from the core clock by a gate on its tree, so both form
-# one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY.
+# one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY,
+# and the flops that drive the root gates' enables sit at the root
+# (ROOT_CLOCK_FLOPS of the flow), so they are listed apart.
 SKEW_MODES ?= func capture
 SKEW_CORNERS ?= slow fast
 SKEW_SDC_DIR ?= $(PROJECT_DIR)/constraints
@@ -62,6 +64,7 @@ SKEW_CLOCKS ?= clk cfg_clk
 SKEW_LIMIT ?= 60
 SKEW_MACRO_OFFSET ?= -50
 SKEW_OFFENDERS ?= 10
+SKEW_ROOT_FLOPS ?= u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
 SKEW_SPEF ?=
 SKEW_RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 SKEW_LIBS_slow = $(call report_libs,SS)
@@ -75,6 +78,7 @@ skew:
 	    $(call run_report,skew,clock_skew,SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_LIBS="$$libs" \
 	      SKEW_SDC=$(SKEW_SDC_DIR)/$$mode.sdc SKEW_CLOCKS="$(SKEW_CLOCKS)" SKEW_LIMIT=$(SKEW_LIMIT) \
 	      SKEW_MACRO_OFFSET=$(SKEW_MACRO_OFFSET) SKEW_OFFENDERS=$(SKEW_OFFENDERS) SKEW_SPEF=$(SKEW_SPEF) \
+	      SKEW_ROOT_FLOPS="$(SKEW_ROOT_FLOPS)" \
 	      SKEW_RCX_RULES=$(SKEW_RCX_RULES)); \
 	  done; \
 	done; exit $$status
@@ -149,9 +153,9 @@ IR_MACRO_MW ?= fakeram7_256x256 4.0 fakeram7_256x32 1.0 fakeram_256x128 2.5 fake
 IR_PEAK ?= g_bank* 4.37 u_xbar* 4.37 g_lane* 1.12
 IR_FUNC_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
 IR_FUNC_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
-IR_SHIFT_ACTIVITY ?=
+IR_SHIFT_ACTIVITY ?= $(NETSIM_REPORTS)/scan_shift.saif
 IR_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
-IR_ACTIVITY_SCOPE ?= aln_engine_tb/dut
+IR_ACTIVITY_SCOPE ?= scan_shift_tb/dut
 IR_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT=$(IR_LIMIT) IR_BUMPS=$(IR_BUMPS) \
   IR_RC="$(IR_RC)" IR_RCX_RULES=$(IR_RCX_RULES) IR_LIBS="$(IR_LIBS)" IR_ACTIVITY_SCOPE=$(IR_ACTIVITY_SCOPE)
 
