@@ -466,6 +466,11 @@ def build_cases(root, seed):
                                                              ERROR_SLVERR, ERROR_FIRST_ONLY,
                                                              ERROR_FIRST_ONLY, ERROR_FIRST_ONLY))]
     case.mark_errors(0, chosen)
+    joined = random.Random(seed + 3)
+    read, block = joined_error_read(joined, small, case.reads)
+    copies = [Read(read.sequence, read.quality) for _ in range(16)]
+    case.add_batch("small", small, 2, 1, finish(copies, joined))
+    case.mark_errors(1, [(block, ERROR_SLVERR)])
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     # capacity misses on the large index
@@ -486,6 +491,8 @@ def build_cases(root, seed):
                 return large_reads.substituted(length, 1, 1)
         reads.append(bounded(make, 1, 1, large, step_limit=200))
     case.add_batch("large", large, 1, 1, finish(reads, generator))
+    held = random.Random(seed + 2)
+    case.add_batch("large", large, 0, 0, finish(held_half_reads(held, large), held))
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     # sustained workload on a warm cache
@@ -552,6 +559,62 @@ def covering_reads(generator, index, candidates=600):
         chosen.append(read)
         covered |= blocks
     return chosen
+
+
+def held_half_reads(generator, index):
+    """Reads that meet a two-block step whose upper block hits and lower block misses.
+
+    The first step of a read ending in A needs block 0 for k - 1 and the block
+    of row C(C) for l, and on the large index these share one cache line. A
+    read ending in C needs the upper block and never block 0, so it leaves the
+    upper block in the line. A read ending in A that comes next misses block 0
+    and hits the upper block. Sent one at a time in the order below, such a
+    read runs on each lane at least once.
+    """
+    upper = index.block_of(index.count[1])
+    if upper == 0 or upper % 8 != 0 or (upper >> 3) % 256 != 0:
+        raise RuntimeError("the large index has no line shared by block 0 and row C(C)")
+    maker = Reads(generator, index)
+
+    def blocks_of(read):
+        outcome = search(index, read.sequence, read.quality, [0] * len(read.sequence), 0, 0)
+        return [step.blocks for step in outcome.steps]
+
+    def find(last_base, accept):
+        while True:
+            read = maker.exact(generator.randint(16, 24), threshold=0)
+            read.sequence = read.sequence[:-1] + last_base
+            if read.sequence not in index.genome:
+                continue
+            if accept(blocks_of(read)):
+                return read
+
+    leaving = find("C", lambda steps: all(0 not in blocks for blocks in steps))
+    missing = find("A", lambda steps: steps[1] == (0, upper)
+                   and all(upper not in blocks for blocks in steps[2:]))
+    order = (leaving, missing, leaving, leaving, missing)
+    return [Read(read.sequence, read.quality) for read in order]
+
+
+def joined_error_read(generator, index, earlier):
+    """A read and an error block that no earlier read needs, for copies of the read.
+
+    Each copy that finds no read of the block outstanding issues one, and a
+    copy that looks the block up while it is outstanding joins it. With a
+    response time close to the spacing of the copies, the error lands between
+    the lookup and the writeback of a copy that joined.
+    """
+    used = {block for read in earlier if read.kind != KIND_FORMAT
+            for step in read.outcome.steps for block in step.blocks}
+    maker = Reads(generator, index)
+    while True:
+        read = maker.exact(generator.randint(40, 80))
+        outcome = search(index, read.sequence, read.quality, [0] * len(read.sequence), 2, 1)
+        steps = [set(step.blocks) for step in outcome.steps]
+        for number in range(4, len(steps)):
+            new = steps[number] - used - set().union(*steps[:number])
+            if new:
+                return read, min(new)
 
 
 def choose_error_blocks(generator, reads, count):

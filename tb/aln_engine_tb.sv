@@ -939,6 +939,12 @@ module aln_engine_tb;
     if (memory.spurious_ids.size() != 0 || memory.spurious_presented)
       fail("responses on IDs that are not outstanding were not accepted");
     run_batch(0);
+
+    // Copies of one read reach an error block one after another, and the
+    // response time is close to their spacing, so errors also land between
+    // the lookup and the writeback of a copy that joined the outstanding read.
+    set_memory(8, 12, 100);
+    run_batch(1);
     wait_results_drained();
     check_counters(0);
     if (format_ends != 7 || error_ends == 0)
@@ -951,9 +957,47 @@ module aln_engine_tb;
     sink_percent = 80;
     load_case("capacity");
     power_up();
-    run_batches(0, batch_count - 1);
+    run_batches(0, 0);
+    check_held_half(1);
     wait_results_drained();
     check_counters(0);
+  endtask
+
+  // The first step of a read ending in A needs block 0 and the block of row
+  // C(C), which share a cache line in the large index. The batch's reads run
+  // one at a time, so a read that finds the upper block in the line and
+  // misses block 0 must replay with the upper half kept and never read the
+  // upper block.
+  task automatic check_held_half(input int batch);
+    logic [39:0] lower_address;
+    logic [39:0] upper_address;
+    int first;
+    int met;
+
+    lower_address = memory.large_base;
+    upper_address = memory.large_base + 40'(large_config[1] >> 6) * 40'd32;
+    wait_results_drained();
+    disable_engine();
+    wait_stopped();
+    set_memory(4, 20, 100);
+    program_batch(batch);
+    enable_engine();
+    first = batch_first_read(batch);
+    met = 0;
+    for (int read = first; read < first + batch_reads(batch); read++) begin
+      memory.clear_fetched();
+      stream_limit = header_beat(read + 1);
+      while (!ended[read])
+        @(posedge clk);
+      if (memory.fetched.exists(lower_address)) begin
+        met++;
+        if (memory.fetched.exists(upper_address))
+          fail($sformatf("read %0d fetched block %0d again after it hit beside a miss", read,
+                         large_config[1] >> 6));
+      end
+    end
+    if (met != 2)
+      fail($sformatf("%0d reads missed block 0 beside a held upper block, expected 2", met));
   endtask
 
   task automatic test_workload();
@@ -1065,10 +1109,24 @@ module aln_engine_tb;
     expect_register(INDEX_BASE_LO, 32'hFFFF_FFE0);
     reg_write(INDEX_BASE_HI, 32'hFFFF_FFFF);
     expect_register(INDEX_BASE_HI, 32'h0000_00FF);
+    reg_write_strobe(INDEX_BASE_HI, 32'h0, 4'b1110, response);
+    expect_register(INDEX_BASE_HI, 32'h0000_00FF);
     reg_write(SEARCH, 32'hFFFF_FFFF);
     expect_register(SEARCH, 32'h0000_0033);
+    reg_write_strobe(SEARCH, 32'h0, 4'b1110, response);
+    expect_register(SEARCH, 32'h0000_0033);
+    for (int base_index = 0; base_index < 4; base_index++) begin
+      reg_write(COUNT_A + 12'(4 * base_index), 32'h1357_9BDF ^ 32'(base_index << 4));
+      reg_write_strobe(COUNT_A + 12'(4 * base_index), 32'h0, 4'(1 << base_index), response);
+      expect_register(COUNT_A + 12'(4 * base_index),
+                      (32'h1357_9BDF ^ 32'(base_index << 4)) & ~(32'hFF << (8 * base_index)));
+    end
     reg_write(CONTROL, 32'h0000_0300);
     expect_register(CONTROL, 32'h0000_0300);
+    reg_write_strobe(CONTROL, 32'h0000_0001, 4'b1110, response);
+    expect_register(CONTROL, 32'h0000_0000);
+    reg_write_strobe(CONTROL, 32'h0000_0300, 4'b0001, response);
+    expect_register(CONTROL, 32'h0000_0000);
     reg_write(CONTROL, 32'h0000_0100);
     expect_register(COUNTER_CLEAR, 32'h0);
 
