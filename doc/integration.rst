@@ -136,7 +136,10 @@ chip may route nothing over the block on M8 and M9 except the bump landings.
 
 For IR analysis we assume:
 
-* bumps on a 50 um grid over the block, alternating VDD and VSS,
+* each rail's bumps on a 50 um grid, VSS half a pitch on from VDD in both
+  directions, with VDD bumps at (12.918 + 50i, 16.370 + 50j) um from the
+  block's origin (35 VDD and 24 VSS bumps), so the block must be placed on the
+  chip's bump grid at that offset,
 * a pad of 16 um x 16 um centred on each bump, landing on the block's M9
   straps,
 * a feed point on every M9 strap of the bump's net under its pad.
@@ -175,8 +178,8 @@ Test modes
      - lane 1 contexts 8 to 15, configuration registers, clocking, miss unit,
        result writer, banks 4 to 7
 
-Each group's ``scan_out`` bits match its ``scan_in`` bits. Chains are balanced
-to one flop within a group. Their lengths and polarities come with the stitched
+Each group's ``scan_out`` bits match its ``scan_in`` bits. All sixteen chains
+are balanced to one flop. Their lengths and polarities come with the stitched
 netlist, since the kit's scan flops have an inverted output only.
 
 Shift starts with ``test_mode`` and ``scan_en`` high. The tester drives
