@@ -1,4 +1,4 @@
-# Before the clock tree: clock wires on M5, SRAM clock pins taken off the tree
+# Before the clock tree: clock wires on M5, SRAM and root flop clock pins taken off the tree
 
 # The platform's clock wire estimate is that of the thin layers, while the
 # tree's trunks run on M5.
@@ -19,3 +19,39 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 utl::info FLW 931 "Took [llength $::sram_clock_pins] SRAM clock pins off the tree"
+
+# Flops of the clock root
+# The root switch's flops and the capture controller drive the enables of
+# gates at the root, so they must see their clock about as early as those
+# gates do. The tree builder would balance them with the registers, about
+# 500 ps later, which leaves their paths into the gates that much short.
+# We take their clock pins, or the inverter that gives them the falling
+# edge, off the tree here and put them back on the same net after it.
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set ::root_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![matches_any $name $::env(ROOT_CLOCK_FLOPS)]} continue
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [[$iterm getInst] findITerm A]
+            set net [$pin getNet]
+        }
+    }
+    set key "[[$pin getInst] getName] [[$pin getMTerm] getName]"
+    if {[dict exists $::root_clock_pins $key]} continue
+    dict set ::root_clock_pins $key [$net getName]
+    $pin disconnect
+}
+utl::info FLW 936 "Took [dict size $::root_clock_pins] clock pins of root flops off the tree"

@@ -71,6 +71,12 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Root flops back on the clock nets they came from
+dict for {key net_name} $::root_clock_pins {
+    lassign $key inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $net_name]
+}
+
 # SRAM clock pins
 # Each SRAM is clocked about 50 ps before the mean register arrival, so
 # that the 50 ps hold time of its inputs comes out of the clock offset and
@@ -151,10 +157,141 @@ foreach entry $::sram_clock_pins {
         set branch_delay [expr {$measured - $arrival}]
     }
     set measured [clock_arrival "$inst_name/clk" $corner]
+
+    # The tree's levels lie tens of ps apart, so an SRAM that is still
+    # early gets buffers in series ahead of its own, while each brings it
+    # nearer the aim.
+    set added 0
+    while {$added < $::env(SRAM_CLOCK_MAX_EXTRA) && $aim - $measured > $::env(SRAM_CLOCK_TOLERANCE)} {
+        set extra [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_${index}_$added"]
+        set extra_net [odb::dbNet_create $block "sram_clock_${index}_$added"]
+        $extra_net setSigType CLOCK
+        $extra setLocation $buffer_x $pin_y
+        $extra setPlacementStatus PLACED
+        [$buffer findITerm A] disconnect
+        [$extra findITerm A] connect $chosen
+        [$extra findITerm Y] connect $extra_net
+        [$buffer findITerm A] connect $extra_net
+        estimate_parasitics -placement
+        set longer [clock_arrival "$inst_name/clk" $corner]
+        if {abs($aim - $longer) >= abs($aim - $measured)} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $chosen
+            odb::dbInst_destroy $extra
+            odb::dbNet_destroy $extra_net
+            estimate_parasitics -placement
+            break
+        }
+        set chosen $extra_net
+        set measured $longer
+        incr added
+    }
     lappend hung [list $inst_name [$chosen getName] $measured]
     utl::info FLW 933 [format "SRAM %s on %s, clock at %.1f ps (%+.1f ps from the register mean)" \
         $inst_name [$chosen getName] $measured [expr {$measured - $register_mean}]]
 }
+# Late gate branches
+# A synthesized gate hangs on a leaf of its group's tree, and the tree
+# balances the flops behind it against the other registers by estimate
+# only. A gate whose flops come more than GATE_LATE_LIMIT ps after the
+# register mean moves to the net of the same tree, within reach, that brings
+# them nearest the mean.
+proc branch_arrival {gate corner} {
+    set total 0.0
+    set count 0
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+            set arrival [clock_arrival [iterm_name $iterm] $corner]
+            if {$arrival eq ""} continue
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    expr {$count ? $total / $count : ""}
+}
+
+# Output net of the group gate above a tree net, through buffers and inverters
+proc root_gate_net {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} {
+                return $net
+            }
+            return ""
+        }
+        set next ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set next [$input getNet]
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+set late_limit $::env(GATE_LATE_LIMIT)
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} continue
+    set arrival [branch_arrival $inst $corner]
+    if {$arrival eq "" || $arrival - $register_mean <= $late_limit} continue
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set root_net [root_gate_net $old_net]
+    if {$root_net eq ""} continue
+    set old_driver [net_driver $old_net]
+    set old_arrival [clock_arrival [iterm_name $old_driver] $corner]
+    lassign [pin_center $clock_pin] gate_x gate_y
+
+    # Nets that lie earlier by about the excess, nearest first
+    set aim [expr {$old_arrival - ($arrival - $register_mean)}]
+    set candidates {}
+    foreach net [tree_nets $root_net] {
+        if {$net eq $old_net} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        lassign [pin_center $driver] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        set net_arrival [clock_arrival [iterm_name $driver] $corner]
+        if {$net_arrival eq "" || $net_arrival >= $old_arrival} continue
+        lappend candidates [list [expr {abs($net_arrival - $aim)}] $net]
+    }
+    set best_net $old_net
+    set best_arrival $arrival
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+        set net [lindex $candidate 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set now [branch_arrival $inst $corner]
+        if {$now ne "" && abs($now - $register_mean) < abs($best_arrival - $register_mean)} {
+            set best_net $net
+            set best_arrival $now
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    estimate_parasitics -placement
+    if {$best_net ne $old_net} {
+        incr moved_gates
+        utl::info FLW 934 [format "Gate %s from %s to %s, flops from %+.1f to %+.1f ps of the register mean" \
+            [$inst getName] [$old_net getName] [$best_net getName] \
+            [expr {$arrival - $register_mean}] [expr {$best_arrival - $register_mean}]]
+    }
+}
+utl::info FLW 935 "$moved_gates late gate branches moved up their tree"
 detailed_placement
 
 # Timing repair

@@ -31,9 +31,12 @@ dict for {name value} $before {
     puts $report [format "before %s_ps %.1f" $name $value]
 }
 
-# Hold misses get buffers at their loads. Setup misses are only listed,
-# because a setup repair here would rebuild logic on routed nets.
-set hold_misses [expr {min([dict get $before hold_slow], [dict get $before hold_fast]) < 0}]
+# Hold misses, and paths within the repair margin, get buffers at their
+# loads, since sign-off times each mode alone and finds a few ps less at the
+# fast corner. Setup misses are only listed, because a setup repair here
+# would rebuild logic on routed nets.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_misses [expr {min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin}]
 set setup_misses [expr {min([dict get $before setup_slow], [dict get $before setup_fast]) < 0}]
 if {$setup_misses} {
     with_output_to_variable paths {report_checks -path_delay max -group_path_count 20 -format end}
@@ -52,7 +55,7 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Wires of nets whose pins changed are taken out and routed anew

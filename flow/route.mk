@@ -10,15 +10,25 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_TIMING_SDC = $(FLOW_SDC)
 
-# SRAM clocks about 50 ps ahead of the registers, each through one buffer
-# fed from a tree net within reach (um) of its clock pin
+# SRAM clocks about 50 ps ahead of the registers, each through a buffer fed
+# from a tree net within reach (um) of its clock pin, and up to four more in
+# series while it is still early by more than the tolerance (ps)
 export SRAM_CLOCK_EARLY = 50
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_REACH = 80
+export SRAM_CLOCK_TOLERANCE = 10
+export SRAM_CLOCK_MAX_EXTRA = 4
 
-# Repair margins in ps, at both corners
+# Gates whose flops come later than this (ps) after the register mean move up their tree
+export GATE_LATE_LIMIT = 20
+
+# Flops that drive the root gates' enables, clocked from the root
+export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
+
+# Repair margins in ps, at both corners, and the ECO stage's hold margin
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export ECO_HOLD_MARGIN = 8
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
