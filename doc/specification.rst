@@ -464,7 +464,12 @@ holds:
 This is what meets the idle power limit, since with no reads loaded only the
 shared logic and the configuration port run. The gates' own test pin is tied
 low, and in test mode the enables come from the shift sequencer and the capture
-controller. Synthesis also infers clock gates for registers with enables, so
+controller. Each group's select in front of its two gates is built from kit
+cells, one AND-OR term per source, so that holding the mode pins cuts the
+sources of the other modes at a fixed cell. Synthesis would otherwise merge
+the select into gates where a held pin no longer cuts them, and timing and
+crossing analysis would see the shift sequencer drive the gates in functional
+mode. Synthesis also infers clock gates for registers with enables, so
 the wide registers of the crossbar and the banks load only with their valid
 bits.
 
@@ -526,6 +531,24 @@ synthesis), so these shares only grow, and the early clock matters more.
 The skew target of 60 ps covers every register. The SRAM clock pins are held to
 their planned offset within the same spread.
 
+The flow hangs each SRAM on the register tree after the tree is built. A
+buffer beside the clock pin is fed from the tree net, within 80 um, whose
+arrival comes nearest the aim, and while the SRAM is still more than 10 ps
+early, up to four more buffers go in series ahead of it. The tree's levels
+lie tens of ps apart, so one buffer alone left the SRAMs of run 006 between
+106 ps early and 6 ps late.
+
+Two further steps of the flow shape the tree. A synthesized gate hangs on a
+leaf of its group's tree, and the tree balances the flops behind it against
+the others by estimate only, so a gate whose flops come more than 20 ps
+after the register mean moves to an earlier net of the same tree. The root
+switch's flops and the capture controller drive the enables of gates at the
+root, so they are taken off the tree and clocked from the root net, about
+500 ps ahead of the registers. Balanced with the registers, the switch's
+flops left their paths into the root gates 302 ps short in run 006. These
+flops exchange data with no register of the tree, and the skew report lists
+them apart.
+
 Resets
 ~~~~~~
 
@@ -534,7 +557,9 @@ Resets
 become ``cfg_reset``. Both the assertion and the release pass the
 synchronizer, because all logic resets synchronously. The kit's scan flops have
 no asynchronous reset, and only control state carries a reset. ``test_mode``
-bypasses both synchronizers, so in test the logic sees the pins directly. A
+bypasses both synchronizers, so in test the logic sees the pins directly. The
+bypass is an AND-OR of kit cells whose raw reset term has ``test_mode`` as its
+other input, so that in the functional modes the raw pin stops at that cell. A
 second synchronizer takes ``cfg_rst_n`` into the core domain, where it marks
 a power-up reset (both resets asserted) for the persistent state and the
 divider. Since ``cfg_clk`` is derived from ``clk``, ``cfg_reset`` is also
@@ -620,33 +645,34 @@ shows.
 Sixteen chains form four groups of four. Group g holds the flops under
 ``lane_clk[g]`` and ``shared_clk[g]``, and the common logic is divided among
 the shared clocks so that the four groups hold about the same number of flops.
-With two lanes, the synthesized netlist gives these groups:
+With two lanes, the RTL gives these groups:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 70 20
+   :widths: 10 90
 
    * - Group
      - Logic
-     - Flops
    * - 0
      - lane 0 pipeline and contexts 0 to 7, loader, bank 0
-     - 5,453
    * - 1
      - lane 1 pipeline and contexts 0 to 7, banks 1 and 2
-     - 5,456
    * - 2
      - lane 0 contexts 8 to 15, crossbar, bank 3, self-test controller
-     - 5,457
    * - 3
      - lane 1 contexts 8 to 15, configuration registers, clocking and
        resets, miss unit, result writer, banks 4 to 7
-     - 5,601
 
-Chains are balanced to one flop within a group and never leave it. Every flop
-is on a chain except the synchronizers, the divider's flops, the shift
-sequencer and the capture controller. A lockup latch sits wherever a chain
-passes from one clock-gate branch to another.
+All sixteen chains are balanced to one flop. Outside shift the four shared
+gates have one enable, so any flop or synthesized gate under a shared gate
+can move to another group's shared gate without a change in function. The
+layout moves such units, nearest first, from the larger groups to the smaller
+ones until the groups differ by at most one flop a chain. In run 006 the
+synthesized groups of 5,986, 5,988, 5,537 and 6,036 flops became 5,888, 5,888,
+5,887 and 5,884, in chains of 1,471 and 1,472 flops. Chains never leave their
+group. Every flop is on a chain except the synchronizers, the divider's flops,
+the shift sequencer and the capture controller. A lockup latch sits wherever a
+chain passes from one clock-gate branch to another.
 
 In shift, each group shifts in its own quarter of the 100 MHz shift cycle, so
 that no two groups switch together and the shift current stays within the
@@ -825,10 +851,22 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails, light M5 and M6 straps over the logic, M5 straps
-over the macros' M4 rails, and an M8 and M9 mesh fed from the VDD and VSS bumps
-at 50 um pitch above the block. Signals use M1 to M7. Sign-off takes every M9
-strap under a bump's pad as a feed point, with the pad size stated in the
-integration notes.
+over the macros' M4 rails, M7 straps at 21.6 um, and an M8 and M9 mesh fed
+from the VDD and VSS bumps at 50 um pitch above the block. Signals use M1 to
+M7. M8 and M9 carry power alone, so their straps (1.6 um) repeat every 10 um
+for each rail, which divides the bump pitch. Every bump pad then lands on an
+M9 strap of its own net, and no cell lies more than 5 um from a strap of
+either rail on either layer. Sign-off takes every M9 strap under a bump's pad
+as a feed point, with the pad size stated in the integration notes.
+
+The bump grid is centred on the die. Along each edge, VDD and VSS bumps
+alternate every 25 um, and the outermost bump centres lie as far from the
+die edge on both sides, at least 8 um in, so that every pad lies on the
+block. On the die of 325.836 x 232.740 um, VDD bumps sit at
+(12.918 + 50i, 16.370 + 50j) um and VSS bumps half a pitch on in both
+directions, which gives 35 VDD bumps and 24 VSS bumps. With the bumps at
+(25, 25) um instead, the north-east corner lay 77 um from the nearest VDD bump
+and drew 10.8% of drop in run 005 with only one M7, M8 and M9 strap a bump.
 
 The limit is 3% of the supply on each rail at 1.25 times the peak functional
 power, where peak means all lanes hitting and every bank read each cycle.
@@ -916,9 +954,13 @@ gate-level runs.
      - Many contexts missing one block with 0 to 2 cycles of memory latency
    * - ``test=capacity``
      - Capacity misses on the large genome with slow and reordered memory,
-       cold same-bank and same-set two-block steps
+       cold same-bank and same-set two-block steps, and a step whose second
+       block hits while the first misses, whose replay must fetch only the
+       missing block
    * - ``test=errors``
-     - SLVERR, DECERR and ``rlast`` low on fills, format errors of every kind
+     - SLVERR, DECERR and ``rlast`` low on fills, format errors of every kind,
+       and sixteen copies of one read that meet an error block with slow
+       memory, so that an error lands between a lookup and its writeback
    * - ``test=pool``
      - 20 low-quality bases at a read's end, stack pool exhaustion and the
        truncated flag
@@ -930,8 +972,8 @@ gate-level runs.
        loading. Prints ``FIGURE lane_ext_per_cycle`` and
        ``FIGURE exact_read_slots``, and gives the activity for power.
    * - ``test=idle``
-     - No reads, AXI4-Lite traffic only, for the idle power ratio, then the
-       first read after idle
+     - No reads, AXI4-Lite traffic only, for the idle power ratio, writes
+       with partial byte strobes read back, then the first read after idle
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic with misses outstanding, ``arvalid``
        held against a low ``arready``, a record held against a low ``tready``
@@ -969,11 +1011,12 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
    * - Script
      - Covers
    * - scan shift simulation
-     - Flush and a pattern through every chain of the final netlist, staggered
-       as on the tester, a capture that checks each group's pulse count, and
-       the activity for shift IR
+     - A flush and a random pattern through every chain of the final netlist
+       from an unknown start, staggered by the shift sequencer as on the
+       tester, and the activity of steady shifting for shift IR
    * - four-state reset check
-     - No control output is unknown after reset
+     - No control output is unknown from core cycle 12 after both resets,
+       on the final netlist and on the RTL
    * - idle ratio
      - Idle against full-load cell power from ``test=idle`` and
        ``test=workload`` on the final netlist
@@ -986,6 +1029,9 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
    * - floorplan and scan check
      - Utilization, outline, keep-outs, pin sides, macro orientation, chains
        and routing layers, in CI on the placed design
+   * - routed check
+     - Router violations, unrouted nets and slack after the ECO stage against
+       the pending list, in CI on the routed design
    * - BIST on the netlist
      - ``test=bist`` on the final netlist
 
