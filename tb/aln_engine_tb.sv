@@ -1216,6 +1216,8 @@ module aln_engine_tb;
   // stitched, its flop shifts chain data instead, which may repeat a value,
   // so a netlist with chains (seen as activity on scan_out, which the RTL
   // ties low) is only held to changing on group 3's edges alone.
+  bit chains_seen;
+
   task automatic shift_and_check(input int edges);
     logic previous;
     bit expected;
@@ -1244,16 +1246,20 @@ module aln_engine_tb;
         changes++;
       previous = cfg_phase;
     end
+    chains_seen = chains;
     if (!chains && first_held != 0)
       fail($sformatf("shift: cfg_phase held on test_clk edge %0d", first_held));
     if (!chains && changes != (edges - 9) / 4)
       fail($sformatf("shift: cfg_phase changed %0d times in %0d test_clk edges", changes, edges));
   endtask
 
-  // In capture, cfg_phase changes once for each of the CONTROL[9:8] + 1 pulses
+  // In capture, cfg_phase changes once for each of the CONTROL[9:8] + 1 pulses.
+  // After a shift through stitched chains its flop holds chain data, so the
+  // first pulse may load the value it already has.
   task automatic capture_and_check(input int pulses, input bit from_functional);
     logic previous;
     int changes;
+    bit first_free;
 
     if (from_functional) begin
       @(negedge clk);
@@ -1275,7 +1281,8 @@ module aln_engine_tb;
     if (changes != pulses && from_functional)
       fail($sformatf("capture from functional mode: %0d cfg_phase changes for %0d pulses",
                      changes, pulses));
-    if (changes != pulses && !from_functional)
+    first_free = !from_functional && chains_seen;
+    if (changes != pulses && !from_functional && !(first_free && changes == pulses - 1))
       fail($sformatf("capture after shift: %0d cfg_phase changes for %0d pulses", changes,
                      pulses));
   endtask
