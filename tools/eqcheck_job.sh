@@ -1,52 +1,123 @@
 #!/bin/sh
-# Writes the eqcheck job for the synthesized netlist against the RTL and runs it.
+# Proves a netlist of aln_engine equal to the RTL in functional mode with eqcheck.
 # Usage: eqcheck_job.sh SYNTH_DIR WORK_DIR THREADS LIBERTY...
-# eqcheck refuses inputs in its working folder and paths through links, so the
-# inputs are copied one folder below the real working folder.
+# EQUIVALENCE_UNGATED names a synthesis of the same RTL by the same script
+# with clock gating off, and EQUIVALENCE_NETLIST the netlist to prove (by
+# default the synthesized one). Only exit code 0 passes.
+#
+# eqcheck finds no register relation between the RTL and a netlist with
+# inferred clock gates, so the ungated netlist bridges the gates. Its
+# registers match those of the gated netlist one to one, which lets that
+# step compare register by register. It is proved on both sides, so nothing
+# in it is trusted.
 set -e
-synth=$1
+synth=$(realpath "$1")
 work=$(mkdir -p "$2" && realpath "$2")
 threads=$3
 shift 3
-
-rm -rf "$work/in" "$work/report.json"
-mkdir -p "$work/in"
-cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/aln_engine.v" "$work/in/"
-cp -r "$synth/hints" "$work/in/hints"
+ungated=$(realpath "${EQUIVALENCE_UNGATED:?names no ungated synthesis}")
+netlist=$(realpath "${EQUIVALENCE_NETLIST:-$synth/aln_engine.v}")
 
 libs=""
 for lib in "$@"; do
   libs="$libs${libs:+, }'$lib'"
 done
 
-# The reference holds x where the RTL leaves a value open (findings x), so
-# any value passes there. Both clocks tick, so the pulse guard is off and
-# crossings are not judged here. Inferred clock gates count as enables.
-# Both resets are held with test mode off, whose reset bypass would
-# otherwise let the netlist start in states that the RTL never reaches.
-cat > "$work/job.yaml" <<JOB
+# Inputs
+# eqcheck refuses inputs in its working folder and paths through links, so
+# they are copied one folder below the real working folder.
+rm -rf "$work/in" "$work"/*.yaml "$work"/*.json "$work"/*.log "$work"/*.out
+mkdir -p "$work/in"
+cp "$synth/reference.v.boxes" "$work/in/"
+cp -r "$ungated/hints" "$work/in/ungated_hints"
+
+# Scan outputs off every design
+# The RTL ties scan_out low and the layout drives it from the chain ends.
+# The port carries only chain data, so no copy keeps it as an output.
+python3 - "$work/in" "$synth/reference.v" reference.v "$ungated/aln_engine.v" ungated.v \
+  "$synth/aln_engine.v" gated.v "$netlist" netlist.v <<'PY'
+import re
+import sys
+
+folder = sys.argv[1]
+for source, name in zip(sys.argv[2::2], sys.argv[3::2]):
+    text = open(source).read()
+    header_end = text.index(');') + 2
+    header = text[:header_end]
+    body = text[header_end:]
+    header, count = re.subn(r'\s*\bscan_out\s*,', '', header, count=1)
+    if count == 0:
+        header, count = re.subn(r',\s*\bscan_out\s*(?=\))', '', header, count=1)
+    declaration = re.search(r'^\s*output\s+(\[[^\]]*\]\s*)?scan_out\s*;[ \t]*$', body, re.M)
+    if count != 1 or declaration is None:
+        sys.exit('%s: no output port scan_out' % source)
+    if re.search(r'^\s*wire\s+(\[[^\]]*\]\s*)?scan_out\s*;', body, re.M):
+        wire = ''
+    else:
+        wire = '\n  wire %sscan_out;' % (declaration.group(1) or '')
+    body = body[:declaration.start()] + wire + body[declaration.end():]
+    open('%s/%s' % (folder, name), 'w').write(header + body)
+PY
+
+# Functional mode
+# test_mode and scan_en are low in functional mode. That holds the scan flops
+# on their data inputs and the root clock switch on clk, while test_clk runs
+# free as a clock of its own. The golden's root clock is a switch of two
+# gated clocks, which the pulse guard cannot judge, so the guard is off.
+prove() {
+  step=$1
+  golden=$2
+  candidate=$3
+  shift 3
+  cat > "$work/$step.yaml" <<JOB
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/aln_engine.v', 'in/reference.v.boxes']
+  - ['in/$golden', 'in/reference.v.boxes']
+  - ['in/$candidate', 'in/reference.v.boxes']
 verilog_design1_top: 'aln_engine'
 verilog_design2_top: 'aln_engine'
 liberty_files: [$libs]
-mode: replace
-golden_x: dont_care
-coarse_cells: true
 clock: ['clk', 'test_clk']
-reset: {rst_n: 0, cfg_rst_n: 0, test_mode: 0}
-reset_cycles: 16
+constants: {test_mode: 0, scan_en: 0}
 control_rule: off
-clock_gates: as_enables
-hints: ['in/hints']
-report_json: report.json
-log_file: eqcheck.log
+report_json: $step.json
+log_file: $step.log
 threads: $threads
-budget_wall_s: ${EQCHECK_BUDGET:-600}
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1200}
 JOB
+  for key in "$@"; do
+    echo "$key" >> "$work/$step.yaml"
+  done
 
-cd "$work"
-eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
-tail -5 run.log
-exit $status
+  echo "$step: $golden against $candidate"
+  (cd "$work" && eqcheck --config "$step.yaml" > "$step.out" 2>&1) && status=0 || status=$?
+  grep -v 'search is at work' "$work/$step.out" | tail -1
+  if [ $status -ne 0 ]; then
+    exit $status
+  fi
+}
+
+# RTL against the ungated netlist
+# Registers that no reset sets power up as whatever serves. The reference
+# holds x only where the RTL leaves a value open, so any value passes there.
+prove rtl_ungated reference.v ungated.v \
+  "mode: replace" \
+  "reset: {rst_n: 0, cfg_rst_n: 0}" \
+  "reset_cycles: 16" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "hints: ['in/ungated_hints']"
+
+# Ungated against gated netlist
+prove ungated_gated ungated.v gated.v \
+  "registers: paired" \
+  "clock_gates: as_enables"
+
+# Gated against the netlist to prove
+# Registers are free, because the lockup latches of the scan chains have no
+# partner. With scan_en low nothing reads them.
+if [ "$netlist" != "$synth/aln_engine.v" ]; then
+  prove gated_netlist gated.v netlist.v \
+    "mode: replace" \
+    "reset: {rst_n: 0, cfg_rst_n: 0}" \
+    "reset_cycles: 16"
+fi
