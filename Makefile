@@ -30,7 +30,7 @@ VIEWS_DIR = $(BUILD)/views
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
   fails signoff signoff_early ci ci_equivalence clean FORCE
-all: place views equivalence check_floorplan
+all: place views check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
 # when those change, so a stage reruns on new content and not on a new date.
@@ -170,11 +170,22 @@ $(VIEWS_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).gds flow/routed_picture.tcl
 	  $(OPENROAD) -exit $(FLOW_DIR)/routed_picture.tcl > $(VIEWS_DIR)/routed_picture.log 2>&1
 	test -s $@
 
-# Equivalence of the synthesized netlist with the RTL
-equivalence: $(BUILD)/equivalence/pass
+# Equivalence of the routed netlist with the RTL
+# A synthesis with clock gating off bridges the proof, because its registers
+# pair one to one with those of the gated netlist.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+UNGATED_DIR = $(EQUIVALENCE_DIR)/ungated
 
-$(BUILD)/equivalence/pass: $(NETLIST)
-	$(call run_equivalence,$(BUILD)/equivalence)
+$(UNGATED_DIR)/$(DESIGN).v: private SYNTH_CLOCK_GATING = 0
+$(UNGATED_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	$(call run_synthesis,$(UNGATED_DIR))
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+$(EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
+	rm -f $@
+	EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	  $(call run_equivalence,$(EQUIVALENCE_DIR)/proof)
 	touch $@
 
 # Floorplan and scan targets on the floorplan and the placed design
@@ -201,6 +212,7 @@ check_floorplan_fails: $(PLACED_DEF)
 # Routed layout: router violations, unrouted nets, slack against the pending list
 ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
   --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt \
   --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
 
 check_routed: $(FINAL_DIR)/$(DESIGN).gds
@@ -267,7 +279,7 @@ ci:
 # list carries it under the key 'equivalence' with its figure.
 ci_equivalence:
 	@if $(MAKE) equivalence; then \
-	  echo "PASS equivalence of the synthesized netlist with the RTL"; \
+	  echo "PASS equivalence of the routed netlist with the RTL"; \
 	elif grep -q '^equivalence ' signoff/pending; then \
 	  echo "FAIL equivalence, listed in signoff/pending:"; grep '^equivalence ' signoff/pending; \
 	else \
