@@ -25,10 +25,15 @@ export GATE_LATE_LIMIT = 20
 # Flops that drive the root gates' enables, clocked from the root
 export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
 
-# Repair margins in ps, at both corners, and the ECO stage's hold margin
+# Repair margins in ps, at both corners
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 20
+
+# ECO stage: hold margin (ps) with the flow's constraints, then setup margin
+# (ps) and slew with the functional mode's
 export ECO_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_SDC = $(dir $(FLOW_SDC))func.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
