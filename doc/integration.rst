@@ -136,10 +136,11 @@ chip may route nothing over the block on M8 and M9 except the bump landings.
 
 For IR analysis we assume:
 
-* each rail's bumps on a 50 um grid, VSS half a pitch on from VDD in both
-  directions, with VDD bumps at (12.918 + 50i, 16.370 + 50j) um from the
-  block's origin (35 VDD and 24 VSS bumps), so the block must be placed on the
-  chip's bump grid at that offset,
+* each rail's bumps on a 50 um grid, VDD and VSS alternating every 25 um
+  along rows 50 um apart, with VDD bumps at (12.918 + 50i, 16.370 + 50j) um
+  from the block's origin and VSS bumps 25 um east of them (35 VDD and 30
+  VSS bumps), so the block must be placed on the chip's bump grid at that
+  offset,
 * a pad of 16 um x 16 um centred on each bump, landing on the block's M9
   straps,
 * a feed point on every M9 strap of the bump's net under its pad.

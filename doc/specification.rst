@@ -851,22 +851,26 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails, light M5 and M6 straps over the logic, M5 straps
-over the macros' M4 rails, M7 straps at 21.6 um, and an M8 and M9 mesh fed
+over the macros' M4 rails, M7 straps at 10.8 um, and an M8 and M9 mesh fed
 from the VDD and VSS bumps at 50 um pitch above the block. Signals use M1 to
 M7. M8 and M9 carry power alone, so their straps (1.6 um) repeat every 10 um
 for each rail, which divides the bump pitch. Every bump pad then lands on an
 M9 strap of its own net, and no cell lies more than 5 um from a strap of
-either rail on either layer. Sign-off takes every M9 strap under a bump's pad
-as a feed point, with the pad size stated in the integration notes.
+either rail on either layer. The M5 straps that feed the thin cell rails
+stand 5.4 um apart. Sign-off takes every M9 strap under a bump's pad as a
+feed point, with the pad size stated in the integration notes.
 
-The bump grid is centred on the die. Along each edge, VDD and VSS bumps
-alternate every 25 um, and the outermost bump centres lie as far from the
-die edge on both sides, at least 8 um in, so that every pad lies on the
-block. On the die of 325.836 x 232.740 um, VDD bumps sit at
-(12.918 + 50i, 16.370 + 50j) um and VSS bumps half a pitch on in both
-directions, which gives 35 VDD bumps and 24 VSS bumps. With the bumps at
-(25, 25) um instead, the north-east corner lay 77 um from the nearest VDD bump
-and drew 10.8% of drop in run 005 with only one M7, M8 and M9 strap a bump.
+The bump grid is centred on the die. VDD and VSS bumps alternate every
+25 um along rows 50 um apart, so both rails have a row near the north and
+the south edge, and the outermost bump centres lie as far from the die edge
+on both sides, at least 8 um in, so that every pad lies on the block. On the
+die of 325.836 x 232.740 um, VDD bumps sit at (12.918 + 50i, 16.370 + 50j)
+um and VSS bumps 25 um east of them, which gives 35 VDD bumps and 30 VSS
+bumps. With the bumps at (25, 25) um and one M7, M8 and M9 strap a bump,
+the north-east corner lay 77 um from its nearest VDD bump and drew 10.8% of
+drop in run 005. With VSS bumps half a pitch on in both directions, as in
+run 007, the south edge lay 41 um from its nearest VSS row and the project's
+IR script read 3.24% on VSS there at 1.25 times the peak.
 
 The limit is 3% of the supply on each rail at 1.25 times the peak functional
 power, where peak means all lanes hitting and every bank read each cycle.

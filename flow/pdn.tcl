@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # divides the bump pitch. Every bump pad then lands on an M9 strap of its
 # own net, and no point of the block lies more than 5 um from a strap of
 # each rail. M7 shares its tracks with signals and joins the mesh to the M6
-# straps at twice their pitch.
+# straps at their pitch, so that a tag macro in its pin channel has an M7
+# strap of each rail within 5.4 um.
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
@@ -39,7 +40,7 @@ set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set mesh_offset_x [expr {fmod($bump_x - $core_x0, $mesh_pitch)}]
 set mesh_offset_y [expr {fmod($bump_y - $core_y0, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -spacing [expr {10.8 - 0.544}] -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -spacing [expr {5.4 - 0.544}] -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset $mesh_offset_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset $mesh_offset_x
 
