@@ -245,8 +245,8 @@ signoff_early: $(PLACED_DEF)
 
 signoff: final power_sources
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) netsim || status=1; \
-	$(MAKE) reports || status=1; \
+	$(MAKE) -k netsim || status=1; \
+	$(MAKE) -k reports || status=1; \
 	exit $$status
 
 # Each project check once on its bad input
