@@ -2,8 +2,11 @@ Runs
 ====
 
 Setup figures are at the slow corner in the flow's own timing (placement
-estimates before the tree, global route estimates after it), hold is the
-worse of both corners, and area is standard-cell area without fillers.
+estimates before the tree, global route estimates after it) unless they
+name sign-off, hold is the worse of both corners, and area is standard-cell
+area without fillers (after the tree from run 006 on). The global route
+overflow counts tracks over the adjusted capacity; in runs 006 to 008 no
+edge was short of real tracks.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +74,39 @@ worse of both corners, and area is standard-cell area without fillers.
      - 5,728
      - 0
      - 18,082 (cells without fill and taps; 65% with macros)
+   * - 006
+     - 9e57947 and the flow of 3aa6a5d with M5 every 10.8 um (trial)
+     - GDS; sign-off structure, crossings, slack and IR
+     - -302 (sign-off, func SS; 13 endpoints)
+     - -0.44 (func SS)
+     - -7 (shift FF, 3 endpoints)
+     - 1,985
+     - 0
+     - 17,550
+   * - 006b
+     - as 006 with the tree steps of 006e893 (trial)
+     - GDS; skew report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 007
+     - 14d86cd (RTL of 9e57947)
+     - GDS, whole sign-off run, project scripts
+     - -27 (sign-off, func SS; 27 endpoints)
+     - -0.23 (func SS)
+     - met in every mode and corner
+     - 10,607
+     - 0
+     - 17,454
+   * - 008
+     - ece9927 (RTL of 9e57947)
+     - GDS, every layout-dependent sign-off check, project scripts
+     - @WNS8@
+     - @TNS8@
+     - @HOLD8@
+     - 7,134
+     - 0
+     - 17,484
