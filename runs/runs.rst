@@ -104,9 +104,9 @@ edge was short of real tracks.
    * - 008
      - ece9927 (RTL of 9e57947)
      - GDS, every layout-dependent sign-off check, project scripts
-     - @WNS8@
-     - @TNS8@
-     - @HOLD8@
+     - -116 (sign-off, mbist SS; 276 endpoints)
+     - -8.3 (mbist SS)
+     - met in every mode and corner
      - 7,134
      - 0
      - 17,484
