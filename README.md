@@ -56,8 +56,8 @@ run that made them.
 | No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 008 |
 | Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | runs 007, 008 |
 
-Open items with their figures are listed in signoff/pending, and the misses
-of the project's scripts above in the runs record. The design is flat (one
+Open items with their figures, those of the project's scripts included, are
+listed in signoff/pending. The design is flat (one
 level, no hardened partition), so flat timing across a hierarchy does not
 apply.
 
