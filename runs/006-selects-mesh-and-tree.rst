@@ -174,9 +174,13 @@ own)::
 The static IR drop now meets sign-off's limit: its voltage files give a
 worst drop of 12.7 mV (1.81%) on VDD and 12.1 mV (1.72%) on VSS against
 2.4%, so the pending row is gone. Hold meets in every mode and corner. The
-idle run's capture check after a chain shift now sees one change more than
-the single capture pulse gives, where run 007 saw one fewer; the RTL gives
-exactly one, and the cause on the netlist is not yet found.
+idle run's capture checks after a chain shift now count 2 cfg_phase changes
+for 1 pulse, 1 for 3 and 2 for 4, where run 007 saw 0 for 1; the RTL gives
+one a pulse. The cause on the netlist is not yet found. A suspect is the
+capture controller, clocked from the root since 006e893: in a simulation
+without cell delays its window may change in the same time step as the
+root gates' clock, which static timing, whose hold checks pass, does not
+see.
 Setup and slew are worse than in run 007. The second ECO round found
 touched nets by any moved cell, and after its detailed placement it
 rerouted 51,907 nets, about half the design; the long detours of that

@@ -33,7 +33,7 @@ run that made them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function: self-checking bench, twelve runs | all pass in both simulators on the RTL; on the netlists 23 of 24 gate-level items pass, the idle run's capture check after a chain shift failing on the final netlist (2 cfg_phase changes for 1 pulse, not yet explained) | bench, gatesim, run 008 |
+| Function: self-checking bench, twelve runs | all pass in both simulators on the RTL; on the netlists 23 of 24 gate-level items pass, the idle run's capture checks after a chain shift failing on the final netlist (2 cfg_phase changes for 1 pulse, 1 for 3, 2 for 4; not yet explained) | bench, gatesim, run 008 |
 | One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 008 |
 | Exact 150-base read in 150 lane slots | 150 | bench workload run, run 008 |
 | About 83,000 cells, LANES 2 to 4 | LANES = 2, 80,771 cells synthesized (134,979 at four lanes) | runs 001, 008 |
