@@ -155,7 +155,7 @@ output folder (the clock, constraint and goal audits in a run of their
 own)::
 
    PASS  size, design, structure, placement, grid, bench, crossings, lvs, equiv,
-         macros, parasitics, corners
+         power, macros, parasitics, corners, rtl, routing, drc
    OPEN  electrical   13 of 25 items passed
            fail slew/func/SS: 41 pins over; worst rebuffer23883/A 0.3292 ns (at most 0.2)
    OPEN  slack        69 of 72 items passed
@@ -167,7 +167,6 @@ own)::
              g_bank[4].u_bank.u_data.u_ram/wd_in[233]; 276 of 50838 endpoints miss
    FAIL  ir           2 of 3 items passed
            fail pending/drop/*: nothing fails under the pending row aln_engine:ir:drop/*
-   PASS  rtl          7 of 7 items passed
    FAIL  gatesim      23 of 24 items passed
            fail final/test=idle,seed=1: capture after shift: 2 cfg_phase changes for 1 pulses
 
@@ -225,8 +224,9 @@ The project's scripts on run 008's layout:
        EQUIVALENT; gated against routed: INCONCLUSIVE after 931 s, since the
        group balance hangs flops and gates on other groups' shared gates
 
-Every project check was seen to fail once on its bad input (the make
-targets NAME_fails on run 008, the floorplan check's in CI): the routed check,
-the five report scripts and the four netlist simulations. CI's trial of ce98cc5 on a clean checkout passed
-(make ci, about 55 minutes), with the equivalence step listed as pending.
+Every project check was seen to fail once on its bad input: the routed
+check, the five report scripts and the four netlist simulations through
+their NAME_fails targets on run 008, and the floorplan check in CI. CI's
+trial of ce98cc5 on a clean checkout passed (make ci, about 55 minutes),
+with the equivalence step carried by the pending list.
 
