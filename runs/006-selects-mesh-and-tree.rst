@@ -150,9 +150,10 @@ Run 008 is the layout of ece9927: VDD and VSS bumps in rows near both
 edges, M7 every 10.8 um, and the ECO stage's second round against the
 functional mode (daf7e4d). The flow's own timing after the ECO read 0.0 ps
 of setup at the slow corner and 17.9 ps of hold, with no router violation.
-Sign-off ran every check that the layout decides, one run with its own
-output folder (the clock, constraint and goal audits in a run of their
-own)::
+Sign-off ran every check that the layout decides in one run with its own
+output folder. The clock, constraint, exception and goal audits followed in
+a run of their own, which had not finished when this record was committed,
+so their results are not seen::
 
    PASS  size, design, structure, placement, grid, bench, crossings, lvs, equiv,
          power, macros, parasitics, corners, rtl, routing, drc

@@ -25,9 +25,11 @@ testbench, constraints, the flow to a routed GDS and the project's own
 target scripts are complete at full size. Run 008 (the layout that the
 committed flow builds) has every sign-off check that the layout decides, in
 all four modes at the slow, typical and fast corners with extracted
-parasitics, and the clock, constraint and goal audits in a run of their
-own; run 007 ran the whole configuration but its audits, which a lack of
-memory cut short. Misses stand in signoff/pending with their figures, and
+parasitics; its clock, constraint, exception and goal audits, started in a
+run of their own, had not finished when these figures were committed, and
+their results are not seen. Run 007 ran the whole configuration but those
+audits, which a lack of memory cut short. CI's early sign-off passes the
+constraint, SDC and exception checks on the placed layout. Misses stand in signoff/pending with their figures, and
 runs/ keeps the runs table and a record of each run. Figures below name the
 run that made them.
 
