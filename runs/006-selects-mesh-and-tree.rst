@@ -29,6 +29,10 @@ group. The changes of this series, each in a commit of its own:
        moved up their tree, SRAMs hung closer to their aim, repair margins
    * - 0f59649
      - The bench's capture check after a chain shift
+   * - daf7e4d
+     - A second ECO round for setup and slew against the functional mode
+   * - ece9927
+     - VDD and VSS bumps alternating along rows, M7 every 10.8 um
 
 Run 006 (trial layouts)
 -----------------------
