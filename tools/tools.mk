@@ -89,3 +89,7 @@ PICTURE_LEFS = $(LAYOUT_LEFS)
 define run_equivalence
 	sh $(TOOLS_DIR)/eqcheck_job.sh $(SYNTH_DIR) $(1) $(SYNTH_THREADS) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 endef
+
+# Simulator command of the RTL bench with checkers: $(1) threads, $(2) file list, $(3) top, $(4) seed
+rtl_sim = $(POPPY) sim -nospecify --threads $(1) --build-threads $(1) --cache $(dir $(2))cache \
+  -f $(2) --top $(3) --seed $(4)
