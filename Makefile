@@ -17,6 +17,9 @@ MACROS = fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SYNTH_SDC ?= constraints/flow.sdc
 FLOW_SDC ?= $(PROJECT_DIR)/$(SYNTH_SDC)
+# The flow's file sources the base constraints, and the ECO stage reads the modes'
+CONSTRAINT_FILES = $(SYNTH_SDC) constraints/aln_engine.sdc
+MODE_CONSTRAINT_FILES = constraints/func.sdc constraints/capture.sdc constraints/mbist.sdc
 
 include tools/tools.mk
 
@@ -43,7 +46,7 @@ endef
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json not readable"; exit 1; }
-	$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) VTS=$(SYNTH_VTS) GATING=$(SYNTH_CLOCK_GATING))
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES) VTS=$(SYNTH_VTS) GATING=$(SYNTH_CLOCK_GATING))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call run_synthesis,$(SYNTH_DIR))
@@ -120,7 +123,7 @@ route: $(BUILD)/route/done
 
 # ECO on the routed design, then filler cells
 $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/done
-	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.tcl,)
+	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.tcl $(MODE_CONSTRAINT_FILES),)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
