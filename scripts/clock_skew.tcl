@@ -33,7 +33,13 @@ if {$spef ne ""} {
     set source "read from $spef"
 } else {
     set rules [required_file SKEW_RCX_RULES]
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_parasitics -ext_model_file $rules
+    # The timer sees the extraction once it is written and read back
+    set spef_file [file tempfile spef_path extracted.spef]
+    close $spef_file
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
     set source "extracted with $rules"
 }
 set_propagated_clock [all_clocks]

@@ -35,7 +35,13 @@ if {[regexp {\.(saif|vcd)(\.gz)?$} $power_source -> kind]} {
     # Activity from a simulation, priced by the timer on extracted wires
     read_sdc [required_file IR_SDC]
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file [required_file IR_RCX_RULES]
+    extract_parasitics -ext_model_file [required_file IR_RCX_RULES]
+    # The timer sees the extraction once it is written and read back
+    set spef_file [file tempfile spef_path extracted.spef]
+    close $spef_file
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
     set scope $::env(IR_ACTIVITY_SCOPE)
     if {$kind eq "saif"} {
         read_saif -scope $scope $power_source
