@@ -240,20 +240,19 @@ proc root_gate_net {net} {
     return ""
 }
 
-set late_limit $::env(GATE_LATE_LIMIT)
-set moved_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} continue
-    set arrival [branch_arrival $inst $corner]
-    if {$arrival eq "" || $arrival - $register_mean <= $late_limit} continue
-    set clock_pin [$inst findITerm CLK]
+# Moves a clock pin to the net of the same tree, within reach, that brings
+# the arrival that measure gives (a command taking the corner) nearest the
+# register mean, trying the three nets that lie earlier by about the excess.
+proc rehang {clock_pin measure corner register_mean reach} {
+    set arrival [{*}$measure $corner]
     set old_net [$clock_pin getNet]
     set root_net [root_gate_net $old_net]
-    if {$root_net eq ""} continue
+    if {$root_net eq ""} {
+        return [list $old_net $old_net $arrival $arrival]
+    }
     set old_driver [net_driver $old_net]
     set old_arrival [clock_arrival [iterm_name $old_driver] $corner]
-    lassign [pin_center $clock_pin] gate_x gate_y
+    lassign [pin_center $clock_pin] pin_x pin_y
 
     # Nets that lie earlier by about the excess, nearest first
     set aim [expr {$old_arrival - ($arrival - $register_mean)}]
@@ -263,7 +262,7 @@ foreach inst [$block getInsts] {
         set driver [net_driver $net]
         if {$driver eq ""} continue
         lassign [pin_center $driver] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
         set net_arrival [clock_arrival [iterm_name $driver] $corner]
         if {$net_arrival eq "" || $net_arrival >= $old_arrival} continue
         lappend candidates [list [expr {abs($net_arrival - $aim)}] $net]
@@ -275,7 +274,7 @@ foreach inst [$block getInsts] {
         $clock_pin disconnect
         $clock_pin connect $net
         estimate_parasitics -placement
-        set now [branch_arrival $inst $corner]
+        set now [{*}$measure $corner]
         if {$now ne "" && abs($now - $register_mean) < abs($best_arrival - $register_mean)} {
             set best_net $net
             set best_arrival $now
@@ -284,6 +283,18 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $best_net
     estimate_parasitics -placement
+    return [list $old_net $best_net $arrival $best_arrival]
+}
+
+set late_limit $::env(GATE_LATE_LIMIT)
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} continue
+    set arrival [branch_arrival $inst $corner]
+    if {$arrival eq "" || $arrival - $register_mean <= $late_limit} continue
+    lassign [rehang [$inst findITerm CLK] [list branch_arrival $inst] $corner $register_mean $reach] \
+        old_net best_net arrival best_arrival
     if {$best_net ne $old_net} {
         incr moved_gates
         utl::info FLW 934 [format "Gate %s from %s to %s, flops from %+.1f to %+.1f ps of the register mean" \
@@ -292,6 +303,36 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 935 "$moved_gates late gate branches moved up their tree"
+
+# Late registers
+# A few registers on their own, such as the reset synchronizers, come late
+# on a branch of their own. Each one later than REGISTER_LATE_LIMIT ps after
+# the register mean moves up its tree in the same way.
+proc register_arrival {pin_name corner} {
+    clock_arrival $pin_name $corner
+}
+
+set register_limit $::env(REGISTER_LATE_LIMIT)
+set moved_registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[matches_any [string map {\\ {}} [$inst getName]] $::env(ROOT_CLOCK_FLOPS)]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set pin_name [iterm_name $clock_pin]
+    set arrival [clock_arrival $pin_name $corner]
+    if {$arrival eq "" || $arrival - $register_mean <= $register_limit} continue
+    lassign [rehang $clock_pin [list register_arrival $pin_name] $corner $register_mean $reach] \
+        old_net best_net arrival best_arrival
+    if {$best_net ne $old_net} {
+        incr moved_registers
+        utl::info FLW 937 [format "Register %s from %s to %s, from %+.1f to %+.1f ps of the register mean" \
+            [$inst getName] [$old_net getName] [$best_net getName] \
+            [expr {$arrival - $register_mean}] [expr {$best_arrival - $register_mean}]]
+    }
+}
+utl::info FLW 938 "$moved_registers late registers moved up their tree"
 detailed_placement
 
 # Timing repair
