@@ -192,3 +192,15 @@ if {$constraint_mode eq "flow"} {
   set_max_delay $clk_period -from $sequencer_registers -to [get_clocks clk]
   set_false_path -hold -from $sequencer_registers -to [get_clocks clk]
 }
+
+# Capture pulse count into the capture controller
+# The count changes only by a register write or by shift. After a shift the
+# controller loads it while it waits after the hand-over, when every group
+# gate is shut, so cfg_clk has no edge in the core cycle before the load.
+# From functional mode the count was written before test_mode rose, many
+# cycles ahead of the hand-over. The path therefore has two core periods. A
+# testbench checker asserts the missing edge at every load of the idle run.
+set capture_count_registers [get_cells u_config.capture_pulses*]
+set capture_counter [get_cells u_clocks.u_capture.remaining*]
+set_multicycle_path -setup -end 2 -from $capture_count_registers -to $capture_counter
+set_multicycle_path -hold -end 1 -from $capture_count_registers -to $capture_counter
