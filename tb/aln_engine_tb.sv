@@ -1181,14 +1181,14 @@ module aln_engine_tb;
       fail("index reads on an idle engine");
     reg_write(COUNTER_CLEAR, 32'h1);
 
-    // Shift and capture for every pulse count. Capture comes after a shift,
-    // or straight from functional mode for the even counts.
+    // Shift and capture for every pulse count. Capture comes straight from
+    // functional mode, where CONTROL[9:8] holds the written count, and then
+    // after a shift.
     for (int pulses = 1; pulses <= 4; pulses++) begin
       reg_write(CONTROL, 32'(pulses - 1) << 8);
       expect_register(CONTROL, 32'(pulses - 1) << 8);
       checking = 0;
-      if (pulses % 2 == 0)
-        capture_and_check(pulses, 1);
+      capture_and_check(pulses, 1);
       shift_and_check(80);
       capture_and_check(pulses, 0);
       shift_and_check(24);
@@ -1254,12 +1254,16 @@ module aln_engine_tb;
   endtask
 
   // In capture, cfg_phase changes once for each of the CONTROL[9:8] + 1 pulses.
-  // After a shift through stitched chains its flop holds chain data, so the
-  // first pulse may load the value it already has.
+  // CONTROL is on a chain, so after a shift through stitched chains the count
+  // is the pattern's, one to four pulses, and the flop of cfg_phase holds
+  // chain data, so the first pulse may load the value it already has. We can
+  // then only check that the changes come in one run of at most four cycles.
   task automatic capture_and_check(input int pulses, input bit from_functional);
     logic previous;
     int changes;
-    bit first_free;
+    int first_change;
+    int last_change;
+    bit from_pattern;
 
     if (from_functional) begin
       @(negedge clk);
@@ -1270,21 +1274,30 @@ module aln_engine_tb;
     end
     previous = cfg_phase;
     changes = 0;
+    first_change = 0;
+    last_change = 0;
 
     // 20 test_clk cycles, more than the tester waits
-    repeat (60) begin
+    for (int step = 0; step < 60; step++) begin
       @(negedge clk);
-      if (cfg_phase !== previous)
+      if (cfg_phase !== previous) begin
+        if (changes == 0)
+          first_change = step;
+        last_change = step;
         changes++;
+      end
       previous = cfg_phase;
     end
+    from_pattern = !from_functional && chains_seen;
     if (changes != pulses && from_functional)
       fail($sformatf("capture from functional mode: %0d cfg_phase changes for %0d pulses",
                      changes, pulses));
-    first_free = !from_functional && chains_seen;
-    if (changes != pulses && !from_functional && !(first_free && changes == pulses - 1))
+    if (changes != pulses && !from_functional && !from_pattern)
       fail($sformatf("capture after shift: %0d cfg_phase changes for %0d pulses", changes,
                      pulses));
+    if (from_pattern && (changes > 4 || (changes > 0 && last_change - first_change + 1 != changes)))
+      fail($sformatf("capture after a chain shift: %0d cfg_phase changes over %0d cycles",
+                     changes, last_change - first_change + 1));
   endtask
 
   // Both resets act at once in test mode, so a short shift clears every
