@@ -19,7 +19,7 @@ SYNTH_SDC ?= constraints/flow.sdc
 FLOW_SDC ?= $(PROJECT_DIR)/$(SYNTH_SDC)
 # The flow's file sources the base constraints, and the ECO stage reads the modes'
 CONSTRAINT_FILES = $(SYNTH_SDC) constraints/aln_engine.sdc
-MODE_CONSTRAINT_FILES = constraints/func.sdc constraints/capture.sdc constraints/mbist.sdc
+MODE_CONSTRAINT_FILES = constraints/func.sdc constraints/capture.sdc constraints/mbist.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
@@ -215,7 +215,7 @@ check_floorplan_fails: $(PLACED_DEF)
 # Routed layout: router violations, unrouted nets, slack against the pending list
 ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
   --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
-  --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt --drc $(ORFS_REPORTS)/eco_mode_hold_route_drc.rpt \
   --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
 
 check_routed: $(FINAL_DIR)/$(DESIGN).gds

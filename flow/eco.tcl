@@ -205,7 +205,46 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
     }
 }
 
-# Figures after routing, in each mode, the functional one last
+# Round 3: hold in each sign-off mode
+# The flow's constraints time the ports on the core clock, while in shift
+# the tester drives them on test_clk, so a port path can miss hold in one
+# mode alone. Each mode's misses get buffers at their loads, routed once.
+proc hold_pass {report margin} {
+    set snapshot [layout_snapshot]
+    set repaired 0
+    foreach sdc $::env(ECO_HOLD_SDCS) {
+        set mode [mode_name $sdc]
+        read_mode $sdc
+        set figures [report_figures $report hold_$mode]
+        if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) >= $margin} {
+            puts $report "nothing to mend for hold in $mode"
+            continue
+        }
+        report_worst_paths $report min 20
+        if {!$repaired} {
+            global_route -start_incremental
+            set repaired 1
+        }
+        repair_timing -hold -hold_margin $margin
+        report_figures $report hold_${mode}_repaired
+    }
+    if {!$repaired} {
+        return 0
+    }
+    legalize_changed $snapshot
+    set rerouted [reroute_touched $snapshot $::env(REPORTS_DIR)/eco_mode_hold_route_drc.rpt]
+    extract_or_estimate $report
+    return $rerouted
+}
+
+empty_report $::env(REPORTS_DIR)/eco_mode_hold_route_drc.rpt
+set count [hold_pass $report $hold_margin]
+puts $report "mode hold rerouted_nets $count"
+incr rerouted $count
+
+# Figures after routing, in each mode, the functional one last, which the
+# routed check reads as the stage's result
 modes_met $report after
+report_figures $report after
 puts $report "rerouted_nets $rerouted"
 close $report

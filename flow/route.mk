@@ -33,11 +33,13 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 20
 
 # ECO stage: hold margin (ps) with the flow's constraints, then setup margin
-# (ps) and slew in the modes on the core clock, the functional one last
+# (ps) and slew in the modes on the core clock, the functional one last, then
+# hold in every mode
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 3
 export ECO_SETUP_SDCS = $(addprefix $(dir $(FLOW_SDC)),mbist.sdc capture.sdc func.sdc)
+export ECO_HOLD_SDCS = $(addprefix $(dir $(FLOW_SDC)),shift.sdc mbist.sdc capture.sdc func.sdc)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
