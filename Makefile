@@ -216,6 +216,7 @@ check_floorplan_fails: $(PLACED_DEF)
 ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
   --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
   --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt --drc $(ORFS_REPORTS)/eco_mode_hold_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_shift_hold_route_drc.rpt \
   --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
 
 check_routed: $(FINAL_DIR)/$(DESIGN).gds

@@ -209,10 +209,12 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
 # The flow's constraints time the ports on the core clock, while in shift
 # the tester drives them on test_clk, so a port path can miss hold in one
 # mode alone. Each mode's misses get buffers at their loads, routed once.
-proc hold_pass {report margin} {
+# A mode's constraints are read over the last ones, so shift, whose clocks
+# and case analysis the others do not undo, comes last and alone.
+proc hold_pass {report margin sdcs drc_report} {
     set snapshot [layout_snapshot]
     set repaired 0
-    foreach sdc $::env(ECO_HOLD_SDCS) {
+    foreach sdc $sdcs {
         set mode [mode_name $sdc]
         read_mode $sdc
         set figures [report_figures $report hold_$mode]
@@ -229,22 +231,28 @@ proc hold_pass {report margin} {
         report_figures $report hold_${mode}_repaired
     }
     if {!$repaired} {
+        empty_report $drc_report
         return 0
     }
     legalize_changed $snapshot
-    set rerouted [reroute_touched $snapshot $::env(REPORTS_DIR)/eco_mode_hold_route_drc.rpt]
+    set rerouted [reroute_touched $snapshot $drc_report]
     extract_or_estimate $report
     return $rerouted
 }
 
-empty_report $::env(REPORTS_DIR)/eco_mode_hold_route_drc.rpt
-set count [hold_pass $report $hold_margin]
+set count [hold_pass $report $hold_margin $::env(ECO_SETUP_SDCS) $::env(REPORTS_DIR)/eco_mode_hold_route_drc.rpt]
 puts $report "mode hold rerouted_nets $count"
 incr rerouted $count
 
-# Figures after routing, in each mode, the functional one last, which the
-# routed check reads as the stage's result
+# Figures after routing, in each mode on the core clock, the functional one
+# last, which the routed check reads as the stage's result
 modes_met $report after
 report_figures $report after
+
+# Shift last, then its figures
+set count [hold_pass $report $hold_margin [list $::env(ECO_SHIFT_SDC)] $::env(REPORTS_DIR)/eco_shift_hold_route_drc.rpt]
+puts $report "shift hold rerouted_nets $count"
+incr rerouted $count
+report_figures $report after_shift
 puts $report "rerouted_nets $rerouted"
 close $report

@@ -39,7 +39,7 @@ export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 3
 export ECO_SETUP_SDCS = $(addprefix $(dir $(FLOW_SDC)),mbist.sdc capture.sdc func.sdc)
-export ECO_HOLD_SDCS = $(addprefix $(dir $(FLOW_SDC)),shift.sdc mbist.sdc capture.sdc func.sdc)
+export ECO_SHIFT_SDC = $(dir $(FLOW_SDC))shift.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
