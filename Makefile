@@ -123,13 +123,14 @@ route: $(BUILD)/route/done
 
 # ECO on the routed design, then filler cells
 $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/done
-	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.tcl $(MODE_CONSTRAINT_FILES),)
+	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl $(MODE_CONSTRAINT_FILES),)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(call run_layout,5_3_fillcell)
+	$(call run_layout_script,$(FLOW_DIR)/eco_shift.tcl,eco_shift)
 	mkdir -p $(dir $@)
-	cp $(ORFS_REPORTS)/eco.txt $(BUILD)/eco/eco.txt
+	cp $(ORFS_REPORTS)/eco.txt $(ORFS_REPORTS)/eco_shift.txt $(BUILD)/eco/
 	touch $@
 
 eco: $(BUILD)/eco/done
@@ -216,7 +217,7 @@ check_floorplan_fails: $(PLACED_DEF)
 ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
   --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
   --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt --drc $(ORFS_REPORTS)/eco_mode_hold_route_drc.rpt \
-  --drc $(ORFS_REPORTS)/eco_shift_hold_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_shift_route_drc.rpt \
   --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
 
 check_routed: $(FINAL_DIR)/$(DESIGN).gds
