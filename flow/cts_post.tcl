@@ -72,10 +72,41 @@ proc iterm_name {iterm} {
 }
 
 # Root flops back on the clock nets they came from
+# Sign-off asks for a tree between a clock port and its registers, and the
+# port's long wire alone gave them a 131 ps edge, so the flops of a port's
+# net hang on a buffer of their own at their middle.
+set root_groups {}
 dict for {key net_name} $::root_clock_pins {
-    lassign $key inst_name pin_name
-    [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $net_name]
+    dict lappend root_groups $net_name $key
 }
+set root_buffers 0
+dict for {net_name keys} $root_groups {
+    set net [$block findNet $net_name]
+    set target $net
+    if {[llength [$net getBTerms]]} {
+        set sum_x 0
+        set sum_y 0
+        foreach key $keys {
+            lassign $key inst_name pin_name
+            lassign [pin_center [[$block findInst $inst_name] findITerm $pin_name]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(ROOT_CLOCK_BUFFER)] "root_clock_buffer_$root_buffers"]
+        $buffer setLocation [expr {$sum_x / [llength $keys]}] [expr {$sum_y / [llength $keys]}]
+        $buffer setPlacementStatus PLACED
+        set target [odb::dbNet_create $block "root_clock_$root_buffers"]
+        $target setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $target
+        incr root_buffers
+    }
+    foreach key $keys {
+        lassign $key inst_name pin_name
+        [[$block findInst $inst_name] findITerm $pin_name] connect $target
+    }
+}
+utl::info FLW 939 "$root_buffers buffers between clock ports and root flops"
 
 # SRAM clock pins
 # Each SRAM is clocked about 50 ps before the mean register arrival, so

@@ -27,6 +27,7 @@ export REGISTER_LATE_LIMIT = 25
 
 # Flops that drive the root gates' enables, clocked from the root
 export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
+export ROOT_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins in ps, at both corners
 export HOLD_SLACK_MARGIN = 8
