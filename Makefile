@@ -123,7 +123,7 @@ route: $(BUILD)/route/done
 
 # ECO on the routed design, then filler cells
 $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/done
-	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl $(MODE_CONSTRAINT_FILES),)
+	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.mk flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl $(MODE_CONSTRAINT_FILES),)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*

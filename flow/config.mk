@@ -71,3 +71,4 @@ export NUM_CORES = 8
 
 # Clock tree, routing and the final stages
 include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/eco.mk

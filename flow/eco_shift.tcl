@@ -7,6 +7,14 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_mode $::env(ECO_SHIFT_SDC)
+
+# Ports on the core clock's budgets keep their functional setup slack, which
+# a hold buffer for shift would spend, so this session leaves their paths
+# out of the repair
+set kept_ports [get_ports -quiet $::env(ECO_SHIFT_KEEP_PORTS)]
+if {[llength $kept_ports]} {
+    set_false_path -hold -from $kept_ports
+}
 define_process_corner -ext_model_index 0 X
 
 set report [open $::env(REPORTS_DIR)/eco_shift.txt w]

@@ -33,15 +33,6 @@ export ROOT_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 20
 
-# ECO stage: hold margin (ps) with the flow's constraints, then setup margin
-# (ps) and slew in the modes on the core clock, the functional one last, then
-# hold in every mode
-export ECO_HOLD_MARGIN = 8
-export ECO_SETUP_MARGIN = 10
-export ECO_SETUP_PASSES = 3
-export ECO_SETUP_SDCS = $(addprefix $(dir $(FLOW_SDC)),mbist.sdc capture.sdc func.sdc)
-export ECO_SHIFT_SDC = $(dir $(FLOW_SDC))shift.sdc
-
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
