@@ -22,8 +22,10 @@ export SRAM_CLOCK_MAX_EXTRA = 4
 # Gates whose flops come later than this (ps) after the register mean move up their tree
 export GATE_LATE_LIMIT = 20
 
-# Registers later than this (ps) after the register mean move up their tree too
-export REGISTER_LATE_LIMIT = 25
+# Registers later than this (ps) after the register mean move up their tree
+# too. Moving a register up takes time from the paths into it: at 25 ps, 41
+# registers moved in a trial and the ECO stage was left 47 ps short.
+export REGISTER_LATE_LIMIT = 50
 
 # Flops that drive the root gates' enables, clocked from the root
 export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
