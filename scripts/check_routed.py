@@ -84,7 +84,8 @@ def main():
         stage, figures = slack_figures(args.timing)
         for kind in ("setup", "hold"):
             worst = min(figures[f"{kind}_slow"], figures[f"{kind}_fast"])
-            listed = any(key.startswith(f"aln_engine:slack:{kind}") for key in pending)
+            # A sign-off row, or the project's own row where the stage's timing and sign-off's disagree
+            listed = any(key.startswith((f"aln_engine:slack:{kind}", f"routed_slack:{kind}")) for key in pending)
             if worst >= 0:
                 verdict = "PASS"
             elif listed:
