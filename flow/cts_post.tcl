@@ -364,6 +364,27 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 938 "$moved_registers late registers moved up their tree"
+
+# Enable flops of the root gates
+# The lanes' functional enable is registered on a shared clock and reaches
+# the lane gates near the root a cycle later, so its flops hang about
+# ENABLE_CLOCK_EARLY ps before the register mean on their own tree.
+set moved_enables 0
+foreach inst [$block getInsts] {
+    if {![matches_any [string map {\\ {}} [$inst getName]] $::env(ENABLE_CLOCK_FLOPS)]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set pin_name [iterm_name $clock_pin]
+    lassign [rehang $clock_pin [list register_arrival $pin_name] $corner \
+        [expr {$register_mean - $::env(ENABLE_CLOCK_EARLY)}] $reach] old_net best_net arrival best_arrival
+    if {$best_net ne $old_net} {
+        incr moved_enables
+        utl::info FLW 940 [format "Enable flop %s from %s to %s, from %+.1f to %+.1f ps of the register mean" \
+            [$inst getName] [$old_net getName] [$best_net getName] \
+            [expr {$arrival - $register_mean}] [expr {$best_arrival - $register_mean}]]
+    }
+}
+utl::info FLW 941 "$moved_enables enable flops of the root gates moved up their tree"
 detailed_placement
 
 # Timing repair

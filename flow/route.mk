@@ -31,6 +31,11 @@ export REGISTER_LATE_LIMIT = 50
 export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
 export ROOT_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
+# Flops of the lane gates' functional enable, hung this much (ps) before the
+# register mean on their own tree
+export ENABLE_CLOCK_FLOPS = u_clocks.lane_func_enable*
+export ENABLE_CLOCK_EARLY = 100
+
 # Repair margins in ps, at both corners
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 20
