@@ -73,9 +73,8 @@ foreach inst [$block getInsts] {
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
-# Flops that drive the root gates' enables are clocked from the root on
-# purpose and exchange data with no register of the tree, so they are
-# listed apart.
+# Flops that drive the root gates' enables are clocked from the root, or
+# early on their tree, on purpose, so they are listed apart.
 set root_patterns [expr {[info exists ::env(SKEW_ROOT_FLOPS)] ? $::env(SKEW_ROOT_FLOPS) : ""}]
 set root_sinks {}
 set sinks {}
@@ -151,7 +150,7 @@ foreach macro [lsort -real -index 3 $macros] {
 
 if {[llength $root_sinks]} {
     set latencies [lmap sink $root_sinks {lindex $sink 2}]
-    report_line [format "flops clocked from the root, left out: %d, at %.1f to %.1f ps" [llength $root_sinks] \
+    report_line [format "flops that drive the root gates' enables, clocked apart and left out: %d, at %.1f to %.1f ps" [llength $root_sinks] \
         [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 

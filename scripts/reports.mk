@@ -56,7 +56,8 @@ endef
 # clock is divided from the core clock by a gate on its tree, so both form
 # one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY,
 # and the flops that drive the root gates' enables sit at the root
-# (ROOT_CLOCK_FLOPS of the flow), so they are listed apart.
+# (ROOT_CLOCK_FLOPS of the flow) or early on their tree (ENABLE_CLOCK_FLOPS),
+# so they are listed apart.
 SKEW_MODES ?= func capture
 SKEW_CORNERS ?= slow fast
 SKEW_SDC_DIR ?= $(PROJECT_DIR)/constraints
@@ -64,7 +65,7 @@ SKEW_CLOCKS ?= clk cfg_clk
 SKEW_LIMIT ?= 60
 SKEW_MACRO_OFFSET ?= -50
 SKEW_OFFENDERS ?= 10
-SKEW_ROOT_FLOPS ?= u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
+SKEW_ROOT_FLOPS ?= u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.* u_clocks.lane_func_enable*
 SKEW_SPEF ?=
 SKEW_RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 SKEW_LIBS_slow = $(call report_libs,SS)
