@@ -5,7 +5,7 @@ Setup figures are at the slow corner in the flow's own timing (placement
 estimates before the tree, global route estimates after it) unless they
 name sign-off, hold is the worse of both corners, and area is standard-cell
 area without fillers (after the tree from run 006 on). The global route
-overflow counts tracks over the adjusted capacity; in runs 006 to 008 no
+overflow counts tracks over the adjusted capacity; in runs 006 to 009 no
 edge was short of real tracks.
 
 .. list-table::
@@ -103,10 +103,37 @@ edge was short of real tracks.
      - 17,454
    * - 008
      - ece9927 (RTL of 9e57947)
-     - GDS, every layout-dependent sign-off check, project scripts
+     - GDS, whole sign-off run, project scripts
      - -116 (sign-off, mbist SS; 276 endpoints)
      - -8.3 (mbist SS)
      - met in every mode and corner
      - 7,134
      - 0
      - 17,484
+   * - 009a to 009f
+     - trials between d8033e0 and 39f571c, see the record
+     - GDS; sign-off slack and electrical
+     - +7.1 to -57.7 (sign-off, SS)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 009
+     - 782aa54 (RTL of 9e57947)
+     - GDS, whole sign-off run, project scripts
+     - -16.4 (sign-off, func, capture and mbist SS; 3, 3 and 9 endpoints)
+     - -0.044 (mbist SS)
+     - met in every mode and corner
+     - 5,899
+     - 0
+     - 18,943
+   * - 010
+     - ebc2635 (flow of 782aa54), clean build in a CI trial
+     - GDS; sign-off slack and electrical
+     - +3.6 (sign-off, every mode)
+     - 0
+     - met in every mode and corner
+     - n/a
+     - 0
+     - n/a
