@@ -313,7 +313,8 @@ in both simulators that the project uses.
        register has no edge in the cycle before the load, and the path has
        two core periods.
      - the capture count checker on the idle run, sign-off slack in capture
-     - passed in RTL simulation
+     - passed: the checker in RTL simulation, the path in sign-off's capture
+       timing of runs 009 and 010
    * - I7
      - CONTROL is on a scan chain, so after a chain shift the pattern sets
        the capture pulse count. The idle run compared the pulses with the
@@ -323,4 +324,4 @@ in both simulators that the project uses.
        changes, and the exact check runs on a capture from functional mode
        for every count.
      - ``test=idle`` on the RTL and the final netlist
-     - passed on the RTL
+     - passed on the RTL and on run 009's final netlist

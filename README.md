@@ -12,8 +12,8 @@ notes for chip integration in doc/integration.rst.
 
 ![Routed aln_engine: two rows of cache banks around the crossbar channel, lane memories in the north corners](doc/images/aln_engine_routed.png)
 
-The picture shows the routed block of run 008 (RTL of 9e57947, flow of
-ece9927), cells and fill in grey and macros in black: eight data macros in
+The picture shows the routed block of run 009 (RTL of 9e57947, flow of
+782aa54), cells and fill in grey and macros in black: eight data macros in
 two rows of mirrored pairs, their tags side by side in the pin channels, the
 crossbar channel between the rows, and each lane's stack and read store in the
 north corners. `make views_routed` draws it from the final DEF.
@@ -21,42 +21,46 @@ north corners. `make views_routed` draws it from the final DEF.
 ## Status
 
 The design is not signed off. The RTL is frozen (see below), and the RTL,
-testbench, constraints, the flow to a routed GDS and the project's own
-target scripts are complete at full size. Run 008 (the layout that the
-committed flow builds) has every sign-off check that the layout decides, in
-all four modes at the slow, typical and fast corners with extracted
-parasitics; its clock, constraint, exception and goal audits, started in a
-run of their own, had not finished when these figures were committed, and
-their results are not seen. Run 007 ran the whole configuration but those
-audits, which a lack of memory cut short. CI's early sign-off passes the
-constraint, SDC and exception checks on the placed layout. Misses stand in signoff/pending with their figures, and
-runs/ keeps the runs table and a record of each run. Figures below name the
-run that made them.
+testbench, constraints, the flow to a routed GDS and the project's own target
+scripts are complete at full size. One `signoff run` of the whole
+configuration ran on run 009, in all four modes at the slow, typical and fast
+corners with extracted parasitics: 25 checks pass, setup is open at 16.4 ps,
+and gatesim and electrical fail only on two pending rows of run 008 that
+nothing failed under any more, since removed. Run 009 was built with the
+committed scripts of 782aa54, its clock tree and later stages run by hand on a
+copy of the placement. A clean build of the same flow in a CI trial (run 010,
+commit ebc2635) gave a different clock tree, and sign-off's slack and
+electrical checks, the only ones run on it, pass there: setup +3.6 ps and hold
++10.6 ps in every mode and corner, no slew over 0.2 ns. Run 008, the layout
+before, has a whole run of its own too. Misses stand in signoff/pending with
+their figures, and runs/ keeps the runs table and a record of each run (runs
+008 to 010 in the record headed by run 008's whole sign-off). Figures below
+name the run that made them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function: self-checking bench, twelve runs | all pass in both simulators on the RTL; on the netlists 23 of 24 gate-level items pass, the idle run's capture checks after a chain shift failing on the final netlist (2 cfg_phase changes for 1 pulse, 1 for 3, 2 for 4; not yet explained) | bench, gatesim, run 008 |
-| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 008 |
-| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 008 |
-| About 83,000 cells, LANES 2 to 4 | LANES = 2, 80,771 cells synthesized (134,979 at four lanes) | runs 001, 008 |
+| Function: self-checking bench, twelve runs | all pass in both simulators on the RTL, and every gate-level run passes on the synthesized and the final netlist | bench, gatesim, run 009 |
+| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 009 |
+| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 009 |
+| About 83,000 cells, LANES 2 to 4 | LANES = 2, 80,302 cells synthesized with the constraints of run 009 (80,282 by sign-off's count) (80,771 at the freeze, 134,979 at four lanes) | runs 001, 009 |
 | 24 macros (at four lanes) | 20 at two lanes | run 002 |
-| Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die, 60.05% at the floorplan, 1.4000 to 1 | utilization script, run 008 |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in shift and at TT and FF; at SS func -79 ps (28 endpoints), capture -97 ps (29), mbist -116 ps (276); run 007: -27 ps at 27 endpoints in func, capture and mbist | sign-off slack, runs 007, 008 |
-| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner | sign-off slack, runs 007, 008 |
-| Slew at most 0.2 ns | 41 pins over at SS in every mode, worst 0.329 ns (run 007: 2 pins at 0.209 ns) | sign-off electrical, runs 007, 008 |
-| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode | run 008 |
-| Functional skew within 60 ps over every register and macro | 116.4 ps at SS and 73.9 ps at FF (run 007: 102.9 and 73.1 ps); registers alone 116.4 ps at SS, set by the core reset synchronizer's last stage and a lockup latch | skew script, runs 007, 008 |
-| Idle power at most 15% of full load | 17.0% (8.30 against 48.8 mW of cells; the clock tree to the open shared gates is 4.79 mW of it) | idle power script, run 008 |
-| SLVT at most 35% of cells | 0% | Vt script, run 008 |
-| Hold buffers under 7% of cell area | 4.43% | hold buffer script, run 008 |
-| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 1.69% and VSS 2.03%, at 1.25 x shift power 0.33% and 0.39% (project script); at sign-off's power 1.81% and 1.72% (run 007: 2.65% and 2.86%, run 005: 10.8% and 10.1%) | IR script and sign-off ir, run 008 |
-| Line and branch coverage at least 90% | 99.43% of lines, 99.26% of branches | sign-off coverage, CI trial of ce98cc5 |
-| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%) | sign-off mutants, CI trial of ce98cc5 |
-| Sixteen balanced chains in four groups | 16 chains of 1,471 and 1,472 flops (groups of 5,888, 5,888, 5,887 and 5,884), 4 lockup latches; flush and a random pattern pass through every chain of the final netlist | floorplan check and scan shift simulation, run 008 |
-| Clock-domain crossings listed and built as listed | every item passes | runs 007, 008 |
-| BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 008 |
-| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 008 |
-| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | runs 007, 008 |
+| Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die, 60.02% at the floorplan, 1.4000 to 1 | utilization script, run 009 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | run 009: met in shift and at TT and FF; at SS 16.4 ps short in func and capture (3 endpoints, into the enable of one inferred gate) and in mbist (9 endpoints); run 010: met in every mode and corner (+3.6 ps); run 008: -79, -97 and -116 ps | sign-off slack, runs 008 to 010 |
+| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner (run 009 +11.2 ps, run 010 +10.6 ps) | sign-off slack, runs 009, 010 |
+| Slew at most 0.2 ns | met in every mode and corner (run 008: 41 pins over) | sign-off electrical, runs 009, 010 |
+| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode | run 009 |
+| Functional skew within 60 ps over every register and macro | 90.1 ps at SS and 74.6 ps at FF (run 008: 116.4 and 73.9 ps); registers alone 74.6 and 51.2 ps; set by the data macro of bank 3, which sits at the register midpoint instead of 50 ps before it | skew script, run 009 |
+| Idle power at most 15% of full load | 16.4% (8.41 against 51.2 mW of cells; the clock tree to the open shared gates is 4.86 mW of it) | idle power script, run 009 |
+| SLVT at most 35% of cells | 0% | Vt script, run 009 |
+| Hold buffers under 7% of cell area | 6.24% | hold buffer script, run 009 |
+| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 2.59% and VSS 2.50%, at 1.25 x shift power 0.38% and 0.39% (project script); at sign-off's power 2.04% and 1.78% (run 008: 1.81% and 1.72%) | IR script and sign-off ir, run 009 |
+| Line and branch coverage at least 90% | 99.43% of lines, 99.26% of branches | sign-off coverage, run 009 |
+| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%), counting three and one runs that hung as caught | sign-off mutants, run 009 |
+| Sixteen balanced chains in four groups | 16 chains of 1,471 and 1,472 flops (groups of 5,888, 5,888, 5,887 and 5,884), 4 lockup latches; flush and a random pattern pass through every chain of the final netlist | floorplan check and scan shift simulation, run 009 |
+| Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 009 |
+| BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 009 |
+| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 009 |
+| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | run 009 |
 
 Open items with their figures, those of the project's scripts included, are
 listed in signoff/pending. The design is flat (one
@@ -87,6 +91,26 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - The project's IR script takes the M8 and M9 resistance of the extraction
   rules, while sign-off's IR check reads 0.4 ohm a square, so the script's
   figures at sign-off's power sit below sign-off's.
+- The capture count checker flags any cfg_clk edge in the cycle before the
+  controller loads the count. After a shift none can come, but a capture
+  entered straight from functional mode a cycle later than the bench's
+  would be flagged with no data change, since the shared gates are open
+  until test_mode rises; the bench's entries are not flagged.
+- After a chain shift the netlist's capture pulse count is the pattern's,
+  so the idle run checks it there only as one run of at most four cfg_phase
+  changes; the exact count is checked on the RTL and, on the netlist, on
+  captures entered from functional mode.
+- The ECO stage's own timing reads the extraction of the router, whose
+  worst setup lay 2 to 7 ps below sign-off's in runs 008 and 009 and the
+  trials, so the stage's last figure is no sign-off figure.
+- The clock tree of one placement and one set of scripts came out
+  otherwise in runs 009 and 010 (register means of 580.5 and 540.0 ps at
+  the slow corner), so a rebuild need not give run 009's layout; the cause
+  is not found.
+- The ECO session for shift hold leaves the inputs on the core clock's
+  budgets (s_axis_, m_axi_, m_axis_) out of its repair, since a buffer for
+  shift hold there costs functional setup; their shift hold is left to
+  sign-off.
 
 ## RTL freeze
 
@@ -95,7 +119,9 @@ registers in synthesis (run 007), 20 macros. At 60% utilization of cells and
 macros the die is 325.836 x 232.740 um (75,835 um2) and the core 321.516 x
 228.420 um (73,441 um2), a 1.4:1 rectangle. After the freeze an RTL change
 needs a reason from a report, a review or a failing test; the idle power
-report is such a reason.
+report is such a reason. The RTL has not changed since; the capture count
+multicycle of the constraints (e87c64f) brought synthesis to 80,302 cells
+and the same 23,574 registers from run 009 on.
 
 ## Building and testing
 
@@ -104,14 +130,16 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, coverage and
-mutants), the flow at full size through placement with the floorplan and
+mutants), the capture count checker on the RTL and its failing case, the
+flow at full size through placement with the floorplan and
 scan check and its failing case, the early sign-off on the placed DEF, the
 flow on through the clock tree, detailed routing and the ECO stage to GDS,
 the routed picture, the check of the sign-off feed points against the
 floorplan, the routed check (router violations, unrouted nets, slack against
 the pending list) and its failing case, and the equivalence proof of the
 routed netlist, which passes only with exit 0 or when the pending list
-carries it. A trial of ce98cc5 on a clean checkout took about 55 minutes.
+carries it. A trial of ebc2635 on a clean checkout passed in about 50
+minutes (run 010).
 
 `make` alone builds the placed design from the committed files, `make final`
 takes it to the final DEF, netlist and GDS in build/flow/final, and
