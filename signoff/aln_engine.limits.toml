@@ -80,3 +80,8 @@ min = 0.95
 [[goal]]
 figure = "bench_exact_read_slots"
 max = 150
+
+# outline at RTL freeze: 325.836 x 232.740 um, 1.4:1 at 60% starting utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 75836
