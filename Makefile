@@ -32,7 +32,7 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
-  fails signoff signoff_early ci ci_equivalence clean FORCE
+  fails signoff signoff_early ci ci_layout ci_equivalence clean FORCE
 all: place views check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
@@ -271,9 +271,27 @@ check_placed_slack: $(PLACED_DEF)
 	fi
 
 # The test command of the README
+# Three independent parts run side by side: sign-off's function checks, the
+# capture count checker on the RTL, and the layout with its checks. Each
+# part's log is printed when all have ended, and any failure fails the run.
+CI_DIR = $(BUILD)/ci
+CI_SIGNOFF_CORES ?= 6
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) capture_checks capture_checks_fails
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); status=0; \
+	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
+	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
+	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails > $(CI_DIR)/capture.log 2>&1; \
+	    echo $$? > $(CI_DIR)/capture.status; } & \
+	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
+	wait; \
+	for part in function capture layout; do \
+	  echo "==== $$part"; cat $(CI_DIR)/$$part.log; \
+	  part_status=$$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo missing); \
+	  if [ "$$part_status" = 0 ]; then echo "PASS ci part $$part"; else echo "FAIL ci part $$part (status $$part_status)"; status=1; fi; \
+	done; exit $$status
+
+ci_layout:
 	$(MAKE) place views
 	$(MAKE) check_floorplan check_floorplan_fails check_placed_slack
 	$(MAKE) signoff_early
