@@ -57,10 +57,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ORFS_KEEP = -o $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v \
   -o $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.sdc
 
+# One layout stage: $(1) names its log, $(2) lists the flow's targets (default $(1))
 define run_layout
 	test -x "$(LAYPNR)" || { echo "laypnr not found"; exit 1; }
 	mkdir -p $(BUILD)/logs
-	$(ORFS_MAKE) $(ORFS_KEEP) $(1) > $(BUILD)/logs/$(1).log 2>&1 || { tail -60 $(BUILD)/logs/$(1).log; exit 1; }
+	$(ORFS_MAKE) $(ORFS_KEEP) $(if $(2),$(2),$(1)) > $(BUILD)/logs/$(1).log 2>&1 || { tail -60 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
 define run_layout_script
