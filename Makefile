@@ -57,6 +57,12 @@ synth: $(NETLIST)
 synth_counts:
 	$(call run_synthesis,$(BUILD)/synth_counts,synth_counts.tcl)
 
+# Each stage calls the flow's do- targets, which run a step without looking
+# at the dates of earlier results, so that the content stamps here alone
+# decide what runs. The flow's own targets rebuild earlier stages by date:
+# with a build folder older than its checkout they placed the design again
+# and handed the clock tree the placement from before timing repair.
+
 # Floorplan, macros, pins, power grid and scan swap
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl \
   flow/pin_place.tcl flow/macro_place.tcl flow/pdn.tcl flow/bumps.tcl tools/tools.mk
@@ -69,7 +75,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(SYNTH_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(call run_layout,floorplan)
+	$(call run_layout,floorplan,do-1_synth do-floorplan)
 	$(call run_layout_script,$(FLOW_DIR)/floorplan_def.tcl,floorplan_def)
 	mkdir -p $(dir $@)
 	cp $(ORFS_RESULTS)/2_floorplan.def $(BUILD)/floorplan/$(DESIGN).def
@@ -83,8 +89,8 @@ $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/done
 
 $(PLACED_DEF): $(BUILD)/place/inputs.sha256
 	rm -f $(ORFS_RESULTS)/3_*
-	$(call run_layout,place)
-	$(call run_layout,place_repair_timing)
+	$(call run_layout,place,do-place)
+	$(call run_layout,place_repair_timing,do-3_6_place_repair_timing)
 	$(call run_layout_script,$(FLOW_DIR)/placed_report.tcl,placed_report)
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
@@ -101,7 +107,7 @@ $(BUILD)/cts/inputs.sha256: FORCE | $(PLACED_DEF)
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha256
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(call run_layout,cts)
+	$(call run_layout,cts,do-cts)
 	mkdir -p $(dir $@)
 	cp $(ORFS_REPORTS)/cts_summary.txt $(BUILD)/cts/summary.txt
 	touch $@
@@ -114,8 +120,8 @@ $(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/done
 
 $(BUILD)/route/done: $(BUILD)/route/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(call run_layout,5_1_grt)
-	$(call run_layout,5_2_route)
+	$(call run_layout,5_1_grt,do-5_1_grt)
+	$(call run_layout,5_2_route,do-5_2_route)
 	mkdir -p $(dir $@)
 	touch $@
 
@@ -127,7 +133,7 @@ $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/done
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
-	$(call run_layout,5_3_fillcell)
+	$(call run_layout,5_3_fillcell,do-5_3_fillcell)
 	$(call run_layout_script,$(FLOW_DIR)/eco_shift.tcl,eco_shift)
 	mkdir -p $(dir $@)
 	cp $(ORFS_REPORTS)/eco.txt $(ORFS_REPORTS)/eco_shift.txt $(BUILD)/eco/
@@ -143,7 +149,7 @@ $(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/done
 
 $(FINAL_DIR)/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 	rm -f $(ORFS_RESULTS)/6_*
-	$(call run_layout,finish)
+	$(call run_layout,finish,do-5_route do-5_route.sdc do-finish do-gds)
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
