@@ -31,7 +31,7 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
-  views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
+  views_routed views_pictures views_units views_clock views_congestion check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
   fails signoff signoff_early ci ci_equivalence clean FORCE
 all: place views check_floorplan
 
@@ -174,6 +174,36 @@ $(VIEWS_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).gds flow/routed_picture.tcl
 	  $(OPENROAD) -exit $(FLOW_DIR)/routed_picture.tcl > $(VIEWS_DIR)/routed_picture.log 2>&1
 	test -s $@
 
+# Pictures of the final layout: cells by unit, the clock tree, and the
+# congestion left by the last pass of the global route stage. Any DEF and
+# congestion report can be drawn by naming them on the command line.
+PICTURES_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+CONGESTION_REPORT ?= $(ORFS_REPORTS)/congestion_post_recover_power.rpt
+PICTURES_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURES_WIDTH ?= 1800
+PICTURES = $(VIEWS_DIR)/units.png $(VIEWS_DIR)/clock.png $(VIEWS_DIR)/congestion.png
+draw_picture = $(PICTURES_PYTHON) scripts/layout_pictures.py --def $(PICTURES_DEF) --lef "$(PICTURE_LEFS)" \
+  --width $(PICTURES_WIDTH) --view $(1) --out $(VIEWS_DIR)/$(1).png --report $(VIEWS_DIR)/$(1).txt
+
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).gds ;
+
+views_pictures: $(PICTURES)
+views_units: $(VIEWS_DIR)/units.png
+views_clock: $(VIEWS_DIR)/clock.png
+views_congestion: $(VIEWS_DIR)/congestion.png
+
+$(VIEWS_DIR)/units.png $(VIEWS_DIR)/clock.png: $(VIEWS_DIR)/%.png: $(PICTURES_DEF) scripts/layout_pictures.py
+	mkdir -p $(VIEWS_DIR)
+	$(call draw_picture,$*)
+
+$(VIEWS_DIR)/congestion.png: $(PICTURES_DEF) $(CONGESTION_REPORT) scripts/layout_pictures.py
+	mkdir -p $(VIEWS_DIR)
+	$(call draw_picture,congestion) --congestion $(CONGESTION_REPORT)
+
+ifeq ($(origin CONGESTION_REPORT),file)
+$(CONGESTION_REPORT): | $(FINAL_DIR)/$(DESIGN).gds ;
+endif
+
 # Equivalence of the routed netlist with the RTL
 # A synthesis with clock gating off bridges the proof, because its registers
 # pair one to one with those of the gated netlist.
@@ -277,7 +307,7 @@ ci:
 	$(MAKE) place views
 	$(MAKE) check_floorplan check_floorplan_fails check_placed_slack
 	$(MAKE) signoff_early
-	$(MAKE) final views_routed power_sources
+	$(MAKE) final views_routed views_pictures power_sources
 	$(MAKE) check_routed check_routed_fails
 	$(MAKE) ci_equivalence
 
