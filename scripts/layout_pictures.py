@@ -515,21 +515,26 @@ def draw_congestion(design, picture, report, congestion_path, bin_um):
             grid[key]["buffers"] += 1
         elif name in unit:
             grid[key][UNITS[unit[name]][0]] += 1
-    for cell in design.cells.values():
-        if design.is_macro(cell):
-            x1, y1, x2, y2 = cell["box"]
-            for column in range(int(x1 / cell_bin), int(x2 / cell_bin) + 1):
-                for row in range(int(y1 / cell_bin), int(y2 / cell_bin) + 1):
-                    grid[(column, row)]["over macros"] += 1000
+    macros = [(macro_label(name), cell["box"]) for name, cell in design.cells.items() if design.is_macro(cell)]
     by_unit = collections.Counter()
     for _, overflow, (x1, y1, x2, y2) in edges:
-        counter = grid.get((int((x1 + x2) / 2 / cell_bin), int((y1 + y2) / 2 / cell_bin)))
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        over = [label for label, box in macros if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        if over:
+            by_unit["over " + over[0]] += overflow
+            continue
+        counter = grid.get((int(x / cell_bin), int(y / cell_bin)))
         by_unit[counter.most_common(1)[0][0] if counter else "no cells"] += overflow
     report.write("overflow_tracks %d\noverflow_gcells %d\n" % (total, len(edges)))
     for direction, overflow in sorted(totals.items()):
         report.write("overflow_%s %d\n" % (direction.lower(), overflow))
     for key, overflow in by_unit.most_common():
         report.write("overflow_under %s %d %.1f%%\n" % (key.replace(" ", "_"), overflow, 100.0 * overflow / total))
+    columns = collections.Counter()
+    for _, overflow, (x1, _, x2, _) in edges:
+        columns[int((x1 + x2) / 2 / 20.0) * 20] += overflow
+    for start, overflow in sorted(columns.items()):
+        report.write("overflow_column_x %d %d %d %.1f%%\n" % (start, start + 20, overflow, 100.0 * overflow / total))
     for (column, row), overflow in bins.most_common(10):
         report.write("overflow_bin %.1f %.1f %d\n" % (column * bin_um, row * bin_um, overflow))
 

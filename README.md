@@ -10,13 +10,33 @@ and placed 32 times on a genomics accelerator chip. The specification is in
 doc/specification.rst, the ports and registers in doc/interface.rst, and the
 notes for chip integration in doc/integration.rst.
 
-![Routed aln_engine: two rows of cache banks around the crossbar channel, lane memories in the north corners](doc/images/aln_engine_routed.png)
+![Routed aln_engine, cells coloured by unit: two rows of cache banks around the crossbar channel, a lane on each side with its memories in the north corners](doc/images/aln_engine_units.png)
 
-The picture shows the routed block of run 009 (RTL of 9e57947, flow of
-782aa54), cells and fill in grey and macros in black: eight data macros in
-two rows of mirrored pairs, their tags side by side in the pin channels, the
-crossbar channel between the rows, and each lane's stack and read store in the
-north corners. `make views_routed` draws it from the final DEF.
+The pictures show the routed block built from commit ebb71e9 with the
+committed flow (a build for these pictures, not a sign-off run). Each was
+drawn from the final DEF by scripts/layout_pictures.py (`make
+views_pictures`), and the last from the router's congestion report too.
+Registers are coloured by their unit's name, and the other logic, whose
+names carry no hierarchy after synthesis, takes the unit of the registers
+nearest to it over nets of fanout 16 or less. Buffers and clock inverters
+of the tree, the repair and the ports are grey. Taps, end caps and fill
+are not drawn.
+
+![Clock tree of the routed aln_engine over the faded placement](doc/images/aln_engine_clock.png)
+
+The clock tree has 3,176 buffers and inverters and 902 clock gates on 4,139
+clock nets, with 45 mm of wire above the leaves and 64 mm in them.
+
+![Global-route overflow of the routed aln_engine over the faded placement](doc/images/aln_engine_congestion.png)
+
+The last pass of the global route stage leaves 5,736 tracks over the
+adjusted capacity, 5,437 of them horizontal (run 009 reported 5,899).
+Almost two thirds (3,657) lie in the 20 um column from x = 180 to 200 um:
+over the east half of bank 6's data macro (1,980 tracks) and bank 2's
+(761), along their east edges against the tags, in the crossbar channel
+between them and in the strip south of bank 6. The data macros block M1
+to M4, so a net that crosses them eastward has only M6 for its horizontal
+run.
 
 ## Status
 
@@ -134,7 +154,7 @@ mutants), the capture count checker on the RTL and its failing case, the
 flow at full size through placement with the floorplan and
 scan check and its failing case, the early sign-off on the placed DEF, the
 flow on through the clock tree, detailed routing and the ECO stage to GDS,
-the routed picture, the check of the sign-off feed points against the
+the routed pictures, the check of the sign-off feed points against the
 floorplan, the routed check (router violations, unrouted nets, slack against
 the pending list) and its failing case, and the equivalence proof of the
 routed netlist, which passes only with exit 0 or when the pending list
