@@ -273,4 +273,106 @@ Hand-off views
 
 The block is handed over as the routed database, GDS, LEF, Liberty at the slow
 and fast corners, the netlist, SPEF and the SDC of each mode, together with the
-IR and power reports and the workloads they used.
+IR and power reports and the workloads they used. ``make handoff`` writes them
+from the final layout into build/handoff and then runs the check of each view.
+``index.txt`` there lists every file with its size and hash, the layout it came
+from and the commit of the scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``aln_engine.gds``
+     - final layout, merged with the kit's cells and fill by the flow
+   * - ``aln_engine.def``, ``aln_engine.odb``
+     - routed database, as DEF and in the layout tool's own format
+   * - ``aln_engine.lef``
+     - abstract with the outline, the signal pins on their edges, obstructions
+       over the whole die on M1 to M7, the supply pins with their M8 and M9
+       straps, and one bump port on M9 for each bump
+   * - ``aln_engine_slow.lib``, ``aln_engine_fast.lib``
+     - timing models, with setup and hold to ``clk``, ``cfg_clk`` and
+       ``test_clk`` and clock-to-output arcs
+   * - ``aln_engine.v``, ``aln_engine.physical.v``
+     - final netlist without fill, decap and tap cells, and with them and the
+       supply connections
+   * - ``aln_engine_slow.spef``, ``aln_engine_fast.spef``
+     - parasitics of the final layout
+   * - ``sdc/func.sdc`` and the other modes
+     - each mode's constraints as read on the final netlist, with the port
+       budgets written against their reference pins
+   * - ``power/``
+     - the IR and power reports and their activity files
+
+The signal pins are on M4 on the west and east edges and on M5 on the north
+and south edges. A bump port is the piece of M9 strap under the bump's 16 um
+pad, at the feed points that sign-off and the IR script use (35 VDD and 30
+VSS bumps). The chip may land the bumps there and must route nothing else on
+M8 and M9 over the block.
+
+The four memory macros are empty cells in the GDS, because the kit has no
+layout for them. The chip's GDS merge must supply their layout.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in two sessions of its own, with the
+functional and the shift constraints, and the two are joined into one
+Liberty cell. The functional arcs carry ``mode(aln_engine_mode, "func")`` and
+the shift arcs ``mode(aln_engine_mode, "shift")``, so a timer that knows
+Liberty modes can keep them apart. The arcs of the configuration port relate
+to ``cfg_clk``, an internal clock pin of the model with a ``generated_clock``
+group on ``clk`` (edges 1, 2 and 5, as in the constraints). A chip-level
+timer that ignores that group should time the ``s_axil_*`` ports against
+every other rising edge of ``clk``, as the simplest AXI4-Lite master above
+does.
+
+The models read the constraints without ``set_driving_cell``, because the
+model counts an input's driving cell into every arc and the chip adds its own
+driver again. Setup and hold arcs include the constraints' 5% derates.
+Clock-to-output arcs are written without them, since the chip's own derates
+apply to the model like any other cell. The paths of ``rst_n``, ``cfg_rst_n``
+and ``mbist_start`` are bounded by ``set_max_delay`` to one core period, which
+the models leave out. The chip keeps that bound with the handed-over SDC.
+
+The kit's extraction rules hold a single model, so both SPEF files come from
+one extraction and the corners differ only in their Liberty.
+
+Checks
+~~~~~~
+
+Each view is checked once it is written, and ``make handoff_fails`` shows
+each check failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - View
+     - Check
+     - Bad input
+   * - GDS
+     - one top cell ``aln_engine`` within the DEF's die, and every placed cell
+       drawn except the kit's memories
+     - a GDS that places a flop with no layout
+   * - LEF
+     - size, class, each signal pin's name, direction, layer and place against
+       the final DEF and on the die's edge, obstructions on M1 to M7 only,
+       supply straps as in the DEF, and a bump port under every feed point
+     - a pin moved 1 um along its edge, a pin dropped and the width 1 um
+       short
+   * - Liberty
+     - every setup, hold and clock-to-output arc of the slow model against the
+       worst path of its port in the flat timing of the final netlist with the
+       functional constraints, within 3 ps
+     - one input's setup arc 40 ps short
+   * - Netlist
+     - the memory self-test of the netlist simulations, run on the
+       handed-over netlist
+     - one macro data bit tied high
+
+The timing sessions also fail if a driver with a load has no parasitics in
+the SPEF. Drivers of nets without a load are listed only, since the
+extraction writes no such net.

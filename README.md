@@ -165,9 +165,12 @@ minutes (run 010).
 takes it to the final DEF, netlist and GDS in build/flow/final, and
 `make signoff` builds the final layout, runs the whole sign-off on it and
 then the project's netlist simulations (`make netsim`) and target reports
-(`make reports`), whose reports land in build/flow/reports. `make fails`
-runs every project check once on its bad input. Results go to build/, which
-should be a link to a folder outside the checkout.
+(`make reports`), whose reports land in build/flow/reports. `make handoff`
+writes the views for chip integration from the final layout into
+build/handoff and checks each of them (see the integration notes), and
+`make views_pictures` draws the pictures above. `make fails` runs every
+project check once on its bad input. Results go to build/, which should be a
+link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff` (the only sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
