@@ -74,6 +74,10 @@ def main():
         if os.path.isfile(source):
             shutil.copyfile(source, power / name)
             lines.append("power/%-22s copied from %s; %s" % (name, source, workload))
+            if name.endswith(".txt"):
+                verdicts = [line.strip() for line in open(source, errors="replace")
+                            if line.startswith(("PASS", "FAIL"))]
+                lines += ["    %s" % verdict for verdict in verdicts]
         else:
             (power / name).unlink(missing_ok=True)
             lines.append("power/%-22s NOT MADE: %s does not exist, made by '%s'; %s" % (name, source, made_by, workload))
