@@ -96,6 +96,7 @@ def main():
             shift_arcs[name] = arcs
     if not shift_arcs:
         sys.exit("the shift model has no arcs to test_clk")
+    shift_pins = len(shift_arcs)
     shift_templates = [shift[start:end] for _, start, end in groups(shift, "lu_table_template", 0, shift_start)]
 
     # Functional pins: arcs of cfg_clk ports move to the internal cfg_clk pin
@@ -152,7 +153,7 @@ def main():
     with open(arguments.out, "w") as out:
         out.write(header + cell_text + func[cell_end:])
     print("%s: %s with %d cfg_clk arcs and the shift arcs of %d pins"
-          % (arguments.out, cell_name, moved, len([1 for _ in groups(shift, "pin", shift_start, shift_end)])))
+          % (arguments.out, cell_name, moved, shift_pins))
 
 
 if __name__ == "__main__":
