@@ -156,6 +156,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
 	cp $(ORFS_RESULTS)/6_final.gds $@
+	cd $(FINAL_DIR) && sha256sum $(DESIGN).def $(DESIGN).v > sha256.txt
 
 final: $(FINAL_DIR)/$(DESIGN).gds
 
