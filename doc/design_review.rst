@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows 1 to 19 are the
 faults found then. Rows S1 to S6 are cases from a later reading of the same
 plan, all of which held. Rows I1 to I7 are faults found while the design was
-built and verified. The specification describes the design with every fix in
+built and verified. Row I8 is the idle power miss of run 009, and rows I9 to
+I13 are the cases worked through its fix before the RTL changed. The specification describes the design with every fix in
 place. A result stays open until its test or run has passed on the design. The
 testbench results are from its twelve runs on the current RTL, which all pass
 in both simulators that the project uses.
@@ -325,3 +326,70 @@ in both simulators that the project uses.
        for every count.
      - ``test=idle`` on the RTL and the final netlist
      - passed on the RTL and on run 009's final netlist
+   * - I8
+     - The idle ratio of run 009 was 16.4% (8.41 against 51.2 mW of cell
+       power), over the 15% limit. The shared gates were always open in
+       functional mode, and the clock tree below them drew 4.86 mW of the
+       idle figure.
+     - serious
+     - The four shared gates share the enable ``awake``, which wake terms set
+       and 16 quiet cycles clear. The logic that must run asleep (lane
+       enables, wake logic, resets, divider and the configuration clock)
+       moves to an always-open control gate in group 3, which the group
+       balance never moves. ``s_axis_tready`` and ``m_axi_rready`` are
+       computed low in the last cycle before sleep.
+     - idle ratio on the final netlist, ``test=idle``
+     - open
+   * - I9
+     - A read beat arrives while the engine sleeps, or in its last awake
+       cycle. A stopped loader register would take the beat and lose it.
+     - serious
+     - While asleep ``tready`` is low, and the beat's valid wakes the engine
+       through its pin flop, so it is accepted at the end of the fourth
+       cycle. In the last awake cycle the ready computed before is still
+       high and the running loader takes the beat, then wakes the engine
+       after one stopped cycle.
+     - testbench idle cases
+     - open
+   * - I10
+     - An index read returns while the engine sleeps, and its fill and wake
+       are lost.
+     - serious
+     - The engine never sleeps with a read outstanding, stale ones included.
+       A response without one finds ``rready`` low, wakes the engine and is
+       dropped as an unknown ID.
+     - testbench idle cases
+     - open
+   * - I11
+     - Registers are read and written while the engine sleeps, and the tag
+       sweep is started from sleep.
+     - serious
+     - The slave and the register file run on ``cfg_clk`` below the control
+       gate. Status and counters come from stopped registers that hold their
+       values. A write to CONTROL or COUNTER_CLEAR wakes the engine a
+       ``cfg_clk`` period before the register changes, and the enable set in
+       STOPPED and the sweep keep it awake.
+     - testbench idle cases, ``test=idle``
+     - open
+   * - I12
+     - ``rst_n`` or ``cfg_rst_n`` alone falls while the engine sleeps, or in
+       the first cycle after a wake. A stopped register would miss the
+       synchronous reset.
+     - serious
+     - The synchronizers run on the control gate, and their early copies
+       wake the engine, so every shared register sees every cycle of the
+       reset. The enable cleared by a configuration reset in RUNNING is
+       itself a wake term, so the engine drains awake.
+     - testbench idle cases, ``test=core_reset``, ``test=cfg_reset``
+     - open
+   * - I13
+     - In shift, capture and self-test the wake logic closes the shared
+       gates under the test logic.
+     - serious
+     - The select passes ``awake`` only through an AND term with the inverse
+       of ``test_mode``, and ``mbist_mode`` opens the shared gates at an OR
+       cell ahead of it. The control gate takes group 3's test enable, so
+       the wake flops shift and capture with group 3.
+     - testbench idle cases, ``test=idle``, ``test=bist``, scan shift
+       simulation
+     - open

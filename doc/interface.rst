@@ -501,6 +501,10 @@ record with the format-error flag and the header's read ID. If beat P has no
 for a free context like a good one, because its end record leaves through the
 normal path.
 
+When the engine has had nothing to do for 16 cycles it sleeps, and
+``s_axis_tready`` is low. A beat offered then wakes it and is accepted within
+four cycles, counting the cycle in which ``tvalid`` rises.
+
 Result stream
 -------------
 
@@ -579,9 +583,10 @@ a core reset.
    * - ID not outstanding
      - Accepted and dropped
 
-``m_axi_rready`` is low during a core reset and may also fall for a cycle when
-the cache cannot take a fill. The engine issues a second read of a block only
-after the first has returned (see `Where requests meet`_).
+``m_axi_rready`` is low during a core reset and while the engine sleeps, and
+may also fall for a cycle when the cache cannot take a fill. The engine issues
+a second read of a block only after the first has returned (see `Where
+requests meet`_).
 
 Configuration registers
 -----------------------

@@ -101,8 +101,9 @@ Units
    * - clocking and test
      - ``u_clocks``
      - 1
-     - Root clock mux, lane and group clock gates, clock divider, shift
-       sequencer, capture controller, reset synchronizers
+     - Root clock mux, lane, group and control clock gates, wake logic,
+       clock divider, shift sequencer, capture controller, reset
+       synchronizers
 
 SRAMs, clock gates, the clock mux, the divider and the synchronizers sit behind
 wrappers (``sram_256x256``, ``sram_256x32``, ``sram_256x128``,
@@ -446,13 +447,13 @@ The root clock is a glitch-free mux of ``clk`` and ``test_clk``. It selects
 two clock gates, one on each clock, whose enables are synchronized on the
 falling edge in their own domain and interlocked, followed by an OR.
 
-Just below the root sit eight clock gates, ``lane_clk[g]`` and
-``shared_clk[g]`` for each shift group g, the second one for the group's share
-of the common logic. There are four lane gates at every ``LANES``. With two
-lanes, lane g runs its pipeline and contexts 0 to 7 on ``lane_clk[g]`` and
-contexts 8 to 15 on ``lane_clk[g + 2]``, and both gates follow lane g's
-enable. Each lane's flops thus fall into two shift groups. In functional mode
-the shared gates are always open. A lane's gates open while any of these
+Just below the root sit nine clock gates. Each shift group g has a lane gate
+``lane_clk[g]`` and a shared gate ``shared_clk[g]`` for its share of the
+common logic, and group 3 also has the control gate ``control_clk``. There
+are four lane gates at every ``LANES``. With two lanes, lane g runs its
+pipeline and contexts 0 to 7 on ``lane_clk[g]`` and contexts 8 to 15 on
+``lane_clk[g + 2]``, and both gates follow lane g's enable. Each lane's flops
+thus fall into two shift groups. A lane's gates open while any of these
 holds:
 
 * a context is live or claimed by the loader, from one cycle before the claim,
@@ -461,25 +462,45 @@ holds:
 * the core reset is asserted,
 * self-test mode is on.
 
-This is what meets the idle power limit, since with no reads loaded only the
-shared logic and the configuration port run. The gates' own test pin is tied
-low, and in test mode the enables come from the shift sequencer and the capture
-controller. Each group's select in front of its two gates is built from kit
-cells, one AND-OR term per source, so that holding the mode pins cuts the
-sources of the other modes at a fixed cell. Synthesis would otherwise merge
-the select into gates where a held pin no longer cuts them, and timing and
-crossing analysis would see the shift sequencer drive the gates in functional
-mode. Synthesis also infers clock gates for registers with enables, so
-the wide registers of the crossbar and the banks load only with their valid
-bits.
+The four shared gates have one enable in the functional modes, the flop
+``awake`` of the wake logic (see `Sleep and wake`_), so the common logic
+stops with the lanes when the engine has nothing to do. The control gate is
+always open outside test mode. It clocks what must run while the engine
+sleeps:
 
-``cfg_clk`` comes from a toggle flop on ``shared_clk[3]`` and a clock mux
-cell. In shift the mux passes ``shared_clk[3]`` itself, so the configuration
+* the lanes' enable flops and the wake logic,
+* the reset synchronizers,
+* the divider, its power-up stretch and ``cfg_phase``,
+* the flops that sample ``s_axis_tvalid`` and ``m_axi_rvalid`` for the wake
+  logic,
+* through the divider, ``cfg_clk`` with the configuration registers and the
+  AXI4-Lite slave.
+
+With no reads loaded, only this logic runs, and this is what meets the idle
+power limit. With the shared gates always open, the clock tree below them
+drew 4.86 mW of the 8.41 mW idle cell power of run 009, which was 16.4% of
+full load.
+
+The gates' own test pin is tied low, and in test mode the enables of all nine
+come from the shift sequencer and the capture controller. Each group's select
+in front of its gates is built from kit cells, one AND-OR term per source, so
+that holding the mode pins cuts the sources of the other modes at a fixed
+cell. In self-test mode ``mbist_mode`` opens the shared gates through an OR
+cell ahead of that term, so that ``awake`` does not reach them. Synthesis
+would otherwise merge the select into gates where a held pin no longer cuts
+them, and timing and crossing analysis would see the shift sequencer drive
+the gates in functional mode. Synthesis also infers clock gates for registers
+with enables, so the wide registers of the crossbar and the banks load only
+with their valid bits.
+
+``cfg_clk`` comes from a toggle flop on ``control_clk`` and a clock mux
+cell. In shift the mux passes ``control_clk`` itself, so the configuration
 flops shift with group 3. In capture the divider stays in, and ``cfg_clk``
 keeps its 1.666 ns period. The divider's flops are on no chain. ``cfg_clk``
-keeps running through a reset of either domain alone, and its phase is set
-only while both resets are asserted. ``cfg_phase`` is a flop on the core clock
-that is high in the core cycle that ends on a rising edge of ``cfg_clk``.
+keeps running through a reset of either domain alone and while the engine
+sleeps, and its phase is set only while both resets are asserted.
+``cfg_phase`` is a flop on the core clock that is high in the core cycle that
+ends on a rising edge of ``cfg_clk``.
 
 During a power-up reset, with both resets asserted outside test mode, the
 divider holds its phase and ``cfg_clk`` follows ``clk`` through the mux, so the
@@ -490,6 +511,92 @@ the first of the two resets is released. The configuration reset is held for
 two more ``clk`` cycles, so that its release is timed over a whole period of
 the divided clock. Timing in the functional modes leaves out the bypass arc,
 because no transfer is timed during that reset.
+
+Sleep and wake
+~~~~~~~~~~~~~~
+
+The wake logic sets ``awake`` at the end of every core cycle in which one of
+the wake terms below holds, and clears it after 16 core cycles in a row
+without one. The shared registers therefore take their first edge at the end
+of the cycle after a wake term, and their last edge at the end of the 16th
+quiet cycle. A stopped register keeps its value, and the engine goes to sleep
+only when none of its units is busy, so sleep and wake change no function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Wake term
+     - Holds while
+   * - reset
+     - the core reset or the configuration reset is asserted in the core
+       domain, from the early copy of either synchronizer on
+   * - lanes
+     - any lane's enable or activity is high
+   * - read stream
+     - ``s_axis_tvalid`` was high in the cycle before, or the loader holds a
+       beat or a claim or is inside a packet
+   * - index reads
+     - an index read is outstanding (stale ones included) or waits in the AR
+       register, ``m_axi_rvalid`` was high in the cycle before, or the miss
+       unit holds a response, a fill or a table entry
+   * - results
+     - the result writer holds a record, in its holding register or on
+       ``m_axis_tvalid``
+   * - engine control
+     - the state machine is in SWEEP or DRAINING, a bank is sweeping, the
+       enable is set in STOPPED or clear in RUNNING, or the counter clear is
+       high
+   * - register write
+     - the AXI4-Lite slave executes a write to CONTROL or COUNTER_CLEAR
+   * - self-test
+     - ``mbist_mode`` is high
+
+The two stream valids pass a flop on ``control_clk`` beside their pins before
+they reach the wake logic, so that these inputs, like all others, are
+registered at the block edge. Writes to the other registers need no wake,
+because the core reads them only through the shadow copy, which loads at the
+next start, and the start itself is a wake term. Reads need none either. The
+status and counters that the slave returns come from core registers, which
+hold their values while their clock is stopped, and no counter can count
+while the engine sleeps. A counter clear is a pulse of one ``cfg_clk``
+period, and its write wakes the engine a period before it, so the core sees
+it.
+
+A stopped register must never take a transfer, so every port ready that a
+shared register drives is low while the engine sleeps. These readies,
+``s_axis_tready`` and ``m_axi_rready``, are registered, so the wake logic
+announces the sleep one cycle ahead. The flop ``sleep_pending`` is high in
+the 16th quiet cycle and while the engine sleeps, and both readies are
+computed low while it is high. They are therefore low at the last shared
+edge and stay low until the shared registers compute them again after a
+wake. The other ports need no gating. ``m_axi_arvalid`` and ``m_axis_tvalid``
+keep the engine awake while they are high, and the AXI4-Lite slave runs on
+``cfg_clk``.
+
+For example, take a read beat offered in a cycle t while the engine sleeps.
+Its valid flop is high in cycle t + 1, ``awake`` rises at the end of t + 1,
+the loader computes its ready at the end of t + 2, and the beat is accepted
+at the end of t + 3. A beat offered in the 16th quiet cycle meets the ready
+that was computed in the cycle before, so it may be accepted at once. The
+loader is then busy, which wakes the engine again after a stop of one cycle,
+and nothing is lost because no port handshake falls in that cycle.
+
+A response on the index read port meets a running engine, since an
+outstanding read keeps it awake. A response without an outstanding read,
+which AXI4 does not allow, finds ``m_axi_rready`` low, wakes the engine and is
+then taken and dropped like a response with an unknown ID. A reset of either
+domain wakes the engine through the early copy of its synchronizer, so the
+shared registers see every cycle of the reset, and the readies fall with the
+early copy as before. After the reset the quiet count starts again.
+
+In shift and capture the shared gates follow the shift sequencer and the
+capture window like every other gate, and ``awake``, ``sleep_pending`` and
+the quiet count are ordinary flops of group 3's chains whose values do not
+reach the gates. Leaving test mode needs both resets, which wake the engine.
+In self-test mode the shared gates are held open at the select, and
+``mbist_mode`` is also a wake term, so the engine is awake when the mode
+ends.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -552,7 +659,7 @@ them apart.
 Resets
 ~~~~~~
 
-``rst_n`` goes through a synchronizer on the shared core clock to become
+``rst_n`` goes through a synchronizer on ``control_clk`` to become
 ``core_reset``, and ``cfg_rst_n`` through a synchronizer on ``cfg_clk`` to
 become ``cfg_reset``. Both the assertion and the release pass the
 synchronizer, because all logic resets synchronously. The kit's scan flops have
@@ -660,14 +767,17 @@ With two lanes, the RTL gives these groups:
    * - 2
      - lane 0 contexts 8 to 15, crossbar, bank 3, self-test controller
    * - 3
-     - lane 1 contexts 8 to 15, configuration registers, clocking and
-       resets, miss unit, result writer, banks 4 to 7
+     - lane 1 contexts 8 to 15, the control gate's logic (clocking,
+       resets, wake logic and configuration registers), engine control,
+       miss unit, result writer, banks 4 to 7
 
 All sixteen chains are balanced to one flop. Outside shift the four shared
 gates have one enable, so any flop or synthesized gate under a shared gate
 can move to another group's shared gate without a change in function. The
 layout moves such units, nearest first, from the larger groups to the smaller
-ones until the groups differ by at most one flop a chain. In run 006 the
+ones until the groups differ by at most one flop a chain. The control gate
+has an enable of its own, which stays open while the shared gates are
+closed, so its flops are never moved and stay in group 3. In run 006 the
 synthesized groups of 5,986, 5,988, 5,537 and 6,036 flops became 5,888, 5,888,
 5,887 and 5,884, in chains of 1,471 and 1,472 flops. Chains never leave their
 group. Every flop is on a chain except the synchronizers, the divider's flops,
@@ -697,8 +807,9 @@ Self-test
 
 ``mbist_ctrl`` runs March C- on all macros in parallel through the wrappers'
 BIST ports. Each macro has 256 words and March C- makes ten accesses per word,
-so a run takes about 2,600 core cycles (2,628 in ``test=bist``). The lane gates
-stay open in self-test mode so that the lane macros get their clock.
+so a run takes about 2,600 core cycles (2,628 in ``test=bist``). The lane and
+shared gates stay open in self-test mode, whatever the wake logic holds, so
+that every macro and its BIST port get their clock.
 
 Floorplan
 ---------
@@ -912,7 +1023,7 @@ Targets
    * - Lane slots of an exact 150-base read
      - 150
    * - Idle standard-cell power
-     - at most 15% of full load
+     - at most 15% of full load, with the shared gates closed
    * - SLVT cells
      - at most 35%
    * - Hold buffers
