@@ -3,7 +3,8 @@
 // checkpoint blocks through the crossbar from eight cache banks. Misses go
 // to the miss unit and the index read master, and records leave through the
 // result writer. The clocking unit supplies the gated lane and group clocks,
-// the configuration clock and the synchronized resets.
+// the configuration clock and the synchronized resets, and stops the shared
+// logic while no unit has anything to do.
 
 module aln_engine #(
   parameter int LANES = 2
@@ -91,7 +92,16 @@ module aln_engine #(
   // Clocks and resets
   logic [3:0]            lane_clk;
   logic [3:0]            shared_clk;
+  logic                  control_clk;
   logic                  cfg_clk;
+  logic                  awake;
+  logic                  sleep_pending;
+  logic                  shared_wake;
+  logic                  stream_valid_seen;
+  logic                  response_valid_seen;
+  logic                  miss_busy;
+  logic                  writer_busy;
+  logic                  config_wake;
   logic                  core_reset;
   logic                  core_reset_early;
   logic                  persist_reset;
@@ -214,6 +224,16 @@ module aln_engine #(
   // Clocking and resets
   assign lane_activity = lane_busy | lane_claim_pending;
 
+  // Wake terms
+  // The stream valids pass a flop beside their pins like every other input.
+  always_ff @(posedge control_clk) begin
+    stream_valid_seen <= s_axis_tvalid;
+    response_valid_seen <= m_axi_rvalid;
+  end
+
+  assign shared_wake = stream_valid_seen || loader_busy || response_valid_seen || miss_busy || writer_busy
+                || config_wake;
+
   clock_control #(
     .LANES (LANES)
   ) u_clocks (
@@ -225,10 +245,14 @@ module aln_engine #(
     .scan_en                  (scan_en),
     .mbist_mode               (mbist_mode),
     .lane_activity            (lane_activity),
+    .wake                     (shared_wake),
     .capture_pulses_minus_one (capture_pulses_minus_one),
     .lane_clk                 (lane_clk),
     .shared_clk               (shared_clk),
+    .control_clk              (control_clk),
     .cfg_clk                  (cfg_clk),
+    .awake                    (awake),
+    .sleep_pending            (sleep_pending),
     .core_reset               (core_reset),
     .core_reset_early         (core_reset_early),
     .persist_reset            (persist_reset),
@@ -289,6 +313,7 @@ module aln_engine #(
     .run                      (run),
     .accept_new               (accept_new),
     .sweep_start              (sweep_start),
+    .core_wake                (config_wake),
     .capture_pulses_minus_one (capture_pulses_minus_one)
   );
 
@@ -300,6 +325,7 @@ module aln_engine #(
     .reset              (core_reset),
     .reset_early        (core_reset_early),
     .persist_reset      (persist_reset),
+    .sleep_pending      (sleep_pending),
     .accept_new         (accept_new),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
@@ -486,6 +512,7 @@ module aln_engine #(
     .reset             (core_reset),
     .reset_early       (core_reset_early),
     .persist_reset     (persist_reset),
+    .sleep_pending     (sleep_pending),
     .cfg_index_base    ({shadow_index_base, 5'd0}),
     .miss_valid        (miss_valid),
     .miss_block        (miss_block),
@@ -514,6 +541,7 @@ module aln_engine #(
     .m_axi_rvalid      (m_axi_rvalid),
     .m_axi_rready      (m_axi_rready),
     .reads_outstanding (reads_outstanding),
+    .busy              (miss_busy),
     .fill_issued       (fill_issued)
   );
 
@@ -532,7 +560,8 @@ module aln_engine #(
     .m_axis_tready (m_axis_tready),
     .m_axis_tlast  (m_axis_tlast),
     .hit_sent      (hit_sent),
-    .end_sent      (end_sent)
+    .end_sent      (end_sent),
+    .busy          (writer_busy)
   );
 
   // Memory test
@@ -569,5 +598,12 @@ module aln_engine #(
     mbist_done <= mbist_done_internal;
     mbist_fail <= mbist_fail_internal;
   end
+
+  // No port transfer into a stopped register
+  // AXI4 keeps the valids low during a reset, so the check needs no released
+  // reset of its own.
+  assert property (@(posedge control_clk) disable iff (test_mode !== 1'b0)
+    (awake === 1'b0 && mbist_mode === 1'b0) |-> !(s_axis_tvalid && s_axis_tready)
+      && !(m_axi_rvalid && m_axi_rready));
 
 endmodule

@@ -1,10 +1,12 @@
-// Root clock switch, group and lane clock gates, divider and resets.
-// The root switch passes the core clock, or the test clock in scan shift.
-// Beneath it, each group has a gate for lane logic and one for its share of
-// the common logic. They open by activity in functional mode, by the shift
-// sequencer in shift and by the capture window in capture. The configuration clock is a
-// gate below group 3's shared gate that passes every other pulse, and every
-// pulse in shift and during a power-up reset.
+// Root clock switch, group, lane and control clock gates, wake logic, divider
+// and resets. The root switch passes the core clock, or the test clock in scan
+// shift. Beneath it, each group has a gate for lane logic and one for its share
+// of the common logic, and group 3 has the control gate for what must run
+// while the engine sleeps. The lane gates open by lane activity and the shared
+// gates by the wake logic in functional mode, every gate by the shift sequencer
+// in shift and by the capture window in capture. The configuration clock is a
+// gate below the control gate that passes every other pulse, and every pulse
+// in shift and during a power-up reset.
 
 module clock_control #(
   parameter int LANES = 4
@@ -18,11 +20,15 @@ module clock_control #(
   input  logic             mbist_mode,
 
   input  logic [LANES-1:0] lane_activity,
+  input  logic             wake,
   input  logic [1:0]       capture_pulses_minus_one,
 
   output logic [3:0]       lane_clk,
   output logic [3:0]       shared_clk,
+  output logic             control_clk,
   output logic             cfg_clk,
+  output logic             awake,
+  output logic             sleep_pending,
 
   output logic             core_reset,
   output logic             core_reset_early,
@@ -33,7 +39,9 @@ module clock_control #(
 );
 
   localparam int GROUPS = 4;
+  localparam int CONTROL_GROUP = 3;
   localparam int STRETCH = 2;
+  localparam int QUIET_CYCLES = 16;
 
   logic              select_test;
   logic              capture_mode;
@@ -44,6 +52,9 @@ module clock_control #(
   logic              capture_window;
   logic [GROUPS-1:0] shared_enable;
   logic [GROUPS-1:0] lane_enable;
+  logic [GROUPS-1:0] control_enable;
+  logic              wake_any;
+  logic [3:0]        quiet_count;
   logic [LANES-1:0]  lane_func_enable;
   logic              cfg_reset_core;
   logic              cfg_reset_core_early;
@@ -88,11 +99,32 @@ module clock_control #(
   );
 
   // Lane activity
-  // The functional enable is registered on the always-running shared clock,
-  // so it reaches the gates near the root a whole cycle ahead. Activity from
-  // the loader therefore arrives one cycle before its claim.
-  always_ff @(posedge shared_clk[3]) begin
+  // The functional enable is registered on the control clock, so it reaches
+  // the gates near the root a whole cycle ahead. Activity from the loader
+  // therefore arrives one cycle before its claim.
+  always_ff @(posedge control_clk) begin
     lane_func_enable <= lane_activity | {LANES{core_reset || mbist_mode}};
+  end
+
+  // Wake logic
+  // Any wake term keeps the shared gates open, and 16 quiet cycles close
+  // them. sleep_pending rises in the last open cycle, so that the registered
+  // port readies are computed low before their registers stop.
+  assign wake_any = wake || |lane_activity || |lane_func_enable || core_reset_early || core_reset
+                    || cfg_reset_core_early || cfg_reset_core || mbist_mode;
+
+  always_ff @(posedge control_clk) begin
+    if (wake_any) begin
+      quiet_count <= '0;
+      sleep_pending <= 1'b0;
+      awake <= 1'b1;
+    end else begin
+      if (!sleep_pending) begin
+        quiet_count <= quiet_count + 4'd1;
+      end
+      sleep_pending <= sleep_pending || quiet_count == 4'(QUIET_CYCLES - 2);
+      awake <= !sleep_pending;
+    end
   end
 
   // Gate enables
@@ -100,14 +132,19 @@ module clock_control #(
   // gates of the upper groups serve the second clock of the lower lanes, on
   // the same functional enable, so that each lane shifts in two groups.
   for (genvar g = 0; g < GROUPS; g++) begin : g_select
-    clock_enable_select u_select (
+    clock_enable_select #(
+      .CONTROL (g == CONTROL_GROUP)
+    ) u_select (
       .test_mode        (test_mode),
       .scan_en          (scan_en),
+      .mbist_mode       (mbist_mode),
       .group_enable     (group_enable[g]),
       .capture_window   (capture_window),
+      .awake            (awake),
       .lane_func_enable (lane_func_enable[(g < LANES) ? g : g - LANES]),
       .shared_enable    (shared_enable[g]),
-      .lane_enable      (lane_enable[g])
+      .lane_enable      (lane_enable[g]),
+      .control_enable   (control_enable[g])
     );
   end
 
@@ -128,9 +165,20 @@ module clock_control #(
     );
   end
 
+  // Control gate
+  // The block's index is the shift group, which the chain stitching reads
+  // from the instance name.
+  for (genvar g = CONTROL_GROUP; g <= CONTROL_GROUP; g++) begin : g_control
+    clock_gate u_gate (
+      .clk       (root_clk),
+      .enable    (control_enable[g]),
+      .gated_clk (control_clk)
+    );
+  end
+
   // Core domain resets
   reset_sync u_core_reset_sync (
-    .clk         (shared_clk[3]),
+    .clk         (control_clk),
     .test_mode   (test_mode),
     .reset_n_in  (rst_n),
     .reset       (core_reset),
@@ -138,7 +186,7 @@ module clock_control #(
   );
 
   reset_sync u_cfg_core_reset_sync (
-    .clk         (shared_clk[3]),
+    .clk         (control_clk),
     .test_mode   (test_mode),
     .reset_n_in  (cfg_rst_n),
     .reset       (cfg_reset_core),
@@ -156,7 +204,7 @@ module clock_control #(
   assign power_up = power_reset && !test_mode;
 
   clock_divider u_divider (
-    .clk      (shared_clk[3]),
+    .clk      (control_clk),
     .reset    (power_reset),
     .power_up (power_up),
     .bypass   (select_test),
@@ -166,7 +214,7 @@ module clock_control #(
 
   // The gate opens for the edge that follows a cycle with the toggle high,
   // so the phase output carries the toggle's next value.
-  always_ff @(posedge shared_clk[3]) begin
+  always_ff @(posedge control_clk) begin
     if (power_reset) begin
       cfg_phase <= 1'b0;
     end else begin
@@ -179,7 +227,7 @@ module clock_control #(
   // half its rate, with one period of a single clk cycle at the switch. We
   // keep the configuration reset asserted for two more clk cycles, so that
   // its release is timed over a whole configuration clock period.
-  always_ff @(posedge shared_clk[3]) begin
+  always_ff @(posedge control_clk) begin
     power_stretch <= {power_stretch[STRETCH-2:0], power_reset};
   end
 

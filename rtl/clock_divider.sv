@@ -1,4 +1,4 @@
-// Divide-by-two configuration clock from a clock gate on group 3's clock
+// Divide-by-two configuration clock from a clock gate on the control clock
 
 module clock_divider (
   input  logic clk,

@@ -62,6 +62,7 @@ module config_regs #(
   output logic             run,
   output logic             accept_new,
   output logic             sweep_start,
+  output logic             core_wake,
   output logic [1:0]       capture_pulses_minus_one
 );
 
@@ -133,6 +134,7 @@ module config_regs #(
   logic        sweeping;
   logic        draining;
   logic        busy;
+  logic        engine_wake;
   logic [31:0] reads_done_count;
   logic [31:0] hits_count;
   logic [31:0] steps_count;
@@ -302,6 +304,12 @@ module config_regs #(
 
   assign capture_pulses_minus_one = capture_pulses;
 
+  // Wake of the core
+  // Only the enable and the counter clear reach the core outside the shadow
+  // load. Their write wakes it a cfg_clk period before the register changes,
+  // so the core sees every cycle of the clear pulse.
+  assign core_wake = (write_exec && (aw_word == CONTROL || aw_word == COUNTER_CLEAR)) || engine_wake;
+
   // Read decode
   // Counters and status come from the core clock, which is synchronous and
   // twice as fast, so they are read directly.
@@ -427,6 +435,7 @@ module config_regs #(
     .sweeping            (sweeping),
     .draining            (draining),
     .busy                (busy),
+    .wake                (engine_wake),
     .reads_done_count    (reads_done_count),
     .hits_count          (hits_count),
     .steps_count         (steps_count),

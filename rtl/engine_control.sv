@@ -53,6 +53,7 @@ module engine_control #(
   output logic             sweeping,
   output logic             draining,
   output logic             busy,
+  output logic             wake,
 
   output logic [31:0]      reads_done_count,
   output logic [31:0]      hits_count,
@@ -119,6 +120,10 @@ module engine_control #(
   assign sweeping = state == SWEEP;
   assign draining = state == DRAINING;
   assign busy = contexts_live || reads_outstanding;
+
+  // A state change waits for the core's clock
+  assign wake = state == SWEEP || state == DRAINING || sweep_busy || enable != (state == RUNNING)
+                || counter_clear;
 
   // Shadow copy
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module miss_unit #(
   input  logic                  reset,
   input  logic                  reset_early,
   input  logic                  persist_reset,
+  input  logic                  sleep_pending,
 
   input  logic [39:0]           cfg_index_base,
 
@@ -47,6 +48,7 @@ module miss_unit #(
   output logic                  m_axi_rready,
 
   output logic                  reads_outstanding,
+  output logic                  busy,
   output logic                  fill_issued
 );
 
@@ -231,9 +233,10 @@ module miss_unit #(
 
   // Ready is registered, so it rises only in a cycle after one without it, once
   // the input register is known to be free. The early reset leads the core
-  // reset by one cycle, so ready is low in every cycle of the reset.
+  // reset by one cycle, so ready is low in every cycle of the reset. Ready
+  // also falls before the clock stops for sleep.
   always_ff @(posedge clk) begin
-    if (reset_early) begin
+    if (reset_early || sleep_pending) begin
       m_axi_rready <= 1'b0;
       response_ready <= 1'b0;
     end else begin
@@ -392,6 +395,7 @@ module miss_unit #(
   end
 
   assign reads_outstanding = |outstanding || ar_pending;
+  assign busy = reads_outstanding || |entry_valid || taken_valid || response_valid || fill_state != FILL_IDLE;
 
   // Lane pulses
   logic [WAITERS-1:0] merge_bits [ENTRIES];

@@ -12,6 +12,7 @@ module read_loader #(
   input  logic                  reset,
   input  logic                  reset_early,
   input  logic                  persist_reset,
+  input  logic                  sleep_pending,
   input  logic                  accept_new,
 
   // Read stream
@@ -127,8 +128,10 @@ module read_loader #(
   end
 
   // The port flop drives nothing else, and the logic inside reads a copy.
+  // Ready falls before the clock stops for sleep, so no beat meets a stopped
+  // loader.
   always_ff @(posedge clk) begin
-    if (reset || reset_early) begin
+    if (reset || reset_early || sleep_pending) begin
       s_axis_tready <= 1'b0;
       take_ready <= 1'b0;
     end else begin

@@ -17,7 +17,8 @@ module result_writer #(
   output logic                 m_axis_tlast,
 
   output logic                 hit_sent,
-  output logic                 end_sent
+  output logic                 end_sent,
+  output logic                 busy
 );
 
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
@@ -155,6 +156,8 @@ module result_writer #(
     end
     sent_end <= output_end;
   end
+
+  assign busy = hold_valid || output_valid;
 
   assign hit_sent = sent && !sent_end;
   assign end_sent = sent && sent_end;
