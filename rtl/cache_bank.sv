@@ -181,9 +181,22 @@ module cache_bank #(
     end
   end
 
-  // A fill owns the bank for its cycle, so a lookup here would be lost. The
-  // check waits for a known, released reset, since the reset is unknown
-  // before its synchronizer has seen a clock.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid && fill_valid));
+  // Checks run once a reset has acted
+  // From a random start the reset can read as released before its
+  // synchronizer has seen rst_n. A flag that starts clear and that only the
+  // reset sets keeps the checks off until then. It drives nothing else.
+  logic reset_seen = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && reset === 1'b0;
+
+  // A fill owns the bank for its cycle, so a lookup here would be lost
+  assert property (@(posedge clk) disable iff (!checks_on) !(lookup_valid && fill_valid));
 
 endmodule

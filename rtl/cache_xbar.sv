@@ -182,6 +182,21 @@ module cache_xbar #(
     end
   end
 
+  // Checks run once a reset has acted
+  // From a random start the reset can read as released before its
+  // synchronizer has seen rst_n. A flag that starts clear and that only the
+  // reset sets keeps the checks off until then. It drives nothing else.
+  logic reset_seen = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && reset === 1'b0;
+
   // Slot bank vectors follow the slot fields
   for (genvar request = 0; request < REQUESTS; request++) begin : g_request_check
     logic [BANKS-1:0] decoded;
@@ -196,7 +211,7 @@ module cache_xbar #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (!checks_on)
       req_valid[request] |-> (bank_mask[request] == decoded
         && pair[request] == (req_need0[request] && req_need1[request] && bank0[request] == bank1[request])));
   end
@@ -419,13 +434,11 @@ module cache_xbar #(
     end
   end
 
-  // The reset is unknown until its synchronizer has seen a clock, so the
-  // checks wait for a known, released reset.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) routed == out_valid);
+  assert property (@(posedge clk) disable iff (!checks_on) routed == out_valid);
 
   // One grant per lane at most
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(req_grant[lane*SLOTS +: SLOTS]));
+    assert property (@(posedge clk) disable iff (!checks_on) $onehot0(req_grant[lane*SLOTS +: SLOTS]));
   end
 
   // Lane input registers

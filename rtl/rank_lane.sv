@@ -324,6 +324,21 @@ module rank_lane #(
     s2_ctx
   };
 
+  // Checks run once a reset has acted
+  // From a random start the reset can read as released before its
+  // synchronizer has seen rst_n. A flag that starts clear and that only the
+  // reset sets keeps the checks off until then. It drives nothing else.
+  logic reset_seen = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && reset === 1'b0;
+
   // Request buffer
   // Slot 0 holds the oldest request. Every valid slot is offered to the
   // crossbar, which grants at most one of them, and the younger slots move
@@ -1464,7 +1479,7 @@ module rank_lane #(
       end
     end
 
-    start_after_position: assert property (@(posedge context_clk) disable iff (reset !== 1'b0)
+    start_after_position: assert property (@(posedge context_clk) disable iff (!checks_on)
       started |-> !claim_first);
 
     // Miss handshake bits
@@ -1615,7 +1630,7 @@ module rank_lane #(
   assign lane_busy = any_live || queue_busy;
 
   // Returns arrive in grant order
-  ret_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  ret_order: assert property (@(posedge clk) disable iff (!checks_on)
     ret_any |-> (delay_valid[LAST] && ret_ctx == d8_ctx));
 
 endmodule
