@@ -34,10 +34,10 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Configuration clock
-# A gate below group 3's shared gate passes every other pulse of clk, so
-# cfg_clk rises on every second clk edge and stays high for half a clk
-# period. In shift the same gate passes every group 3 pulse and cfg_clk does
-# not exist, since the group clock reaches those flops through it.
+# A gate below the control gate passes every other pulse of clk, so cfg_clk
+# rises on every second clk edge and stays high for half a clk period. In
+# shift the same gate passes every group 3 pulse and cfg_clk does not exist,
+# since the group clock reaches those flops through it.
 set cfg_period [expr {2 * $clk_period}]
 if {$constraint_mode ne "shift"} {
   set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
@@ -56,8 +56,8 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 # In shift the sequencer opens the gates of one group for one test_clk
 # pulse in four, group 0 first, so each group sees a 10 ns clock whose
 # rising edge lies one test_clk period after the previous group's. Lane
-# gate g and shared gate g form group g. They are made here because the
-# port delays below must see them.
+# gate g and shared gate g form group g, and the control gate is in group 3.
+# They are made here because the port delays below must see them.
 if {$constraint_mode eq "shift"} {
   set gate_outputs [get_pins {u_clocks.g_*.u_gate.u_icg/GCLK}]
   foreach group {0 1 2 3} {

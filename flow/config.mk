@@ -42,7 +42,7 @@ export SCAN_EXCLUDE = *u_clocks.u_sequencer.* *u_clocks.u_capture.* *u_clocks.u_
 export SCAN_KEEP_GATES = *u_clocks.*
 # Kit cells of the mode selects in front of the clock gates and the reset bypasses
 export MODE_SELECT_CELLS = u_clocks.g_select* *_reset_sync.u_bypass* *_reset_sync.u_reset_raw *_reset_sync.u_test_mode_n
-export SCAN_GATE_REGEXP = u_clocks\.g_(?:lane|shared)\[(\d)\]\.u_gate
+export SCAN_GATE_REGEXP = u_clocks\.g_(?:lane|shared|control)\[(\d)\]\.u_gate
 export SCAN_CHAINS = 16
 export SCAN_GROUPS = 4
 export SCAN_REPORT = $(FLOW_BUILD)/scan

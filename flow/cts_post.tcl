@@ -366,9 +366,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 938 "$moved_registers late registers moved up their tree"
 
 # Enable flops of the root gates
-# The lanes' functional enable is registered on a shared clock and reaches
-# the lane gates near the root a cycle later, so its flops hang about
-# ENABLE_CLOCK_EARLY ps before the register mean on their own tree.
+# The functional enables of the lane and shared gates are registered on the
+# control clock and reach the gates near the root a cycle later, so their
+# flops hang about ENABLE_CLOCK_EARLY ps before the register mean on their
+# own tree.
 set moved_enables 0
 foreach inst [$block getInsts] {
     if {![matches_any [string map {\\ {}} [$inst getName]] $::env(ENABLE_CLOCK_FLOPS)]} continue

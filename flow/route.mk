@@ -31,9 +31,9 @@ export REGISTER_LATE_LIMIT = 50
 export ROOT_CLOCK_FLOPS = u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
 export ROOT_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
-# Flops of the lane gates' functional enable, hung this much (ps) before the
-# register mean on their own tree
-export ENABLE_CLOCK_FLOPS = u_clocks.lane_func_enable*
+# Flops of the lane and shared gates' functional enables, hung this much (ps)
+# before the register mean on their own tree
+export ENABLE_CLOCK_FLOPS = u_clocks.lane_func_enable* u_clocks.awake*
 export ENABLE_CLOCK_EARLY = 100
 
 # Repair margins in ps, at both corners
