@@ -384,24 +384,12 @@ module rank_lane #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (push_slot[slot]) begin
         request[slot] <= s2_request;
+        request_banks[slot] <= s2_banks;
         request_pair[slot] <= s2_pair;
       end else if (request_shift[slot] && slot < SLOTS - 1) begin
         request[slot] <= request[(slot < SLOTS - 1) ? slot + 1 : slot];
-        request_pair[slot] <= request_pair[(slot < SLOTS - 1) ? slot + 1 : slot];
-      end
-    end
-  end
-
-  // The bank masks of empty slots reach the crossbar's allocation unqualified,
-  // so they are reset to keep the grants and lookups known after power-up.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (reset) begin
-        request_banks[slot] <= '0;
-      end else if (push_slot[slot]) begin
-        request_banks[slot] <= s2_banks;
-      end else if (request_shift[slot] && slot < SLOTS - 1) begin
         request_banks[slot] <= request_banks[(slot < SLOTS - 1) ? slot + 1 : slot];
+        request_pair[slot] <= request_pair[(slot < SLOTS - 1) ? slot + 1 : slot];
       end
     end
   end
