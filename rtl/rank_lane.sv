@@ -1570,7 +1570,10 @@ module rank_lane #(
       end
 
       // Half result of a step that hit one block and missed the other
-      if (claimed) begin
+      // The flag is reset too, because every context's flag reaches the
+      // free-slot pick, and an unknown one from power-up made the bank masks
+      // of the first half-result step unknown in the netlist.
+      if (reset || claimed) begin
         half_valid_reg <= 1'b0;
       end else if (keep_half && s9_ctx == 4'(c)) begin
         half_valid_reg <= 1'b1;
