@@ -602,7 +602,7 @@ module aln_engine #(
   // No port transfer into a stopped register
   // AXI4 keeps the valids low during a reset, so the check needs no released
   // reset of its own.
-  assert property (@(posedge control_clk) disable iff (test_mode !== 1'b0)
+  stopped_port_transfer: assert property (@(posedge control_clk) disable iff (test_mode !== 1'b0)
     (awake === 1'b0 && mbist_mode === 1'b0) |-> !(s_axis_tvalid && s_axis_tready)
       && !(m_axi_rvalid && m_axi_rready));
 

@@ -131,6 +131,7 @@ The test command, which CI runs, is
 
 It runs sign-off's function checks (lock, design, bench, coverage and
 mutants), the capture count checker on the RTL and its failing case, the
+failing case of the assertion on port transfers into stopped registers, the
 flow at full size through placement with the floorplan and
 scan check and its failing case, the early sign-off on the placed DEF, the
 flow on through the clock tree, detailed routing and the ECO stage to GDS,
