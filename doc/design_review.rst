@@ -6,7 +6,8 @@ concrete cases through it and recomputing its budgets. Rows 1 to 19 are the
 faults found then. Rows S1 to S6 are cases from a later reading of the same
 plan, all of which held. Rows I1 to I7 are faults found while the design was
 built and verified. Row I8 is the idle power miss of run 009, and rows I9 to
-I13 are the cases worked through its fix before the RTL changed. The specification describes the design with every fix in
+I13 are the cases worked through its fix before the RTL changed. Row I14 was
+found in the netlist runs from an unknown start. The specification describes the design with every fix in
 place. A result stays open until its test or run has passed on the design. The
 testbench results are from its twelve runs on the current RTL, which all pass
 in both simulators that the project uses.
@@ -393,3 +394,16 @@ in both simulators that the project uses.
      - testbench idle cases, ``test=idle``, ``test=bist``, scan shift
        simulation
      - open
+   * - I14
+     - From an unknown start, the search and workload runs of the netlist
+       showed an unknown ``m_axi_arvalid`` from cycle 455. The half-result
+       flags of contexts not yet claimed had no reset and reach the lane's
+       free-slot pick, so the first half-result step formed an unknown bank
+       mask, which passed through the crossbar's lookups to the miss unit.
+       The request slots' bank masks, first taken for the cause, only carried
+       the value. Found by tracing the unknown back through the netlist.
+     - minor
+     - The half-result flags are reset with the core reset.
+     - gate-level runs from an unknown start
+     - passed on the synthesized netlist, all twelve runs from an unknown
+       start in the simulator; the final netlist is open
