@@ -539,7 +539,7 @@ only when none of its units is busy, so sleep and wake change no function.
    * - index reads
      - an index read is outstanding (stale ones included) or waits in the AR
        register, ``m_axi_rvalid`` was high in the cycle before, or the miss
-       unit holds a response, a fill or a table entry
+       unit holds a response, a fill, a bank miss or a table entry
    * - results
      - the result writer holds a record, in its holding register or on
        ``m_axis_tvalid``
