@@ -293,7 +293,7 @@ signoff: final power_sources
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
-  reset_x_fails idle_power_fails capture_checks_fails handoff_fails
+  reset_x_fails idle_power_fails capture_checks_fails handoff_fails sleep_check_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -318,7 +318,7 @@ ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); status=0; \
 	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
-	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails > $(CI_DIR)/capture.log 2>&1; \
+	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails sleep_check_fails > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
 	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
 	wait; \
@@ -357,6 +357,7 @@ FORCE:
 include scripts/netsim.mk
 include scripts/reports.mk
 include scripts/capture_checks.mk
+include scripts/sleep_check.mk
 
 # Views for chip integration, with their checks
 include scripts/handoff.mk
