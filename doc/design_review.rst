@@ -6,7 +6,9 @@ concrete cases through it and recomputing its budgets. Rows 1 to 19 are the
 faults found then. Rows S1 to S6 are cases from a later reading of the same
 plan, all of which held. Rows I1 to I7 are faults found while the design was
 built and verified. Row I8 is the idle power miss of run 009, and rows I9 to
-I13 are the cases worked through its fix before the RTL changed. Row I14 was
+I13 are the cases worked through its fix before the RTL changed, and rows R1
+to R9 are the findings of a review of the changed plan against the
+requirements, which worked those cases and others through it. Row I14 was
 found in the netlist runs from an unknown start. The specification describes the design with every fix in
 place. A result stays open until its test or run has passed on the design. The
 testbench results are from its twelve runs on the current RTL, which all pass
@@ -407,3 +409,78 @@ in both simulators that the project uses.
      - gate-level runs from an unknown start
      - passed on the synthesized netlist, all twelve runs from an unknown
        start in the simulator; the final netlist is open
+   * - R1
+     - The path from ``awake`` to the shared gates has no budget. Balanced with
+       the registers, ``awake`` launches about 500 ps after the root
+       edge and its enable path to the root gates has about 228 ps for
+       the select cells and the wire.
+     - serious
+     - ``awake`` hangs early on its tree like the lanes' enable flops, and
+       sign-off times the path as a clock-gating check in every mode.
+     - sign-off slack
+     - open
+   * - R2
+     - The idle target was reworded to hold with the shared gates closed, which
+       narrows the requirement's idle condition.
+     - serious
+     - The target is measured over the whole idle run, wakes included.
+     - idle power script
+     - open
+   * - R3
+     - The verification plan has no sleep cases: a beat near the 16th quiet
+       cycle and the four-cycle bound, each reset while asleep and after
+       a wake, register writes while asleep, a response without a read.
+     - serious
+     - Directed idle cases are added to the testbench.
+     - testbench idle cases
+     - open
+   * - R4
+     - The early copy of the reset synchronizers is not defined. The first
+       stage may be metastable, and the third leaves the first cycle of
+       the reset without a shared edge.
+     - minor
+     - The early copy is the second of three stages, as the specification now
+       states.
+     - ``test=core_reset``, ``test=cfg_reset``
+     - open
+   * - R5
+     - ``mbist_mode`` reaches the shared gate enables through an OR cell
+       without a synchronizer, so a change near a clock edge can make a
+       runt pulse.
+     - minor
+     - The pin may change only after ``rst_n`` has been asserted for 8 core
+       cycles, when the reset term holds the gates open.
+     - interface description, integration notes
+     - closed
+   * - R6
+     - The SRAM hang could feed a macro from another gate's tree, so a bank
+       macro on a lane net would stop during the tag sweep.
+     - minor
+     - The hang takes only nets of the macro's own gate's tree, as the flow
+       already did, and the specification now says so.
+     - flow, ``test=enable``
+     - closed
+   * - R7
+     - The interface's four-cycle wake bound lacks its conditions and its quiet
+       cycles are not defined at the ports.
+     - minor
+     - The bound holds while RUNNING, and the quiet cycles are defined by port
+       events.
+     - interface description
+     - closed
+   * - R8
+     - The rule that leaving test mode needs both resets is not given at the
+       ports. Without it a beat in the first functional cycle after
+       capture can meet pattern values and be lost.
+     - minor
+     - Both resets with ``test_mode`` low for 16 core cycles before functional
+       use, in the interface and the integration notes.
+     - interface description, integration notes
+     - closed
+   * - R9
+     - The shift group section still puts only the lane and shared gates' flops
+       in group g.
+     - minor
+     - Group 3 also holds the flops under ``control_clk``.
+     - specification
+     - closed

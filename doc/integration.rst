@@ -59,10 +59,13 @@ The fabric must answer every index read, also across a core reset. A read that
 never returns keeps its ID out of use and keeps the engine from starting again,
 and only a reset of both domains clears it.
 
-``mbist_mode`` may change only while ``rst_n`` is asserted. In test mode both
-reset synchronizers are bypassed, so the pins act on the logic at the next
-clock edge. The tester holds both resets high in shift and capture unless a
-pattern tests them.
+``mbist_mode`` may change only after ``rst_n`` has been asserted for 8 core
+cycles, and only while it stays asserted. In test mode both reset
+synchronizers are bypassed, so the pins act on the logic at the next clock
+edge. The tester holds both resets high in shift and capture unless a pattern
+tests them. Before functional use after test mode, both resets are asserted
+together with ``test_mode`` low for at least 16 core cycles, which clears the
+pattern values of the wake logic and the port readies.
 
 Port timing
 -----------

@@ -501,9 +501,13 @@ record with the format-error flag and the header's read ID. If beat P has no
 for a free context like a good one, because its end record leaves through the
 normal path.
 
-When the engine has had nothing to do for 16 cycles it sleeps, and
-``s_axis_tready`` is low. A beat offered then wakes it and is accepted within
-four cycles, counting the cycle in which ``tvalid`` rises.
+The engine sleeps after 16 quiet cycles, and ``s_axis_tready`` is then low.
+The quiet cycles count from the last of these: a handshake on ``s_axis``,
+``m_axis`` or the R channel, a write response to CONTROL or COUNTER_CLEAR,
+and the release of a reset, with no packet in progress and no index read
+outstanding. While the engine is RUNNING, a beat offered to a sleeping engine
+is accepted by the end of the fourth cycle, counting the cycle in which
+``tvalid`` rises.
 
 Result stream
 -------------
@@ -943,6 +947,9 @@ In general the stacks take 16 to 16 + ``LANES`` - 1 and the read stores the
 next ``LANES`` indices. Bits of MBIST_FAIL_MAP above the last macro read as
 0.
 
-``mbist_mode`` may change only while ``rst_n`` is asserted. The self-test
+``mbist_mode`` may change only after ``rst_n`` has been asserted for 8 core
+cycles, and only while it stays asserted. Leaving test mode for functional use
+needs both resets asserted together, with ``test_mode`` low, for at least 16
+core cycles. The self-test
 overwrites every macro, which does no harm, since the tag sweep at the next
 start clears the cache and the other macros are written before they are read.

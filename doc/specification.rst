@@ -588,15 +588,25 @@ which AXI4 does not allow, finds ``m_axi_rready`` low, wakes the engine and is
 then taken and dropped like a response with an unknown ID. A reset of either
 domain wakes the engine through the early copy of its synchronizer, so the
 shared registers see every cycle of the reset, and the readies fall with the
-early copy as before. After the reset the quiet count starts again.
+early copy as before. The synchronizers have three stages. The early copy is
+the second, a cycle ahead of the third, which drives the reset of the
+registers, so the wake logic never sees the first stage, which may be
+metastable, and the shared gates are open before the first cycle of the
+reset. After the reset the quiet count starts again.
 
 In shift and capture the shared gates follow the shift sequencer and the
 capture window like every other gate, and ``awake``, ``sleep_pending`` and
 the quiet count are ordinary flops of group 3's chains whose values do not
-reach the gates. Leaving test mode needs both resets, which wake the engine.
+reach the gates. Leaving test mode for functional use needs both resets,
+asserted together with ``test_mode`` low for at least 16 core cycles, which
+wake the engine and clear the pattern values of the wake flops and the
+readies.
 In self-test mode the shared gates are held open at the select, and
 ``mbist_mode`` is also a wake term, so the engine is awake when the mode
-ends.
+ends. The pin reaches the gate enables through an OR cell without a
+synchronizer, so it may change only after ``rst_n`` has been asserted for 8
+core cycles, when the reset term already holds the gates open and the OR
+output does not move.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -639,8 +649,10 @@ The skew target of 60 ps covers every register. The SRAM clock pins are held to
 their planned offset within the same spread.
 
 The flow hangs each SRAM on the register tree after the tree is built. A
-buffer beside the clock pin is fed from the tree net, within 80 um, whose
-arrival comes nearest the aim, and while the SRAM is still more than 10 ps
+buffer beside the clock pin is fed from the net of its own gate's tree
+(never another gate's, so a bank macro keeps its clock through the tag sweep
+and stops with the shared gates), within 80 um, whose arrival comes nearest
+the aim, and while the SRAM is still more than 10 ps
 early, up to four more buffers go in series ahead of it. The tree's levels
 lie tens of ps apart, so one buffer alone left the SRAMs of run 006 between
 106 ps early and 6 ps late.
@@ -750,7 +762,8 @@ The modes are functional, shift, capture and self-test, selected by
 shows.
 
 Sixteen chains form four groups of four. Group g holds the flops under
-``lane_clk[g]`` and ``shared_clk[g]``, and the common logic is divided among
+``lane_clk[g]`` and ``shared_clk[g]``, and group 3 also those under
+``control_clk``, and the common logic is divided among
 the shared clocks so that the four groups hold about the same number of flops.
 With two lanes, the RTL gives these groups:
 
@@ -1023,7 +1036,7 @@ Targets
    * - Lane slots of an exact 150-base read
      - 150
    * - Idle standard-cell power
-     - at most 15% of full load, with the shared gates closed
+     - at most 15% of full load, over the whole idle run
    * - SLVT cells
      - at most 35%
    * - Hold buffers
