@@ -25,6 +25,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOORPLAN_UTILIZATION = 0.60
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 2.16
+# Outline of the RTL freeze (commit 9e57947), in um
+export FLOORPLAN_DIE = 325.836 232.740
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pin_place.tcl

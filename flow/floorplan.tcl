@@ -50,6 +50,12 @@ set row 0.27
 set site 0.054
 set die_height [expr {round($die_height / $row) * $row}]
 set die_width [expr {round($aspect * $die_height / $site) * $site}]
+
+# From the RTL freeze on, the die keeps the outline of the frozen netlist,
+# so a later change that adds cells raises the utilization a little.
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set util_core [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
