@@ -14,7 +14,7 @@ CAPTURE_CHECKS_BENCH ?= $(shell python3 -c "import json; print(' '.join(json.loa
 CAPTURE_CHECKS_PLUSARGS ?= $(shell python3 -c "import json; \
   print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if '+test=idle' in p.split()))" 2>/dev/null)
 
-# Run-time copies of the kit's cell and macro models, as for the netlist runs
+# Cell models and the bench's macro models, as for the netlist runs
 CAPTURE_CHECKS_FILE_LIST = python3 -c "import sys; sys.path.insert(0, 'scripts'); import netsim_common as common; \
   common.write_file_list(sys.argv[3], common.prepare_models(sys.argv[1], sys.argv[2]) + sys.argv[4:])"
 

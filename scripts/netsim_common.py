@@ -25,11 +25,11 @@ def environment(name):
 
 
 def prepare_models(work, platform):
-    """Run-time copies of the kit's cell and macro models in the build folder.
+    """Cell models in the build folder, and the testbench's macro models.
 
     The kit models only RVT cells, so the LVT names are copies with the
-    suffix changed. Its macro models OR the written word into the old one,
-    which never clears an unknown array, so the copies write the word as is.
+    suffix changed. The macros take the testbench's models, which sign-off
+    also uses, since the benches plant faults and count accesses in them.
     """
     models = Path(work) / "models"
     models.mkdir(parents=True, exist_ok=True)
@@ -45,18 +45,12 @@ def prepare_models(work, platform):
         copy = models / source.name.replace("_RVT_", "_LVT_")
         copy.write_text(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text))
         files.append(copy)
+    macro_models = PROJECT / "tb" / "macro_models.sv"
+    text = macro_models.read_text() if macro_models.exists() else ""
     for macro in MACROS:
-        source = Path(platform) / "verilog" / f"{macro}.v"
-        if not source.exists():
-            raise SimulationError(f"macro model {source} missing")
-        text = source.read_text()
-        fixed, count = re.subn(r"mem\[addr_in\]\s*<=\s*\(wd_in\)\s*\|\s*\(mem\[addr_in\]\);",
-                               "mem[addr_in] <= wd_in;", text)
-        if count == 0 and "mem[addr_in] <= (wd_in);" not in text:
-            raise SimulationError(f"write statement of {source} not recognized")
-        copy = models / f"{macro}.v"
-        copy.write_text(fixed)
-        files.append(copy)
+        if not re.search(rf"^module {macro}\b", text, re.M):
+            raise SimulationError(f"no model of {macro} in {macro_models}")
+    files.append(macro_models)
     return files
 
 

@@ -13,15 +13,19 @@ gds = "build/flow/final/aln_engine.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/macro_models.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/macro_models.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/macro_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/macro_models.sv"]
 
 [[mode]]
 name = "func"
