@@ -1521,39 +1521,112 @@ module aln_engine_tb;
     check_counters(0);
   endtask
 
-  task automatic test_bist();
-    logic [31:0] data;
-    mbist_mode = 1;
-    progress_limit = 200000;
-    set_memory(4, 20, 100);
-    load_case("search");
-    power_up();
-    repeat (20)
-      @(posedge clk);
-    if (mbist_done !== 1'b0)
-      fail("mbist_done high before the start");
-
-    // start pulse off the clock grid
+  // One self-test from a start pulse off the clock grid, in core cycles to done
+  task automatic run_bist(output longint cycles);
+    longint start_cycle;
+    @(posedge clk);
     #0.37;
     mbist_start = 1;
+    start_cycle = cycle;
+    while (mbist_done !== 1'b0 && cycle - start_cycle < 20)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done stayed high after a start");
     while (mbist_done !== 1'b1)
       @(posedge clk);
-    $display("FIGURE mbist_cycles %0d", cycle);
-    if (mbist_fail !== 1'b0)
-      fail("mbist_fail high");
-    reg_read(MBIST_RESULT, data);
-    if (data[1:0] !== 2'b01)
-      fail($sformatf("MBIST_RESULT %h", data));
-    expect_register(MBIST_FAIL_MAP, 32'h0);
+    cycles = cycle - start_cycle;
+  endtask
+
+  task automatic check_bist_result(input logic [31:0] result, input logic [31:0] fail_map);
+    logic [31:0] data;
+    if (mbist_fail !== result[1])
+      fail($sformatf("mbist_fail %b, expected %b", mbist_fail, result[1]));
+    expect_register(MBIST_RESULT, result);
+    expect_register(MBIST_FAIL_MAP, fail_map);
     reg_read(STATUS, data);
-    if (data[5:4] !== 2'b01)
+    if (data[5:4] !== result[1:0])
       fail($sformatf("STATUS %h after BIST", data));
+  endtask
+
+  task automatic end_bist();
     mbist_start = 0;
     repeat (200) begin
       @(posedge clk);
       if (mbist_done !== 1'b1)
         fail("mbist_done fell");
     end
+  endtask
+
+  task automatic test_bist();
+    int macros;
+    int operations;
+    longint plain_cycles;
+    longint cycles;
+    int frozen;
+    int pulses;
+
+    macros = 16 + 2 * lanes;
+    operations = macros * 5 * 256;
+    mbist_mode = 1;
+    progress_limit = 200000;
+    set_memory(4, 20, 100);
+    load_case("search");
+    power_up();
+    repeat (19)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high before the start");
+
+    // good macros; March C- writes every word five times and reads it five times
+    macro_faults::reads = 0;
+    macro_faults::writes = 0;
+    run_bist(plain_cycles);
+    $display("FIGURE mbist_cycles %0d", cycle);
+    if (macro_faults::writes != operations || macro_faults::reads != operations)
+      fail($sformatf("BIST made %0d writes and %0d reads, March C- makes %0d of each",
+                     macro_faults::writes, macro_faults::reads, operations));
+    check_bist_result(32'h0000_0001, 32'h0);
+    end_bist();
+
+    // Stuck cells in data bank 3 (macro 3) and in lane 1's read store (the
+    // last macro). The odd index of the first failure shows its bit 0.
+    macro_faults::stuck_names.push_back("g_bank[3].u_bank.u_data");
+    macro_faults::stuck_names.push_back($sformatf("g_lane[%0d].u_lane.u_store", lanes - 1));
+    macro_faults::stuck_word = 8'h5A;
+    macro_faults::stuck_bit = 7;
+    macro_faults::stuck_value = 1;
+    macro_faults::stuck_on = 1;
+    run_bist(cycles);
+    macro_faults::stuck_on = 0;
+    if (cycles != plain_cycles)
+      fail($sformatf("BIST with stuck cells took %0d cycles, without %0d", cycles, plain_cycles));
+    check_bist_result(32'h0000_0303, 32'h1 << 3 | 32'h1 << (macros - 1));
+    end_bist();
+
+    // A capture window in the middle of a run stops every clock but its
+    // CONTROL[9:8] + 1 pulses, so the run ends later by the cycles held in
+    // test mode less the pulses that group 2's controller got.
+    pulses = 4;
+    frozen = 30;
+    reg_write(CONTROL, 32'(pulses - 1) << 8);
+    fork
+      run_bist(cycles);
+      begin
+        repeat (1000)
+          @(posedge clk);
+        @(negedge clk);
+        test_mode = 1;
+        repeat (frozen)
+          @(posedge clk);
+        @(negedge clk);
+        test_mode = 0;
+      end
+    join
+    if (cycles != plain_cycles + frozen - pulses)
+      fail($sformatf("BIST with a capture of %0d pulses in %0d cycles took %0d cycles, expected %0d",
+                     pulses, frozen, cycles, plain_cycles + frozen - pulses));
+    check_bist_result(32'h0000_0001, 32'h0);
+    end_bist();
   endtask
 
   initial begin
