@@ -1185,8 +1185,9 @@ module aln_engine_tb;
     // functional mode, where CONTROL[9:8] holds the written count, and then
     // after a shift.
     for (int pulses = 1; pulses <= 4; pulses++) begin
-      reg_write(CONTROL, 32'(pulses - 1) << 8);
-      expect_register(CONTROL, 32'(pulses - 1) << 8);
+      reg_write(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
+      expect_register(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
+      wait_status(32'h1, 32'h1);
       checking = 0;
       capture_and_check(pulses, 1);
       shift_and_check(80);
@@ -1301,15 +1302,28 @@ module aln_engine_tb;
   endtask
 
   // Both resets act at once in test mode, so a short shift clears every
-  // group before the clocks return.
+  // group before the clocks return. The loader is in group 0, so without
+  // chains s_axis_tready falls with group 0's first pulse, on edge 10.
   task automatic leave_test_mode();
+    logic ready_before;
+    int fell_on;
+
     tester_edge();
     rst_n = 0;
     cfg_rst_n = 0;
     test_mode = 1;
     scan_en = 1;
-    repeat (24)
-      @(posedge test_clk);
+    @(negedge test_clk);
+    ready_before = s_axis_tready;
+    fell_on = 0;
+    for (int edge_number = 1; edge_number <= 23; edge_number++) begin
+      @(negedge test_clk);
+      if (s_axis_tready !== 1'b1 && fell_on == 0)
+        fell_on = edge_number;
+    end
+    if (!chains_seen && (ready_before !== 1'b1 || fell_on != 10))
+      fail($sformatf("shift in reset: s_axis_tready %b before, fell on test_clk edge %0d, expected 10",
+                     ready_before, fell_on));
     tester_edge();
     scan_en = 0;
     test_mode = 0;
