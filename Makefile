@@ -256,7 +256,7 @@ signoff: final power_sources
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
-  reset_x_fails idle_power_fails capture_checks_fails
+  reset_x_fails idle_power_fails capture_checks_fails capture_checks_groups_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -273,7 +273,7 @@ check_placed_slack: $(PLACED_DEF)
 # The test command of the README
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) capture_checks capture_checks_fails
+	$(MAKE) capture_checks capture_checks_fails capture_checks_groups_fails
 	$(MAKE) place views
 	$(MAKE) check_floorplan check_floorplan_fails check_placed_slack
 	$(MAKE) signoff_early

@@ -51,3 +51,122 @@ bind aln_engine capture_checks u_capture_checks (
   .capture_mode (u_clocks.u_capture.capture_mode),
   .handed_over  (u_clocks.u_capture.handed_over)
 );
+
+// Pulses of every group's shared and lane gates in shift and capture.
+// In shift the sequencer counts eight test_clk edges from the rise of the
+// shift mode, opens on the ninth, and group g's gates pass edge 10 + g and
+// every fourth edge after it. A capture window gives every gate exactly
+// CONTROL[9:8] + 1 pulses.
+module group_pulse_checks (
+  input logic       test_clk,
+  input logic       shift_mode,
+  input logic       capture_mode,
+  input logic [3:0] shared_clk,
+  input logic [3:0] lane_clk,
+  input logic [1:0] pulses_minus_one
+);
+
+  localparam int FIRST_EDGE = 10;
+
+  // one set of counts for each mode, since the bench ends one window and
+  // starts the next in the same time step
+  int unsigned shared_pulses [2][4];
+  int unsigned lane_pulses [2][4];
+  int unsigned test_edges = 0;
+  int unsigned shift_windows = 0;
+  int unsigned capture_windows = 0;
+  int unsigned wrong = 0;
+
+  for (genvar g = 0; g < 4; g++) begin : g_count
+    always @(posedge shared_clk[g]) begin
+      shared_pulses[0][g]++;
+      shared_pulses[1][g]++;
+    end
+    always @(posedge lane_clk[g]) begin
+      lane_pulses[0][g]++;
+      lane_pulses[1][g]++;
+    end
+  end
+
+  function automatic void clear_counts(int mode);
+    for (int g = 0; g < 4; g++) begin
+      shared_pulses[mode][g] = 0;
+      lane_pulses[mode][g] = 0;
+    end
+  endfunction
+
+  function automatic void compare(int mode, int unsigned expected [4]);
+    string window;
+    window = mode == 0 ? "shift" : "capture";
+    for (int g = 0; g < 4; g++) begin
+      if (shared_pulses[mode][g] != expected[g] || lane_pulses[mode][g] != expected[g]) begin
+        wrong++;
+        $display("CAPTURE_CHECKS %s: group %0d shared %0d lane %0d pulses, expected %0d at %0t",
+                 window, g, shared_pulses[mode][g], lane_pulses[mode][g], expected[g], $realtime);
+        $error("group clock pulses differ from the %s schedule", window);
+      end
+    end
+  endfunction
+
+  // shift, checked after every test_clk edge
+  always @(posedge shift_mode) begin
+    clear_counts(0);
+    test_edges = 0;
+  end
+
+  always @(posedge test_clk) begin
+    if (shift_mode === 1'b1)
+      test_edges++;
+  end
+
+  always @(negedge test_clk) begin
+    int unsigned expected [4];
+    if (shift_mode === 1'b1) begin
+      for (int g = 0; g < 4; g++)
+        expected[g] = test_edges >= FIRST_EDGE + g ? (test_edges - FIRST_EDGE - g) / 4 + 1 : 0;
+      compare(0, expected);
+    end
+  end
+
+  always @(negedge shift_mode) begin
+    if (test_edges > 0)
+      shift_windows++;
+  end
+
+  // Capture, checked when the window ends. The bench leaves test mode by
+  // dropping scan_en and test_mode in one time step, which opens and closes
+  // a window of no length that no tester makes.
+  realtime capture_start = 0;
+
+  always @(posedge capture_mode) begin
+    clear_counts(1);
+    capture_start = $realtime;
+  end
+
+  always @(negedge capture_mode) begin
+    int unsigned expected [4];
+    if ($realtime > capture_start) begin
+      for (int g = 0; g < 4; g++)
+        expected[g] = int'(pulses_minus_one) + 1;
+      compare(1, expected);
+      capture_windows++;
+    end
+  end
+
+  final begin
+    $display("CAPTURE_CHECKS groups shift %0d capture %0d wrong %0d", shift_windows,
+             capture_windows, wrong);
+    if (shift_windows == 0 || capture_windows == 0)
+      $error("group clock pulses never checked in shift or capture");
+  end
+
+endmodule
+
+bind clock_control group_pulse_checks u_group_pulse_checks (
+  .test_clk         (test_clk),
+  .shift_mode       (select_test),
+  .capture_mode     (capture_mode),
+  .shared_clk       (shared_clk),
+  .lane_clk         (lane_clk),
+  .pulses_minus_one (capture_pulses_minus_one)
+);
