@@ -19,6 +19,7 @@ FULL_LENGTH = 131071
 IMAGES = ("small", "large", "full_a", "full_b")
 POOL_ENTRIES = 256
 CONTEXTS = 16
+PAIR_TRIALS = 24
 
 # read kinds as the testbench reads them
 KIND_NORMAL = 0
@@ -402,6 +403,19 @@ def build_cases(root, seed):
         if len(outcome.hits) >= 3 and outcome.max_depth <= 12:
             reads.append(read)
     case.add_batch("small", small, 1, 3, finish(reads, extra))
+
+    # A long read and a pair read for the bank hold of same-bank pairs. Each
+    # trial sends the long read and then the pair read at a later delay. The
+    # trials come in two sweeps, each after the long read alone, which moves
+    # the lanes' turn by one, so the pair read runs in each lane.
+    pairs = random.Random(seed + 4)
+    long_read, pair_read = pair_reads(pairs, small)
+    reads = [long_read, pair_read]
+    for _ in range(2):
+        reads.append(copy_read(long_read))
+        for _ in range(PAIR_TRIALS):
+            reads += [copy_read(long_read), copy_read(pair_read)]
+    case.add_batch("small", small, 0, 0, finish(reads, pairs))
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     # many contexts missing the same blocks
@@ -539,6 +553,43 @@ def build_cases(root, seed):
     summary[case.name] = case.write(os.path.join(root, case.name))
 
     return summary, small, large
+
+
+def copy_read(read):
+    return Read(read.sequence, list(read.quality))
+
+
+def step_banks(index, read):
+    outcome = search(index, read.sequence, read.quality, lower_bounds(read.sequence, index.genome),
+                     0, 0)
+    return [{block % 8 for block in step.blocks} for step in outcome.steps], outcome.steps
+
+
+def pair_reads(generator, index, length=40):
+    """A long exact read whose sixth step needs bank 4, and a four-base read
+    whose third and fourth steps are same-bank pairs on another bank.
+
+    The long read's steps 2 to 12 use none of the pair read's banks, so while
+    the two overlap they compete for no bank, and only a pair that held bank 4
+    beside its own could delay the long read.
+    """
+    pair_read = Read("TTTT", [3] * 4)
+    pair_banks, pair_steps = step_banks(index, pair_read)
+    for number in (2, 3):
+        first, second = pair_steps[number].blocks
+        if first == second or first % 8 != second % 8 or first % 8 == 4:
+            raise RuntimeError("pair read has no same-bank pair on steps 3 and 4")
+    held = set().union(*pair_banks)
+    if 4 in held:
+        raise RuntimeError("pair read uses bank 4")
+    start = generator.randrange(len(index.genome) - length)
+    for offset in range(len(index.genome) - length):
+        position = (start + offset) % (len(index.genome) - length)
+        read = Read(index.genome[position:position + length], [3] * length)
+        banks, _ = step_banks(index, read)
+        if 4 in banks[5] and all(not banks[number] & held for number in range(1, 12)):
+            return read, pair_read
+    raise RuntimeError("no long read for the pair trials")
 
 
 def covering_reads(generator, index, candidates=600):

@@ -41,6 +41,9 @@ module aln_engine_tb;
   localparam int MAX_HITS = 8192;
   localparam int MAX_BATCHES = 8;
 
+  // delays of the pair read after the long read, two 12-cycle pair steps
+  localparam int PAIR_DELAY_FIRST = 16;
+
   // clocks and static inputs
   real         period_ns = 0.833;
   logic        clk = 0;
@@ -209,6 +212,8 @@ module aln_engine_tb;
   bit cut [0:MAX_READS-1];
   bit skipped [0:MAX_READS-1];
   int hit_pointer [0:MAX_READS-1];
+  longint accept_cycle [0:MAX_READS-1];
+  longint end_cycle [0:MAX_READS-1];
   int open_reads [0:MAX_BATCHES-1];
   int hits_received = 0;
   int ends_received = 0;
@@ -446,6 +451,7 @@ module aln_engine_tb;
       end
     endcase
     ended[read] = 1;
+    end_cycle[read] = cycle;
     ends_received++;
     if (!excused[read])
       open_reads[read_batch(read)]--;
@@ -543,8 +549,10 @@ module aln_engine_tb;
       if (no_accept)
         fail($sformatf("s_axis beat %0d accepted while the engine must not take reads",
                        stream_index));
-      if (beat_first[stream_index])
+      if (beat_first[stream_index]) begin
         header_accepted[beat_read[stream_index]] = 1;
+        accept_cycle[beat_read[stream_index]] = cycle;
+      end
       if (beats[stream_index][128])
         packet_done[beat_read[stream_index]] = 1;
       stream_index++;
@@ -869,18 +877,83 @@ module aln_engine_tb;
     sink_percent = 70;
     load_case("search");
     power_up();
-    run_batches(0, batch_count - 2);
+    run_batches(0, batch_count - 3);
 
     // short reads back to back fill every context of both lanes
     wait_results_drained();
     disable_engine();
     wait_stopped();
-    program_batch(batch_count - 1);
+    program_batch(batch_count - 2);
     enable_engine();
     gap_percent = 0;
-    run_batch(batch_count - 1);
+    run_batch(batch_count - 2);
     wait_results_drained();
+    check_pair_hold(batch_count - 1);
     check_counters(0);
+  endtask
+
+  // A same-bank pair holds its bank for one more cycle, and no other. The
+  // long read and the pair read go to different lanes, and while they
+  // overlap the long read's steps need none of the pair read's banks, so
+  // the long read's time from header to end record must not depend on when
+  // the pair read starts. Its sixth step needs bank 4, and the delays cover
+  // two periods of the pair read's pair steps. A sweep follows each lone
+  // long read, which moves the lanes' turn, so the pair read runs in both.
+  task automatic check_pair_hold(input int batch);
+    int read;
+    longint reference;
+    longint latency;
+
+    disable_engine();
+    wait_stopped();
+    program_batch(batch);
+    enable_engine();
+    gap_percent = 0;
+    sink_percent = 100;
+
+    // both reads fill their blocks
+    read = batch_first_read(batch);
+    for (int warm = 0; warm < 2; warm++) begin
+      stream_limit = header_beat(read + 1);
+      while (!ended[read])
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      read++;
+    end
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      stream_limit = header_beat(read + 1);
+      while (!ended[read])
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      if (sweep == 0) begin
+        reference = end_cycle[read] - accept_cycle[read];
+        $display("FIGURE pair_reference_cycles %0d", reference);
+      end else if (end_cycle[read] - accept_cycle[read] != reference) begin
+        fail($sformatf("long read alone took %0d cycles, before %0d",
+                       end_cycle[read] - accept_cycle[read], reference));
+      end
+      read++;
+
+      for (int delay = PAIR_DELAY_FIRST; delay < PAIR_DELAY_FIRST + 24; delay++) begin
+        stream_limit = header_beat(read + 1);
+        wait_header(read);
+        repeat (delay)
+          @(posedge clk);
+        stream_limit = header_beat(read + 2);
+        while (!ended[read] || !ended[read + 1])
+          @(posedge clk);
+        latency = end_cycle[read] - accept_cycle[read];
+        if (latency != reference)
+          fail($sformatf("long read took %0d cycles with the pair read %0d cycles later, alone %0d",
+                         latency, delay, reference));
+        repeat (20)
+          @(posedge clk);
+        read += 2;
+      end
+    end
   endtask
 
   task automatic test_misses();
@@ -1198,10 +1271,10 @@ module aln_engine_tb;
     end
 
     // reads in functional mode again
-    stream_index = batch_first_beat(batch_count - 1);
-    program_batch(batch_count - 1);
+    stream_index = batch_first_beat(batch_count - 2);
+    program_batch(batch_count - 2);
     enable_engine();
-    run_batch(batch_count - 1);
+    run_batch(batch_count - 2);
     wait_results_drained();
     check_counters(0);
   endtask
@@ -1652,6 +1725,8 @@ module aln_engine_tb;
       cut[read] = 0;
       skipped[read] = 0;
       hit_pointer[read] = 0;
+      accept_cycle[read] = 0;
+      end_cycle[read] = 0;
     end
     for (int batch = 0; batch < MAX_BATCHES; batch++)
       open_reads[batch] = 0;
