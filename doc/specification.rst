@@ -935,13 +935,15 @@ layout, C(a), the sentinel row, the lower bounds of each read and the expected
 records in search order. The generated files are kept with the test cases, and
 each names the command that made it.
 
-The self-checking testbench drives the top ports only. It serves the index from
-an AXI4 memory model with configurable and reordering latency, ``arready``
-backpressure and error injection, drives both streams with random gaps and
-long ``tready``-low periods, and compares records per read in the model's order
-within a read and any order across reads. It checks the AXI4 master's rules and
-the stream stability rules on every run. Memories and flops start random in
-gate-level runs.
+The self-checking testbench drives the top ports only. It serves the index
+from an AXI4 memory model with configurable and reordering latency,
+``arready`` backpressure and error injection, drives both streams with random
+gaps and long ``tready``-low periods, and compares records per read in the
+model's order within a read and any order across reads. It checks the AXI4
+master's rules and the stream stability rules on every run. The bench has its
+own models of the four SRAM macros, which sign-off uses too. They count the
+accesses of all macros together and can hold one cell stuck in the macros
+that the bench names. Memories and flops start random in gate-level runs.
 
 .. list-table::
    :header-rows: 1
@@ -953,7 +955,12 @@ gate-level runs.
      - Exact and inexact reads on a warm cache, a mismatch at each word
        boundary (positions 9 and 10, 19 and 20, and so on), steps that
        straddle a block edge, same-bank and same-set two-block steps, rank at
-       offsets 0 and 63 and at the sentinel row
+       offsets 0 and 63 and at the sentinel row. Then a 40-base read whose
+       sixth step needs bank 4 runs beside the four-base read TTTT, whose
+       third and fourth steps are same-bank pairs in bank 7, started 16 to
+       39 cycles later, once with TTTT in each lane. While they overlap the
+       long read needs none of TTTT's banks, so its time from header to end
+       record must equal its time alone.
    * - ``test=misses``
      - Many contexts missing one block with 0 to 2 cycles of memory latency
    * - ``test=capacity``
@@ -977,7 +984,11 @@ gate-level runs.
        ``FIGURE exact_read_slots``, and gives the activity for power.
    * - ``test=idle``
      - No reads, AXI4-Lite traffic only, for the idle power ratio, writes
-       with partial byte strobes read back, then the first read after idle
+       with partial byte strobes read back, then the first read after idle.
+       Shift and capture for each pulse count with the engine enabled, and a
+       shift with both resets asserted, in which ``s_axis_tready`` must fall
+       with group 0's first pulse (the tenth ``test_clk`` edge after
+       ``scan_en`` rises) unless chains are present
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic with misses outstanding, ``arvalid``
        held against a low ``arready``, a record held against a low ``tready``
@@ -991,7 +1002,12 @@ gate-level runs.
        (``wstrb``, SLVERR, writes to read-only registers, a write and a read of
        one register together, counter clear)
    * - ``test=bist``
-     - March C- on every macro, done without fail
+     - March C- on every macro, done without fail, with exactly five writes
+       and five reads of every word. A second run with a stuck cell in data
+       bank 3 (macro 3) and in the last read store must report both in
+       MBIST_FAIL_MAP and 3 as the first failing macro. A third run is held
+       in test mode for 30 cycles with a capture of four pulses, and must
+       end 26 cycles later than the first.
 
 ``lane_ext_per_cycle`` is the STEPS increase divided by cycles times
 ``LANES`` over a window of the sustained run. ``exact_read_slots`` is the STEPS
@@ -1001,6 +1017,19 @@ idle engine whose cache already holds the read's blocks.
 All twelve runs pass on the RTL in both simulators that the project uses. The
 sustained run gives ``lane_ext_per_cycle`` = 0.983 and ``exact_read_slots`` =
 150. The design review lists which run covers each finding.
+
+Two mutants of sign-off's draw change no output, so no test can catch them.
+In the first, bank 3 loads its output register in every cycle instead of only
+after a lookup. The crossbar reads a bank's output register only through its
+select for that bank, which is set only in the cycle in which the bank's
+``out_valid`` is high (an assertion of the crossbar checks this in every run).
+The register was loaded at the same edge as ``out_valid`` and holds the word
+of that lookup either way. In the second, the loader's ``header_last`` flag is
+read inverted, and its hold path stores what it reads, so the flag inverts in
+every cycle after a load. The flag is read only in CLAIM, which always comes
+one cycle after the load, in RESERVE, so it is read inverted twice, which is
+the loaded value. This holds as long as the loader's clock runs in both
+cycles.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage from
 RTL freeze (90% of lines and branches) and mutants from the first passing
@@ -1021,6 +1050,12 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
    * - four-state reset check
      - No control output is unknown from core cycle 12 after both resets,
        on the final netlist and on the RTL
+   * - capture and group pulse checks
+     - ``test=idle`` on the RTL with checkers: no configuration clock edge
+       in the cycle before the capture count loads, and each group's shared
+       and lane gates pulse on schedule, in shift on edge 10 + g after the
+       rise of ``scan_en`` and every fourth edge after it, in capture exactly
+       CONTROL[9:8] + 1 times
    * - idle ratio
      - Idle against full-load cell power from ``test=idle`` and
        ``test=workload`` on the final netlist
