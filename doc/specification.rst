@@ -1049,7 +1049,9 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        tester, and the activity of steady shifting for shift IR
    * - four-state reset check
      - No control output is unknown from core cycle 12 after both resets,
-       on the final netlist and on the RTL
+       on the final netlist and on the RTL, through the programming of the
+       small index, the first batch of ``test=misses`` and at least eight
+       index reads served
    * - capture and group pulse checks
      - ``test=idle`` on the RTL with checkers: no configuration clock edge
        in the cycle before the capture count loads, and each group's shared

@@ -59,7 +59,7 @@ name the run that made them.
 | Sixteen balanced chains in four groups | 16 chains of 1,471 and 1,472 flops (groups of 5,888, 5,888, 5,887 and 5,884), 4 lockup latches; flush and a random pattern pass through every chain of the final netlist | floorplan check and scan shift simulation, run 009 |
 | Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 009 |
 | BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 009 |
-| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 009 |
+| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12), with no traffic; with traffic see the pending list | reset script, run 009 |
 | Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | run 009 |
 
 Open items with their figures, those of the project's scripts included, are
@@ -83,7 +83,11 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   unknown m_axi_arvalid from cycle 455: the lanes' request_banks flops have
   no reset, and the synthesized logic passes their unknown value to
   u_xbar.lookup_valid. Sign-off's gate-level runs start from random values
-  and pass; whether silicon can show it is not decided.
+  and pass; whether silicon can show it is not decided. The four-state reset
+  script now runs traffic through the first index reads and fails on the
+  synthesized netlist (m_axi_arvalid unknown from core cycle 529), while the
+  RTL run passes, because four-state RTL keeps the unknown masks behind their
+  valid bits. The pending list carries it.
 - With a random start state the crossbar's assertion at cache_xbar.sv line
   424 fires at 1 ns; sign-off's runs start from all ones and do not reach it.
 - The macros are enabled during shift by chain data (4,963 accesses in the
