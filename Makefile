@@ -256,7 +256,7 @@ signoff: final power_sources
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
-  reset_x_fails idle_power_fails capture_checks_fails capture_checks_groups_fails
+  reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)

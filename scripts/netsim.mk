@@ -37,7 +37,7 @@ define netsim_must_fail
 endef
 
 .PHONY: netsim scan_shift scan_shift_fails bist_netlist bist_netlist_fails reset_x reset_x_fails \
-  idle_power idle_power_fails
+  reset_x_traffic_fails idle_power idle_power_fails
 
 netsim: scan_shift bist_netlist reset_x idle_power
 
@@ -72,7 +72,8 @@ bist_netlist_fails:
 	  --work $(NETSIM_WORK)/bist_netlist_bad --seed $(NETSIM_SEED) --lanes $(LANES) \
 	  --report $(NETSIM_WORK)/bist_netlist_bad/report.txt)
 
-# Control outputs after reset, from unknown, on the netlist and the RTL
+# Control outputs after reset and through the first index reads, from unknown,
+# on the netlist and the RTL
 reset_x:
 	$(call netsim_inputs,$(NETSIM_NETLIST))
 	$(NETSIM_ENV) python3 scripts/reset_x.py --netlist $(NETSIM_NETLIST) --platform $(ASAP7_DIR) \
@@ -84,6 +85,16 @@ reset_x_fails:
 	$(call netsim_must_fail,$(NETSIM_ENV) python3 scripts/reset_x.py --no-rtl \
 	  --netlist $(NETSIM_WORK)/reset_x_bad/cut_reset.v --platform $(ASAP7_DIR) \
 	  --work $(NETSIM_WORK)/reset_x_bad --seed $(NETSIM_SEED) --report $(NETSIM_WORK)/reset_x_bad/report.txt)
+
+# The request bank flops of this case stay unknown, which only lookups show
+reset_x_traffic_fails:
+	$(call netsim_inputs,$(NETSIM_NETLIST))
+	python3 tests/cases/reset_x/open_request_banks.py $(NETSIM_NETLIST) \
+	  $(NETSIM_WORK)/reset_x_traffic_bad/open_request_banks.v
+	$(call netsim_must_fail,$(NETSIM_ENV) python3 scripts/reset_x.py --no-rtl \
+	  --netlist $(NETSIM_WORK)/reset_x_traffic_bad/open_request_banks.v --platform $(ASAP7_DIR) \
+	  --work $(NETSIM_WORK)/reset_x_traffic_bad --seed $(NETSIM_SEED) \
+	  --report $(NETSIM_WORK)/reset_x_traffic_bad/report.txt)
 
 # Idle against full load standard-cell power at the typical corner
 IDLE_POWER_ARGS = --netlist $(NETSIM_NETLIST) --sdc $(NETSIM_SDC) --spef $(NETSIM_SPEF) \
