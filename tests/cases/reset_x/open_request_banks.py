@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Copy of a netlist with the data inputs of the lanes' request bank flops left open.
 
-The flops then hold an unknown value for ever, as they did from an unknown
-start before they had a reset. Only lookups reach them, so the check finds
-the fault only with traffic.
+The flops then hold an unknown value for ever. Only the crossbar's
+allocation reads them, so the check finds the fault only with traffic.
 """
 
 import argparse
