@@ -1256,11 +1256,19 @@ module aln_engine_tb;
 
     // Shift and capture for every pulse count. Capture comes straight from
     // functional mode, where CONTROL[9:8] holds the written count, and then
-    // after a shift.
+    // after a shift. A read whose header alone was sent keeps the loader in
+    // its packet, so s_axis_tready is high into test mode, and the resets
+    // that end test mode cut it.
     for (int pulses = 1; pulses <= 4; pulses++) begin
       reg_write(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
       expect_register(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
+      no_accept = 0;
       wait_status(32'h1, 32'h1);
+      stream_index = header_beat(pulses - 1);
+      stream_limit = stream_index + 1;
+      wait_header(pulses - 1);
+      repeat (10)
+        @(posedge clk);
       checking = 0;
       capture_and_check(pulses, 1);
       shift_and_check(80);
@@ -1268,6 +1276,7 @@ module aln_engine_tb;
       shift_and_check(24);
       capture_and_check(pulses, 0);
       leave_test_mode();
+      excuse_reads_in_flight();
     end
 
     // reads in functional mode again
