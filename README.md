@@ -55,7 +55,7 @@ name the run that made them.
 | Hold buffers under 7% of cell area | 6.24% | hold buffer script, run 009 |
 | Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 2.59% and VSS 2.50%, at 1.25 x shift power 0.38% and 0.39% (project script); at sign-off's power 2.04% and 1.78% (run 008: 1.81% and 1.72%) | IR script and sign-off ir, run 009 |
 | Line and branch coverage at least 90% | 99.43% of lines, 99.26% of branches | sign-off coverage, run 009 |
-| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%), counting three and one runs that hung as caught | sign-off mutants, run 009 |
+| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%), counting three and one runs that hung as caught; 30 of 30 and 18 of 20 with the bench's tests for the survivors (the same draw) | sign-off mutants, run 009; sign-off's mutants check alone on the later bench |
 | Sixteen balanced chains in four groups | 16 chains of 1,471 and 1,472 flops (groups of 5,888, 5,888, 5,887 and 5,884), 4 lockup latches; flush and a random pattern pass through every chain of the final netlist | floorplan check and scan shift simulation, run 009 |
 | Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 009 |
 | BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 009 |
@@ -69,14 +69,16 @@ apply.
 
 Known weaknesses, found by the checks or by reasoning and not yet mended:
 
-- Five mutants survive that the ports cannot show: a pair's extra bank
-  reservation for one cycle (timing only), the first failing BIST macro's
-  index bit 0 and one BIST write condition (no macro fault can be injected
-  from the ports), an idle reload of bank 3's output register, and the
-  loader's header flag inverted twice on its way (equivalent). Two more
-  come from the test-mode clocking (group 2's capture pulses, group 0's
-  shift pulses), which the RTL bench sees only through cfg_phase in group 3;
-  the scan shift simulation of the netlist checks the chains instead.
+- Two mutants survive, an idle reload of bank 3's output register and the
+  loader's header flag inverted twice on its way, and the verification
+  section of the specification argues that both change no output. The five
+  other survivors of run 009 have tests now: a pair's extra bank
+  reservation (the pair sweep of test=search), the first failing BIST
+  macro's index bit 0 and a BIST write condition (stuck cells and access
+  counts in the bench's macro models), group 2's capture pulses (a capture
+  window in the middle of a self-test) and group 0's shift pulses (a reset
+  in shift in test=idle). The group pulse checker of the RTL bench counts
+  every group's pulses in shift and capture.
 - Half-result slots are shared, four a lane, so when all are busy a replay
   fetches both blocks again.
 - From an unknown start, the netlist's search and workload runs show an
