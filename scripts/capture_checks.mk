@@ -7,6 +7,7 @@ CAPTURE_CHECKS_SECONDS ?= 600
 CAPTURE_CHECKS_SEED ?= 1
 CAPTURE_CHECKS_CONTROLLER ?= rtl/capture_control.sv
 CAPTURE_CHECKS_SEQUENCER ?= rtl/shift_sequencer.sv
+CAPTURE_CHECKS_SELF_TEST_MIN ?= 0
 
 # Bench files and the idle test's plusargs of design.json, then the checker
 CAPTURE_CHECKS_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])" 2>/dev/null)
@@ -45,10 +46,11 @@ define capture_checks_run
 	shifts=$$(echo "$$groups" | awk '{print $$4}'); \
 	captures=$$(echo "$$groups" | awk '{print $$6}'); \
 	wrong=$$(echo "$$groups" | awk '{print $$8}'); \
+	selftest=$$(echo "$$groups" | awk '{print $$10}'); \
 	bench=$$(grep -m1 -E '^BENCH (PASS|FAIL)' $(2)/sim.log); \
 	if [ $$status -eq 0 ] && [ -n "$$loads" ] && [ "$$loads" -gt 0 ] && [ "$$launches" = 0 ] \
 	    && [ -n "$$shifts" ] && [ "$$shifts" -gt 0 ] && [ -n "$$captures" ] && [ "$$captures" -gt 0 ] \
-	    && [ "$$wrong" = 0 ]; then \
+	    && [ "$$wrong" = 0 ] && [ -n "$$selftest" ] && [ "$$selftest" -ge $(CAPTURE_CHECKS_SELF_TEST_MIN) ]; then \
 	  verdict=PASS; \
 	else \
 	  verdict=FAIL; \
@@ -63,6 +65,7 @@ define capture_checks_run
 	  echo "Loads checked: $${loads:-none}"; \
 	  echo "Loads one cycle after a cfg_clk edge: $${launches:-none}"; \
 	  echo "Windows with group pulses checked: shift $${shifts:-none}, capture $${captures:-none}"; \
+	  echo "Self-test cycles with every gate checked: $${selftest:-none} (at least $(CAPTURE_CHECKS_SELF_TEST_MIN))"; \
 	  echo "Group pulse counts off schedule: $${wrong:-none}"; \
 	  echo "Log: $(2)/sim.log"; \
 	  echo ""; \
@@ -71,7 +74,7 @@ define capture_checks_run
 	test $$verdict = PASS
 endef
 
-.PHONY: capture_checks capture_checks_fails capture_checks_groups_fails
+.PHONY: capture_checks capture_checks_fails capture_checks_groups_fails sleep_cases
 
 capture_checks:
 	$(call capture_checks_run,$(CAPTURE_CHECKS_CONTROLLER),$(CAPTURE_CHECKS_WORK),$(CAPTURE_CHECKS_REPORT),$(CAPTURE_CHECKS_SEQUENCER))
@@ -108,3 +111,15 @@ capture_checks_groups_fails:
 	else \
 	  echo "FAIL $@: the run failed without the checker's refusal, see $(CAPTURE_CHECKS_GROUPS_BAD_WORK)/report.txt"; exit 1; \
 	fi
+
+# The idle cases of the shared gates, test=sleep, with the same checkers. The
+# run waits for the engine to sleep before each case, so it fails on an RTL
+# whose shared gates never close.
+SLEEP_CASES_WORK ?= $(BUILD)/sleep_cases
+SLEEP_CASES_REPORT ?= $(BUILD)/reports/sleep_cases.txt
+
+sleep_cases:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) capture_checks \
+	  CAPTURE_CHECKS_PLUSARGS="+test=sleep +seed=$(CAPTURE_CHECKS_SEED)" \
+	  CAPTURE_CHECKS_WORK=$(SLEEP_CASES_WORK) CAPTURE_CHECKS_REPORT=$(SLEEP_CASES_REPORT) \
+	  CAPTURE_CHECKS_SELF_TEST_MIN=1

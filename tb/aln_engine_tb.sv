@@ -213,6 +213,7 @@ module aln_engine_tb;
   bit skipped [0:MAX_READS-1];
   int hit_pointer [0:MAX_READS-1];
   longint accept_cycle [0:MAX_READS-1];
+  longint offer_cycle [0:MAX_READS-1];
   longint end_cycle [0:MAX_READS-1];
   int open_reads [0:MAX_BATCHES-1];
   int hits_received = 0;
@@ -544,6 +545,8 @@ module aln_engine_tb;
     result_held = m_axis_tdata;
 
     // read stream handshake
+    if (source_valid && beat_first[stream_index] && offer_cycle[beat_read[stream_index]] == 0)
+      offer_cycle[beat_read[stream_index]] = cycle;
     if (source_valid && s_axis_tready === 1'b1) begin
       progress = 1;
       if (no_accept)
@@ -1267,15 +1270,17 @@ module aln_engine_tb;
       stream_index = header_beat(pulses - 1);
       stream_limit = stream_index + 1;
       wait_header(pulses - 1);
-      repeat (10)
-        @(posedge clk);
+
+      // a register read last, so that test mode comes at the cfg_clk phase
+      // that the capture count checker was written for
+      wait_status(32'h1, 32'h1);
       checking = 0;
       capture_and_check(pulses, 1);
       shift_and_check(80);
       capture_and_check(pulses, 0);
       shift_and_check(24);
       capture_and_check(pulses, 0);
-      leave_test_mode();
+      leave_test_mode(1);
       excuse_reads_in_flight();
     end
 
@@ -1385,8 +1390,9 @@ module aln_engine_tb;
 
   // Both resets act at once in test mode, so a short shift clears every
   // group before the clocks return. The loader is in group 0, so without
-  // chains s_axis_tready falls with group 0's first pulse, on edge 10.
-  task automatic leave_test_mode();
+  // chains s_axis_tready falls with group 0's first pulse, on edge 10,
+  // where the bench made it high before.
+  task automatic leave_test_mode(input bit check_ready);
     logic ready_before;
     int fell_on;
 
@@ -1403,7 +1409,7 @@ module aln_engine_tb;
       if (s_axis_tready !== 1'b1 && fell_on == 0)
         fell_on = edge_number;
     end
-    if (!chains_seen && (ready_before !== 1'b1 || fell_on != 10))
+    if (check_ready && !chains_seen && (ready_before !== 1'b1 || fell_on != 10))
       fail($sformatf("shift in reset: s_axis_tready %b before, fell on test_clk edge %0d, expected 10",
                      ready_before, fell_on));
     tester_edge();
@@ -1725,6 +1731,263 @@ module aln_engine_tb;
     end_bist();
   endtask
 
+  // Idle cases of the shared clock gates. The engine sleeps 16 cycles after
+  // its last activity, and s_axis_tready and m_axi_rready are low while it
+  // sleeps, which is how the bench sees it.
+  int sleep_reads [$];
+
+  task automatic wait_asleep(input string where, output longint asleep_cycle);
+    int low;
+    longint start;
+    start = cycle;
+    low = 0;
+    asleep_cycle = -1;
+    while (low < 2 && cycle - start < 300) begin
+      @(posedge clk);
+      low = s_axis_tready === 1'b0 && m_axi_rready === 1'b0 ? low + 1 : 0;
+    end
+    if (low < 2)
+      fail($sformatf("%s: the engine did not sleep within 300 cycles", where));
+    else
+      asleep_cycle = cycle - 1;
+  endtask
+
+  // the next long read of the pair batch, alone
+  task automatic start_sleep_read(output int read);
+    read = sleep_reads.pop_front();
+    stream_index = header_beat(read);
+    stream_limit = header_beat(read + 1);
+  endtask
+
+  task automatic run_sleep_read(input string where);
+    int read;
+    start_sleep_read(read);
+    while (!ended[read] && !excused[read])
+      @(posedge clk);
+    if (!excused[read] && accept_cycle[read] - offer_cycle[read] > 3)
+      fail($sformatf("%s: header offered at cycle %0d accepted at %0d", where, offer_cycle[read],
+                     accept_cycle[read]));
+    wait_results_drained();
+  endtask
+
+  task automatic test_sleep();
+    int batch;
+    int read;
+    longint asleep_cycle;
+    longint quiet;
+    longint first_low;
+    logic [31:0] data;
+
+    set_memory(4, 20, 100);
+    gap_percent = 0;
+    sink_percent = 100;
+    load_case("search");
+    batch = batch_count - 1;
+    for (int candidate = batch_first_read(batch);
+         candidate < batch_first_read(batch) + batch_reads(batch); candidate++) begin
+      if (read_length(candidate) > 4)
+        sleep_reads.push_back(candidate);
+    end
+    power_up();
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("warm-up");
+
+    // A header offered around the moment the engine falls asleep, from the
+    // 16th quiet cycle on, is accepted within four cycles counting the cycle
+    // in which tvalid rises.
+    read = sleep_reads[0];
+    run_sleep_read("sleep time");
+    wait_asleep("after a read", asleep_cycle);
+    quiet = asleep_cycle >= 0 ? asleep_cycle - end_cycle[read] : 17;
+    $display("FIGURE sleep_after_end_record %0d", quiet);
+    for (int offset = -4; offset <= 3; offset++) begin
+      read = sleep_reads[0];
+      run_sleep_read("before an offer");
+      while (cycle < end_cycle[read] + quiet + offset - 1)
+        @(posedge clk);
+      read = sleep_reads[0];
+      run_sleep_read($sformatf("offer %0d cycles from sleep", offset));
+      if (offset >= 1 && s_axis_tready !== 1'b0 && accept_cycle[read] == offer_cycle[read])
+        fail($sformatf("header offered %0d cycles into sleep taken at once", offset));
+    end
+
+    // An index read response while the engine sleeps comes only without an
+    // outstanding read. It wakes the engine and is taken and dropped.
+    wait_asleep("before a response", asleep_cycle);
+    memory.add_spurious(5);
+    while (m_axi_rvalid !== 1'b1)
+      @(posedge clk);
+    first_low = cycle;
+    if (m_axi_rready !== 1'b0)
+      fail("m_axi_rready high for a response to a sleeping engine");
+    while (memory.spurious_presented && cycle - first_low < 4)
+      @(posedge clk);
+    if (memory.spurious_presented)
+      fail("response to a sleeping engine not taken within four cycles");
+    run_sleep_read("after a dropped response");
+
+    // An outstanding read keeps the engine awake for as long as it takes.
+    disable_engine();
+    wait_stopped();
+    set_memory(200, 200, 100);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    start_sleep_read(read);
+    while (m_axi_arvalid !== 1'b1 || !m_axi_arready)
+      @(posedge clk);
+    repeat (2)
+      @(posedge clk);
+    while (!ended[read]) begin
+      @(posedge clk);
+      if (memory.responses == 0 && m_axi_rready !== 1'b1)
+        fail("m_axi_rready low while an index read is outstanding");
+    end
+    set_memory(4, 20, 100);
+    wait_results_drained();
+
+    // Register access while asleep. Reads and a write to SEARCH need no wake.
+    wait_asleep("before register access", asleep_cycle);
+    expect_register(IDENT, IDENT_VALUE);
+    expect_register(STATUS, 32'h1);
+    reg_read(READS_DONE, data);
+    if (int'(data) != ends_received)
+      fail($sformatf("READS_DONE %0d while asleep, %0d end records", data, ends_received));
+    reg_write(SEARCH, 32'h0);
+    expect_register(SEARCH, 32'h0);
+    if (s_axis_tready !== 1'b0)
+      fail("register access woke the engine");
+
+    // The tag sweep of a start while asleep clears the cache.
+    disable_engine();
+    wait_stopped();
+    memory.clear_fetched();
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a sweep");
+    if (memory.fetched.size() == 0)
+      fail("a read after the sweep fetched no block");
+
+    // A core reset alone while asleep clears the counters, and the engine
+    // starts again by itself and sleeps again.
+    wait_asleep("before a core reset", asleep_cycle);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (30)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    expect_register(CONTROL, 32'h0000_0101);
+    expect_register(READS_DONE, 32'h0);
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a core reset");
+    wait_asleep("after a core reset", asleep_cycle);
+
+    // A configuration reset alone while asleep clears the enable, which the
+    // core must see to stop.
+    @(negedge clk);
+    cfg_rst_n = 0;
+    repeat (30)
+      @(posedge clk);
+    @(negedge clk);
+    cfg_rst_n = 1;
+    expect_register(CONTROL, 32'h0000_0100);
+    expect_register(SEARCH, 32'h0);
+    wait_stopped();
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a configuration reset");
+
+    // Each reset alone in the first cycle after a wake. A header offered in
+    // cycle t wakes the engine at the end of t + 1, and the shared registers
+    // take their first edge at the end of t + 2.
+    for (int domain = 0; domain < 2; domain++) begin
+      wait_asleep("before a reset at the wake", asleep_cycle);
+      start_sleep_read(read);
+      while (offer_cycle[read] == 0)
+        @(posedge clk);
+      @(posedge clk);
+      @(negedge clk);
+      if (domain == 0)
+        rst_n = 0;
+      else
+        cfg_rst_n = 0;
+      repeat (30)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1;
+      cfg_rst_n = 1;
+      if (domain == 0) begin
+        excuse_reads_in_flight();
+      end else begin
+        expect_register(CONTROL, 32'h0000_0100);
+        while (header_accepted[read] && !ended[read])
+          @(posedge clk);
+        wait_stopped();
+        program_batch(batch);
+        enable_engine();
+      end
+      while (!ended[read] && !excused[read])
+        @(posedge clk);
+      wait_results_drained();
+      wait_status(32'h3, 32'h1);
+      run_sleep_read("after a reset at the wake");
+    end
+
+    // Shift and capture from a sleeping engine, checked on cfg_phase here
+    // and on every gate by the group pulse checker
+    wait_asleep("before test mode", asleep_cycle);
+    checking = 0;
+
+    // test mode at the cfg_clk phase of the idle run's entries, which the
+    // capture count checker does not flag
+    cfg_edge();
+    @(negedge clk);
+    capture_and_check(2, 1);
+    shift_and_check(80);
+    capture_and_check(2, 0);
+    leave_test_mode(0);
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after test mode");
+
+    // Self-test entered from a sleeping engine, with every access counted
+    wait_asleep("before self-test", asleep_cycle);
+    @(negedge clk);
+    rst_n = 0;
+    mbist_mode = 1;
+    repeat (20)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (20)
+      @(posedge clk);
+    macro_faults::reads = 0;
+    macro_faults::writes = 0;
+    run_bist(quiet);
+    if (macro_faults::writes != (16 + 2 * lanes) * 5 * 256
+        || macro_faults::reads != (16 + 2 * lanes) * 5 * 256)
+      fail($sformatf("self-test from sleep made %0d writes and %0d reads", macro_faults::writes,
+                     macro_faults::reads));
+    check_bist_result(32'h0000_0001, 32'h0);
+    mbist_start = 0;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (20)
+      @(posedge clk);
+    mbist_mode = 0;
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after self-test");
+    wait_asleep("after self-test", asleep_cycle);
+  endtask
+
   initial begin
     for (int read = 0; read < MAX_READS; read++) begin
       header_accepted[read] = 0;
@@ -1735,6 +1998,7 @@ module aln_engine_tb;
       skipped[read] = 0;
       hit_pointer[read] = 0;
       accept_cycle[read] = 0;
+      offer_cycle[read] = 0;
       end_cycle[read] = 0;
     end
     for (int batch = 0; batch < MAX_BATCHES; batch++)
@@ -1767,6 +2031,7 @@ module aln_engine_tb;
       "cfg_reset": test_cfg_reset();
       "enable": test_enable();
       "bist": test_bist();
+      "sleep": test_sleep();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20)

@@ -52,13 +52,17 @@ bind aln_engine capture_checks u_capture_checks (
   .handed_over  (u_clocks.u_capture.handed_over)
 );
 
-// Pulses of every group's shared and lane gates in shift and capture.
-// In shift the sequencer counts eight test_clk edges from the rise of the
-// shift mode, opens on the ninth, and group g's gates pass edge 10 + g and
-// every fourth edge after it. A capture window gives every gate exactly
-// CONTROL[9:8] + 1 pulses.
+// Pulses of every group's shared and lane gates in shift, capture and
+// self-test. In shift the sequencer counts eight test_clk edges from the
+// rise of the shift mode, opens on the ninth, and group g's gates pass edge
+// 10 + g and every fourth edge after it. A capture window gives every gate
+// exactly CONTROL[9:8] + 1 pulses. In self-test every gate passes every clk
+// edge, whatever the engine's activity.
 module group_pulse_checks (
+  input logic       clk,
   input logic       test_clk,
+  input logic       test_mode,
+  input logic       mbist_mode,
   input logic       shift_mode,
   input logic       capture_mode,
   input logic [3:0] shared_clk,
@@ -75,16 +79,22 @@ module group_pulse_checks (
   int unsigned test_edges = 0;
   int unsigned shift_windows = 0;
   int unsigned capture_windows = 0;
+  int unsigned mbist_cycles = 0;
   int unsigned wrong = 0;
+  logic [3:0]  shared_edge = '0;
+  logic [3:0]  lane_edge = '0;
+  int unsigned mbist_run = 0;
 
   for (genvar g = 0; g < 4; g++) begin : g_count
     always @(posedge shared_clk[g]) begin
       shared_pulses[0][g]++;
       shared_pulses[1][g]++;
+      shared_edge[g] = 1'b1;
     end
     always @(posedge lane_clk[g]) begin
       lane_pulses[0][g]++;
       lane_pulses[1][g]++;
+      lane_edge[g] = 1'b1;
     end
   end
 
@@ -153,9 +163,26 @@ module group_pulse_checks (
     end
   end
 
+  // Self-test, checked from the second clk edge after mbist_mode rises,
+  // since the lane gates take their enable from a flop.
+  always @(negedge clk) begin
+    mbist_run = mbist_mode === 1'b1 && test_mode === 1'b0 ? mbist_run + 1 : 0;
+    if (mbist_run >= 3) begin
+      mbist_cycles++;
+      if (shared_edge != 4'hF || lane_edge != 4'hF) begin
+        wrong++;
+        $display("CAPTURE_CHECKS self-test: shared gates %b and lane gates %b passed the clk edge at %0t",
+                 shared_edge, lane_edge, $realtime);
+        $error("a gate missed a clk edge in self-test");
+      end
+    end
+    shared_edge = '0;
+    lane_edge = '0;
+  end
+
   final begin
-    $display("CAPTURE_CHECKS groups shift %0d capture %0d wrong %0d", shift_windows,
-             capture_windows, wrong);
+    $display("CAPTURE_CHECKS groups shift %0d capture %0d wrong %0d self-test %0d", shift_windows,
+             capture_windows, wrong, mbist_cycles);
     if (shift_windows == 0 || capture_windows == 0)
       $error("group clock pulses never checked in shift or capture");
   end
@@ -163,7 +190,10 @@ module group_pulse_checks (
 endmodule
 
 bind clock_control group_pulse_checks u_group_pulse_checks (
+  .clk              (clk),
   .test_clk         (test_clk),
+  .test_mode        (test_mode),
+  .mbist_mode       (mbist_mode),
   .shift_mode       (select_test),
   .capture_mode     (capture_mode),
   .shared_clk       (shared_clk),
