@@ -1014,7 +1014,9 @@ that the bench names. Memories and flops start random in gate-level runs.
 increase for one exact 150-base read with no low-quality base, on an otherwise
 idle engine whose cache already holds the read's blocks.
 
-All twelve runs pass on the RTL in both simulators that the project uses. The
+The bench also has ``test=sleep``, which the sleep cases script runs, since
+sign-off takes twelve runs at most. All twelve runs pass on the RTL in both
+simulators that the project uses. The
 sustained run gives ``lane_ext_per_cycle`` = 0.983 and ``exact_read_slots`` =
 150. The design review lists which run covers each finding.
 
@@ -1057,7 +1059,20 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        in the cycle before the capture count loads, and each group's shared
        and lane gates pulse on schedule, in shift on edge 10 + g after the
        rise of ``scan_en`` and every fourth edge after it, in capture exactly
-       CONTROL[9:8] + 1 times
+       CONTROL[9:8] + 1 times, and in self-test on every ``clk`` edge
+   * - sleep cases
+     - ``test=sleep`` on the RTL with the same checkers. The engine must
+       sleep before each case, and then a header offered from four cycles
+       before sleep to three cycles into it is taken within four cycles,
+       and not at once while asleep. A response with no outstanding read
+       finds ``m_axi_rready`` low and is taken within four cycles, and an
+       outstanding read of 200 cycles keeps ``m_axi_rready`` high. Register
+       reads and a SEARCH write while asleep read back right and leave the
+       engine asleep, and a start while asleep sweeps the tags. Each reset
+       alone while asleep and in the first cycle after a wake leaves the
+       engine able to run a read. Shift, capture and self-test entered from
+       sleep give every gate its test pulses, and self-test makes five
+       writes and five reads of every word.
    * - idle ratio
      - Idle against full-load cell power from ``test=idle`` and
        ``test=workload`` on the final netlist
