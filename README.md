@@ -136,8 +136,8 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, coverage and
-mutants), the capture count checker on the RTL and its failing case, the
-flow at full size through placement with the floorplan and
+mutants), the capture count and group pulse checkers on the RTL and their
+failing cases, the flow at full size through placement with the floorplan and
 scan check and its failing case, the early sign-off on the placed DEF, the
 flow on through the clock tree, detailed routing and the ECO stage to GDS,
 the routed picture, the check of the sign-off feed points against the
@@ -152,8 +152,11 @@ takes it to the final DEF, netlist and GDS in build/flow/final, and
 `make signoff` builds the final layout, runs the whole sign-off on it and
 then the project's netlist simulations (`make netsim`) and target reports
 (`make reports`), whose reports land in build/flow/reports. `make fails`
-runs every project check once on its bad input. Results go to build/, which
-should be a link to a folder outside the checkout.
+runs every project check once on its bad input. `make sleep_cases` runs the
+bench's idle cases of the shared clock gates (test=sleep) with the checkers;
+it fails on the current RTL, whose shared gates never close (see the pending
+list). Results go to build/, which should be a link to a folder outside the
+checkout.
 
 The project needs the installed sign-off command `signoff` (the only sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
