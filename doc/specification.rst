@@ -985,8 +985,9 @@ that the bench names. Memories and flops start random in gate-level runs.
    * - ``test=idle``
      - No reads, AXI4-Lite traffic only, for the idle power ratio, writes
        with partial byte strobes read back, then the first read after idle.
-       Shift and capture for each pulse count with the engine enabled, and a
-       shift with both resets asserted, in which ``s_axis_tready`` must fall
+       Shift and capture for each pulse count with the engine enabled and
+       the loader inside a packet whose header alone was sent, and a shift
+       with both resets asserted, in which ``s_axis_tready`` must fall
        with group 0's first pulse (the tenth ``test_clk`` edge after
        ``scan_en`` rises) unless chains are present
    * - ``test=core_reset``

@@ -1775,7 +1775,7 @@ module aln_engine_tb;
     int read;
     longint asleep_cycle;
     longint quiet;
-    longint first_low;
+    longint response_cycle;
     logic [31:0] data;
 
     set_memory(4, 20, 100);
@@ -1819,10 +1819,10 @@ module aln_engine_tb;
     memory.add_spurious(5);
     while (m_axi_rvalid !== 1'b1)
       @(posedge clk);
-    first_low = cycle;
+    response_cycle = cycle;
     if (m_axi_rready !== 1'b0)
       fail("m_axi_rready high for a response to a sleeping engine");
-    while (memory.spurious_presented && cycle - first_low < 4)
+    while (memory.spurious_presented && cycle - response_cycle < 4)
       @(posedge clk);
     if (memory.spurious_presented)
       fail("response to a sleeping engine not taken within four cycles");
