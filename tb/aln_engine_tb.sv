@@ -41,6 +41,9 @@ module aln_engine_tb;
   localparam int MAX_HITS = 8192;
   localparam int MAX_BATCHES = 8;
 
+  // delays of the pair read after the long read, two 12-cycle pair steps
+  localparam int PAIR_DELAY_FIRST = 16;
+
   // clocks and static inputs
   real         period_ns = 0.833;
   logic        clk = 0;
@@ -209,6 +212,9 @@ module aln_engine_tb;
   bit cut [0:MAX_READS-1];
   bit skipped [0:MAX_READS-1];
   int hit_pointer [0:MAX_READS-1];
+  longint accept_cycle [0:MAX_READS-1];
+  longint offer_cycle [0:MAX_READS-1];
+  longint end_cycle [0:MAX_READS-1];
   int open_reads [0:MAX_BATCHES-1];
   int hits_received = 0;
   int ends_received = 0;
@@ -446,6 +452,7 @@ module aln_engine_tb;
       end
     endcase
     ended[read] = 1;
+    end_cycle[read] = cycle;
     ends_received++;
     if (!excused[read])
       open_reads[read_batch(read)]--;
@@ -538,13 +545,17 @@ module aln_engine_tb;
     result_held = m_axis_tdata;
 
     // read stream handshake
+    if (source_valid && beat_first[stream_index] && offer_cycle[beat_read[stream_index]] == 0)
+      offer_cycle[beat_read[stream_index]] = cycle;
     if (source_valid && s_axis_tready === 1'b1) begin
       progress = 1;
       if (no_accept)
         fail($sformatf("s_axis beat %0d accepted while the engine must not take reads",
                        stream_index));
-      if (beat_first[stream_index])
+      if (beat_first[stream_index]) begin
         header_accepted[beat_read[stream_index]] = 1;
+        accept_cycle[beat_read[stream_index]] = cycle;
+      end
       if (beats[stream_index][128])
         packet_done[beat_read[stream_index]] = 1;
       stream_index++;
@@ -869,18 +880,83 @@ module aln_engine_tb;
     sink_percent = 70;
     load_case("search");
     power_up();
-    run_batches(0, batch_count - 2);
+    run_batches(0, batch_count - 3);
 
     // short reads back to back fill every context of both lanes
     wait_results_drained();
     disable_engine();
     wait_stopped();
-    program_batch(batch_count - 1);
+    program_batch(batch_count - 2);
     enable_engine();
     gap_percent = 0;
-    run_batch(batch_count - 1);
+    run_batch(batch_count - 2);
     wait_results_drained();
+    check_pair_hold(batch_count - 1);
     check_counters(0);
+  endtask
+
+  // A same-bank pair holds its bank for one more cycle, and no other. The
+  // long read and the pair read go to different lanes, and while they
+  // overlap the long read's steps need none of the pair read's banks, so
+  // the long read's time from header to end record must not depend on when
+  // the pair read starts. Its sixth step needs bank 4, and the delays cover
+  // two periods of the pair read's pair steps. A sweep follows each lone
+  // long read, which moves the lanes' turn, so the pair read runs in both.
+  task automatic check_pair_hold(input int batch);
+    int read;
+    longint reference;
+    longint latency;
+
+    disable_engine();
+    wait_stopped();
+    program_batch(batch);
+    enable_engine();
+    gap_percent = 0;
+    sink_percent = 100;
+
+    // both reads fill their blocks
+    read = batch_first_read(batch);
+    for (int warm = 0; warm < 2; warm++) begin
+      stream_limit = header_beat(read + 1);
+      while (!ended[read])
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      read++;
+    end
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      stream_limit = header_beat(read + 1);
+      while (!ended[read])
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      if (sweep == 0) begin
+        reference = end_cycle[read] - accept_cycle[read];
+        $display("FIGURE pair_reference_cycles %0d", reference);
+      end else if (end_cycle[read] - accept_cycle[read] != reference) begin
+        fail($sformatf("long read alone took %0d cycles, before %0d",
+                       end_cycle[read] - accept_cycle[read], reference));
+      end
+      read++;
+
+      for (int delay = PAIR_DELAY_FIRST; delay < PAIR_DELAY_FIRST + 24; delay++) begin
+        stream_limit = header_beat(read + 1);
+        wait_header(read);
+        repeat (delay)
+          @(posedge clk);
+        stream_limit = header_beat(read + 2);
+        while (!ended[read] || !ended[read + 1])
+          @(posedge clk);
+        latency = end_cycle[read] - accept_cycle[read];
+        if (latency != reference)
+          fail($sformatf("long read took %0d cycles with the pair read %0d cycles later, alone %0d",
+                         latency, delay, reference));
+        repeat (20)
+          @(posedge clk);
+        read += 2;
+      end
+    end
   endtask
 
   task automatic test_misses();
@@ -1183,24 +1259,36 @@ module aln_engine_tb;
 
     // Shift and capture for every pulse count. Capture comes straight from
     // functional mode, where CONTROL[9:8] holds the written count, and then
-    // after a shift.
+    // after a shift. A read whose header alone was sent keeps the loader in
+    // its packet, so s_axis_tready is high into test mode, and the resets
+    // that end test mode cut it.
     for (int pulses = 1; pulses <= 4; pulses++) begin
-      reg_write(CONTROL, 32'(pulses - 1) << 8);
-      expect_register(CONTROL, 32'(pulses - 1) << 8);
+      reg_write(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
+      expect_register(CONTROL, 32'(pulses - 1) << 8 | 32'h1);
+      no_accept = 0;
+      wait_status(32'h1, 32'h1);
+      stream_index = header_beat(pulses - 1);
+      stream_limit = stream_index + 1;
+      wait_header(pulses - 1);
+
+      // a register read last, so that test mode comes at the cfg_clk phase
+      // that the capture count checker was written for
+      wait_status(32'h1, 32'h1);
       checking = 0;
       capture_and_check(pulses, 1);
       shift_and_check(80);
       capture_and_check(pulses, 0);
       shift_and_check(24);
       capture_and_check(pulses, 0);
-      leave_test_mode();
+      leave_test_mode(1);
+      excuse_reads_in_flight();
     end
 
     // reads in functional mode again
-    stream_index = batch_first_beat(batch_count - 1);
-    program_batch(batch_count - 1);
+    stream_index = batch_first_beat(batch_count - 2);
+    program_batch(batch_count - 2);
     enable_engine();
-    run_batch(batch_count - 1);
+    run_batch(batch_count - 2);
     wait_results_drained();
     check_counters(0);
   endtask
@@ -1301,15 +1389,29 @@ module aln_engine_tb;
   endtask
 
   // Both resets act at once in test mode, so a short shift clears every
-  // group before the clocks return.
-  task automatic leave_test_mode();
+  // group before the clocks return. The loader is in group 0, so without
+  // chains s_axis_tready falls with group 0's first pulse, on edge 10,
+  // where the bench made it high before.
+  task automatic leave_test_mode(input bit check_ready);
+    logic ready_before;
+    int fell_on;
+
     tester_edge();
     rst_n = 0;
     cfg_rst_n = 0;
     test_mode = 1;
     scan_en = 1;
-    repeat (24)
-      @(posedge test_clk);
+    @(negedge test_clk);
+    ready_before = s_axis_tready;
+    fell_on = 0;
+    for (int edge_number = 1; edge_number <= 23; edge_number++) begin
+      @(negedge test_clk);
+      if (s_axis_tready !== 1'b1 && fell_on == 0)
+        fell_on = edge_number;
+    end
+    if (check_ready && !chains_seen && (ready_before !== 1'b1 || fell_on != 10))
+      fail($sformatf("shift in reset: s_axis_tready %b before, fell on test_clk edge %0d, expected 10",
+                     ready_before, fell_on));
     tester_edge();
     scan_en = 0;
     test_mode = 0;
@@ -1521,39 +1623,369 @@ module aln_engine_tb;
     check_counters(0);
   endtask
 
-  task automatic test_bist();
-    logic [31:0] data;
-    mbist_mode = 1;
-    progress_limit = 200000;
-    set_memory(4, 20, 100);
-    load_case("search");
-    power_up();
-    repeat (20)
-      @(posedge clk);
-    if (mbist_done !== 1'b0)
-      fail("mbist_done high before the start");
-
-    // start pulse off the clock grid
+  // One self-test from a start pulse off the clock grid, in core cycles to done
+  task automatic run_bist(output longint cycles);
+    longint start_cycle;
+    @(posedge clk);
     #0.37;
     mbist_start = 1;
+    start_cycle = cycle;
+    while (mbist_done !== 1'b0 && cycle - start_cycle < 20)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done stayed high after a start");
     while (mbist_done !== 1'b1)
       @(posedge clk);
-    $display("FIGURE mbist_cycles %0d", cycle);
-    if (mbist_fail !== 1'b0)
-      fail("mbist_fail high");
-    reg_read(MBIST_RESULT, data);
-    if (data[1:0] !== 2'b01)
-      fail($sformatf("MBIST_RESULT %h", data));
-    expect_register(MBIST_FAIL_MAP, 32'h0);
+    cycles = cycle - start_cycle;
+  endtask
+
+  task automatic check_bist_result(input logic [31:0] result, input logic [31:0] fail_map);
+    logic [31:0] data;
+    if (mbist_fail !== result[1])
+      fail($sformatf("mbist_fail %b, expected %b", mbist_fail, result[1]));
+    expect_register(MBIST_RESULT, result);
+    expect_register(MBIST_FAIL_MAP, fail_map);
     reg_read(STATUS, data);
-    if (data[5:4] !== 2'b01)
+    if (data[5:4] !== result[1:0])
       fail($sformatf("STATUS %h after BIST", data));
+  endtask
+
+  task automatic end_bist();
     mbist_start = 0;
     repeat (200) begin
       @(posedge clk);
       if (mbist_done !== 1'b1)
         fail("mbist_done fell");
     end
+  endtask
+
+  task automatic test_bist();
+    int macros;
+    int operations;
+    longint plain_cycles;
+    longint cycles;
+    int frozen;
+    int pulses;
+
+    macros = 16 + 2 * lanes;
+    operations = macros * 5 * 256;
+    mbist_mode = 1;
+    progress_limit = 200000;
+    set_memory(4, 20, 100);
+    load_case("search");
+    power_up();
+    repeat (19)
+      @(posedge clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high before the start");
+
+    // good macros; March C- writes every word five times and reads it five times
+    macro_faults::reads = 0;
+    macro_faults::writes = 0;
+    run_bist(plain_cycles);
+    $display("FIGURE mbist_cycles %0d", cycle);
+    if (macro_faults::writes != operations || macro_faults::reads != operations)
+      fail($sformatf("BIST made %0d writes and %0d reads, March C- makes %0d of each",
+                     macro_faults::writes, macro_faults::reads, operations));
+    check_bist_result(32'h0000_0001, 32'h0);
+    end_bist();
+
+    // Stuck cells in data bank 3 (macro 3) and in lane 1's read store (the
+    // last macro). The odd index of the first failure shows its bit 0.
+    macro_faults::stuck_names.push_back("g_bank[3].u_bank.u_data");
+    macro_faults::stuck_names.push_back($sformatf("g_lane[%0d].u_lane.u_store", lanes - 1));
+    macro_faults::stuck_word = 8'h5A;
+    macro_faults::stuck_bit = 7;
+    macro_faults::stuck_value = 1;
+    macro_faults::stuck_on = 1;
+    run_bist(cycles);
+    macro_faults::stuck_on = 0;
+    if (cycles != plain_cycles)
+      fail($sformatf("BIST with stuck cells took %0d cycles, without %0d", cycles, plain_cycles));
+    check_bist_result(32'h0000_0303, 32'h1 << 3 | 32'h1 << (macros - 1));
+    end_bist();
+
+    // A capture window in the middle of a run stops every clock but its
+    // CONTROL[9:8] + 1 pulses, so the run ends later by the cycles held in
+    // test mode less the pulses that group 2's controller got.
+    pulses = 4;
+    frozen = 30;
+    reg_write(CONTROL, 32'(pulses - 1) << 8);
+    fork
+      run_bist(cycles);
+      begin
+        repeat (1000)
+          @(posedge clk);
+        @(negedge clk);
+        test_mode = 1;
+        repeat (frozen)
+          @(posedge clk);
+        @(negedge clk);
+        test_mode = 0;
+      end
+    join
+    if (cycles != plain_cycles + frozen - pulses)
+      fail($sformatf("BIST with a capture of %0d pulses in %0d cycles took %0d cycles, expected %0d",
+                     pulses, frozen, cycles, plain_cycles + frozen - pulses));
+    check_bist_result(32'h0000_0001, 32'h0);
+    end_bist();
+  endtask
+
+  // Idle cases of the shared clock gates. The engine sleeps 16 cycles after
+  // its last activity, and s_axis_tready and m_axi_rready are low while it
+  // sleeps, which is how the bench sees it.
+  int sleep_reads [$];
+
+  task automatic wait_asleep(input string where, output longint asleep_cycle);
+    int low;
+    longint start;
+    start = cycle;
+    low = 0;
+    asleep_cycle = -1;
+    while (low < 2 && cycle - start < 300) begin
+      @(posedge clk);
+      low = s_axis_tready === 1'b0 && m_axi_rready === 1'b0 ? low + 1 : 0;
+    end
+    if (low < 2)
+      fail($sformatf("%s: the engine did not sleep within 300 cycles", where));
+    else
+      asleep_cycle = cycle - 1;
+  endtask
+
+  // the next long read of the pair batch, alone
+  task automatic start_sleep_read(output int read);
+    read = sleep_reads.pop_front();
+    stream_index = header_beat(read);
+    stream_limit = header_beat(read + 1);
+  endtask
+
+  task automatic run_sleep_read(input string where);
+    int read;
+    start_sleep_read(read);
+    while (!ended[read] && !excused[read])
+      @(posedge clk);
+    if (!excused[read] && accept_cycle[read] - offer_cycle[read] > 3)
+      fail($sformatf("%s: header offered at cycle %0d accepted at %0d", where, offer_cycle[read],
+                     accept_cycle[read]));
+    wait_results_drained();
+  endtask
+
+  task automatic test_sleep();
+    int batch;
+    int read;
+    longint asleep_cycle;
+    longint quiet;
+    longint response_cycle;
+    logic [31:0] data;
+
+    set_memory(4, 20, 100);
+    gap_percent = 0;
+    sink_percent = 100;
+    load_case("search");
+    batch = batch_count - 1;
+    for (int candidate = batch_first_read(batch);
+         candidate < batch_first_read(batch) + batch_reads(batch); candidate++) begin
+      if (read_length(candidate) > 4)
+        sleep_reads.push_back(candidate);
+    end
+    power_up();
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("warm-up");
+
+    // A header offered around the moment the engine falls asleep, from the
+    // 16th quiet cycle on, is accepted within four cycles counting the cycle
+    // in which tvalid rises.
+    read = sleep_reads[0];
+    run_sleep_read("sleep time");
+    wait_asleep("after a read", asleep_cycle);
+    quiet = asleep_cycle >= 0 ? asleep_cycle - end_cycle[read] : 17;
+    $display("FIGURE sleep_after_end_record %0d", quiet);
+    for (int offset = -4; offset <= 3; offset++) begin
+      read = sleep_reads[0];
+      run_sleep_read("before an offer");
+      while (cycle < end_cycle[read] + quiet + offset - 1)
+        @(posedge clk);
+      read = sleep_reads[0];
+      run_sleep_read($sformatf("offer %0d cycles from sleep", offset));
+      if (offset >= 1 && s_axis_tready !== 1'b0 && accept_cycle[read] == offer_cycle[read])
+        fail($sformatf("header offered %0d cycles into sleep taken at once", offset));
+    end
+
+    // An index read response while the engine sleeps comes only without an
+    // outstanding read. It wakes the engine and is taken and dropped.
+    wait_asleep("before a response", asleep_cycle);
+    memory.add_spurious(5);
+    while (m_axi_rvalid !== 1'b1)
+      @(posedge clk);
+    response_cycle = cycle;
+    if (m_axi_rready !== 1'b0)
+      fail("m_axi_rready high for a response to a sleeping engine");
+    while (memory.spurious_presented && cycle - response_cycle < 4)
+      @(posedge clk);
+    if (memory.spurious_presented)
+      fail("response to a sleeping engine not taken within four cycles");
+    run_sleep_read("after a dropped response");
+
+    // An outstanding read keeps the engine awake for as long as it takes.
+    disable_engine();
+    wait_stopped();
+    set_memory(200, 200, 100);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    start_sleep_read(read);
+    while (m_axi_arvalid !== 1'b1 || !m_axi_arready)
+      @(posedge clk);
+    repeat (2)
+      @(posedge clk);
+    while (!ended[read]) begin
+      @(posedge clk);
+      if (memory.responses == 0 && m_axi_rready !== 1'b1)
+        fail("m_axi_rready low while an index read is outstanding");
+    end
+    set_memory(4, 20, 100);
+    wait_results_drained();
+
+    // Register access while asleep. Reads and a write to SEARCH need no wake.
+    wait_asleep("before register access", asleep_cycle);
+    expect_register(IDENT, IDENT_VALUE);
+    expect_register(STATUS, 32'h1);
+    reg_read(READS_DONE, data);
+    if (int'(data) != ends_received)
+      fail($sformatf("READS_DONE %0d while asleep, %0d end records", data, ends_received));
+    reg_write(SEARCH, 32'h0);
+    expect_register(SEARCH, 32'h0);
+    if (s_axis_tready !== 1'b0)
+      fail("register access woke the engine");
+
+    // The tag sweep of a start while asleep clears the cache.
+    disable_engine();
+    wait_stopped();
+    memory.clear_fetched();
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a sweep");
+    if (memory.fetched.size() == 0)
+      fail("a read after the sweep fetched no block");
+
+    // A core reset alone while asleep clears the counters, and the engine
+    // starts again by itself and sleeps again.
+    wait_asleep("before a core reset", asleep_cycle);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (30)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    expect_register(CONTROL, 32'h0000_0101);
+    expect_register(READS_DONE, 32'h0);
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a core reset");
+    wait_asleep("after a core reset", asleep_cycle);
+
+    // A configuration reset alone while asleep clears the enable, which the
+    // core must see to stop.
+    @(negedge clk);
+    cfg_rst_n = 0;
+    repeat (30)
+      @(posedge clk);
+    @(negedge clk);
+    cfg_rst_n = 1;
+    expect_register(CONTROL, 32'h0000_0100);
+    expect_register(SEARCH, 32'h0);
+    wait_stopped();
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after a configuration reset");
+
+    // Each reset alone in the first cycle after a wake. A header offered in
+    // cycle t wakes the engine at the end of t + 1, and the shared registers
+    // take their first edge at the end of t + 2.
+    for (int domain = 0; domain < 2; domain++) begin
+      wait_asleep("before a reset at the wake", asleep_cycle);
+      start_sleep_read(read);
+      while (offer_cycle[read] == 0)
+        @(posedge clk);
+      @(posedge clk);
+      @(negedge clk);
+      if (domain == 0)
+        rst_n = 0;
+      else
+        cfg_rst_n = 0;
+      repeat (30)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1;
+      cfg_rst_n = 1;
+      if (domain == 0) begin
+        excuse_reads_in_flight();
+      end else begin
+        expect_register(CONTROL, 32'h0000_0100);
+        while (header_accepted[read] && !ended[read])
+          @(posedge clk);
+        wait_stopped();
+        program_batch(batch);
+        enable_engine();
+      end
+      while (!ended[read] && !excused[read])
+        @(posedge clk);
+      wait_results_drained();
+      wait_status(32'h3, 32'h1);
+      run_sleep_read("after a reset at the wake");
+    end
+
+    // Shift and capture from a sleeping engine, checked on cfg_phase here
+    // and on every gate by the group pulse checker
+    wait_asleep("before test mode", asleep_cycle);
+    checking = 0;
+
+    // test mode at the cfg_clk phase of the idle run's entries, which the
+    // capture count checker does not flag
+    cfg_edge();
+    @(negedge clk);
+    capture_and_check(2, 1);
+    shift_and_check(80);
+    capture_and_check(2, 0);
+    leave_test_mode(0);
+    program_batch(batch);
+    enable_engine();
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after test mode");
+
+    // Self-test entered from a sleeping engine, with every access counted
+    wait_asleep("before self-test", asleep_cycle);
+    @(negedge clk);
+    rst_n = 0;
+    mbist_mode = 1;
+    repeat (20)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (20)
+      @(posedge clk);
+    macro_faults::reads = 0;
+    macro_faults::writes = 0;
+    run_bist(quiet);
+    if (macro_faults::writes != (16 + 2 * lanes) * 5 * 256
+        || macro_faults::reads != (16 + 2 * lanes) * 5 * 256)
+      fail($sformatf("self-test from sleep made %0d writes and %0d reads", macro_faults::writes,
+                     macro_faults::reads));
+    check_bist_result(32'h0000_0001, 32'h0);
+    mbist_start = 0;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (20)
+      @(posedge clk);
+    mbist_mode = 0;
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_status(32'h3, 32'h1);
+    run_sleep_read("after self-test");
+    wait_asleep("after self-test", asleep_cycle);
   endtask
 
   initial begin
@@ -1565,6 +1997,9 @@ module aln_engine_tb;
       cut[read] = 0;
       skipped[read] = 0;
       hit_pointer[read] = 0;
+      accept_cycle[read] = 0;
+      offer_cycle[read] = 0;
+      end_cycle[read] = 0;
     end
     for (int batch = 0; batch < MAX_BATCHES; batch++)
       open_reads[batch] = 0;
@@ -1596,6 +2031,7 @@ module aln_engine_tb;
       "cfg_reset": test_cfg_reset();
       "enable": test_enable();
       "bist": test_bist();
+      "sleep": test_sleep();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20)

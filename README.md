@@ -75,11 +75,11 @@ name the run that made them.
 | Hold buffers under 7% of cell area | 6.24% | hold buffer script, run 009 |
 | Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 2.59% and VSS 2.50%, at 1.25 x shift power 0.38% and 0.39% (project script); at sign-off's power 2.04% and 1.78% (run 008: 1.81% and 1.72%) | IR script and sign-off ir, run 009 |
 | Line and branch coverage at least 90% | 99.43% of lines, 99.26% of branches | sign-off coverage, run 009 |
-| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%), counting three and one runs that hung as caught | sign-off mutants, run 009 |
+| Mutants caught (85% of 30, 70% of 20 in control) | 27 of 30 (90%) and 16 of 20 (80%), counting three and one runs that hung as caught; 30 of 30 and 18 of 20 with the bench's tests for the survivors (the same draw) | sign-off mutants, run 009; sign-off's mutants check alone on the later bench |
 | Sixteen balanced chains in four groups | 16 chains of 1,471 and 1,472 flops (groups of 5,888, 5,888, 5,887 and 5,884), 4 lockup latches; flush and a random pattern pass through every chain of the final netlist | floorplan check and scan shift simulation, run 009 |
 | Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 009 |
 | BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 009 |
-| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 009 |
+| No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12), with no traffic; with traffic see the pending list | reset script, run 009 |
 | Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | run 009 |
 
 Open items with their figures, those of the project's scripts included, are
@@ -89,21 +89,27 @@ apply.
 
 Known weaknesses, found by the checks or by reasoning and not yet mended:
 
-- Five mutants survive that the ports cannot show: a pair's extra bank
-  reservation for one cycle (timing only), the first failing BIST macro's
-  index bit 0 and one BIST write condition (no macro fault can be injected
-  from the ports), an idle reload of bank 3's output register, and the
-  loader's header flag inverted twice on its way (equivalent). Two more
-  come from the test-mode clocking (group 2's capture pulses, group 0's
-  shift pulses), which the RTL bench sees only through cfg_phase in group 3;
-  the scan shift simulation of the netlist checks the chains instead.
+- Two mutants survive, an idle reload of bank 3's output register and the
+  loader's header flag inverted twice on its way, and the verification
+  section of the specification argues that both change no output. The five
+  other survivors of run 009 have tests now: a pair's extra bank
+  reservation (the pair sweep of test=search), the first failing BIST
+  macro's index bit 0 and a BIST write condition (stuck cells and access
+  counts in the bench's macro models), group 2's capture pulses (a capture
+  window in the middle of a self-test) and group 0's shift pulses (a reset
+  in shift in test=idle). The group pulse checker of the RTL bench counts
+  every group's pulses in shift and capture.
 - Half-result slots are shared, four a lane, so when all are busy a replay
   fetches both blocks again.
 - From an unknown start, the netlist's search and workload runs show an
   unknown m_axi_arvalid from cycle 455: the lanes' request_banks flops have
   no reset, and the synthesized logic passes their unknown value to
   u_xbar.lookup_valid. Sign-off's gate-level runs start from random values
-  and pass; whether silicon can show it is not decided.
+  and pass; whether silicon can show it is not decided. The four-state reset
+  script now runs traffic through the first index reads and fails on the
+  synthesized netlist (m_axi_arvalid unknown from core cycle 529), while the
+  RTL run passes, because four-state RTL keeps the unknown masks behind their
+  valid bits. The pending list carries it.
 - With a random start state the crossbar's assertion at cache_xbar.sv line
   424 fires at 1 ns; sign-off's runs start from all ones and do not reach it.
 - The macros are enabled during shift by chain data (4,963 accesses in the
@@ -150,9 +156,10 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, coverage and
-mutants), the capture count checker on the RTL and its failing case, the
-failing case of the assertion on port transfers into stopped registers, the
-flow at full size through placement with the floorplan and
+mutants), the capture count and group pulse checkers on the RTL and their
+failing cases, the failing case of the assertion on port transfers into
+stopped registers, the bench's idle cases of the shared clock gates
+(test=sleep), the flow at full size through placement with the floorplan and
 scan check and its failing case, the early sign-off on the placed DEF, the
 flow on through the clock tree, detailed routing and the ECO stage to GDS,
 the routed pictures, the check of the sign-off feed points against the
@@ -169,9 +176,10 @@ then the project's netlist simulations (`make netsim`) and target reports
 (`make reports`), whose reports land in build/flow/reports. `make handoff`
 writes the views for chip integration from the final layout into
 build/handoff and checks each of them (see the integration notes), and
-`make views_pictures` draws the pictures above. `make fails` runs every
-project check once on its bad input. Results go to build/, which should be a
-link to a folder outside the checkout.
+`make views_pictures` draws the pictures above. `make sleep_cases` runs the
+bench's idle cases of the shared clock gates (test=sleep) with the checkers.
+`make fails` runs every project check once on its bad input. Results go to
+build/, which should be a link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff` (the only sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
