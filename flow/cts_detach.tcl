@@ -55,3 +55,39 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 utl::info FLW 936 "Took [dict size $::root_clock_pins] clock pins of root flops off the tree"
+
+# Synthesized gates beside their flops
+# The placer leaves a synthesized gate near its enable logic, in run D a
+# median 20 um and up to 127 um from the flops it clocks. The tree then
+# reaches the flops from the gate and hangs the gate early to balance, so
+# its enable loses that much of the cycle (clockgate$_435, 62 um off,
+# missed by 7 ps). Each one further than GATE_MOVE_DISTANCE um from the
+# middle of its flops moves there before the tree is built.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit [expr {$::env(GATE_MOVE_DISTANCE) * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} continue
+    if {[$inst isFixed]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) <= $limit} continue
+    $inst setLocation $x $y
+    incr moved
+}
+detailed_placement
+utl::info FLW 942 "$moved synthesized gates moved beside their flops"

@@ -19,6 +19,9 @@ export SRAM_CLOCK_REACH = 80
 export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_MAX_EXTRA = 4
 
+# Synthesized gates further than this (um) from the middle of their flops move there before the tree
+export GATE_MOVE_DISTANCE = 5
+
 # Gates whose flops come later than this (ps) after the register mean move up their tree
 export GATE_LATE_LIMIT = 20
 
