@@ -8,6 +8,11 @@ export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 3
 export ECO_SETUP_SDCS = $(addprefix $(dir $(FLOW_SDC)),mbist.sdc capture.sdc func.sdc)
 
+# A synthesized gate whose enable still misses after the setup passes gets
+# this buffer ahead of its clock pin, if its flops can give up this much (ps)
+export ECO_GATE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_GATE_DELAY_PS = 25
+
 # Shift hold in a session of its own. Inputs whose functional budget is a
 # share of the core period stay out of it: a shift hold buffer there cost
 # 58 ps of functional setup in a trial.

@@ -95,6 +95,14 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
     }
 }
 
+# Late enables of synthesized gates, in the functional mode, which the setup
+# passes read last
+set count [delay_late_gates $report $::env(ECO_SETUP_MARGIN) $hold_margin]
+puts $report "late gate buffers $count"
+if {$count} {
+    modes_met $report after_late_gates
+}
+
 # Round 3: hold in each sign-off mode on the core clock
 # The modes time some paths apart, so each mode's misses get buffers at
 # their loads, routed once. Shift follows in a session of its own, since

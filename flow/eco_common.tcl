@@ -139,3 +139,108 @@ proc hold_pass {report margin sdcs drc_report} {
     extract_or_estimate $report
     return $rerouted
 }
+
+# Clock pins of the flops behind a gate, through buffers and inverters
+proc gate_flops {gate} {
+    set flops {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+
+# Setup slack out of a flop and hold slack into it, in ps
+proc flop_slacks {inst} {
+    set out 1e9
+    set in 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack ne ""} {
+                set out [expr {min($out, $slack)}]
+            }
+        } elseif {$name eq "D"} {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack ne ""} {
+                set in [expr {min($in, $slack)}]
+            }
+        }
+    }
+    list $out $in
+}
+
+# Late enables of synthesized gates
+# The tree hangs a synthesized gate early where it pads the branch below
+# it, so the gate's enable loses that much of the cycle, and repair cannot
+# shorten it further. Where an enable still misses the margin and the flops
+# behind the gate have the time to spare on their own paths out (setup) and
+# in (hold), a buffer ahead of the gate's clock pin delays the gate and its
+# flops together. Returns the number of buffers.
+proc delay_late_gates {report setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(ECO_GATE_DELAY_BUFFER)]
+    set delay $::env(ECO_GATE_DELAY_PS)
+    set chosen {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} continue
+        set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+        if {$slack eq "INF" || $slack >= $setup_margin} continue
+        set out 1e9
+        set in 1e9
+        foreach flop [gate_flops $inst] {
+            lassign [flop_slacks $flop] flop_out flop_in
+            set out [expr {min($out, $flop_out)}]
+            set in [expr {min($in, $flop_in)}]
+        }
+        set fits [expr {$out - $delay >= $setup_margin && $in - $delay >= $hold_margin}]
+        puts $report [format "late gate %s enable %.1f ps, flops out %.1f ps, in %.1f ps (hold): %s" \
+            [$inst getName] $slack $out $in [expr {$fits ? "delayed" : "left"}]]
+        if {$fits} {
+            lappend chosen $inst
+        }
+    }
+    if {![llength $chosen]} {
+        return 0
+    }
+    set snapshot [layout_snapshot]
+    global_route -start_incremental
+    set index 0
+    foreach inst $chosen {
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $master "gate_delay_buffer_$index"]
+        set delayed [odb::dbNet_create $block "gate_delay_$index"]
+        $delayed setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $clock_pin connect $delayed
+        incr index
+    }
+    legalize_changed $snapshot
+    reroute_touched $snapshot $::env(REPORTS_DIR)/eco_gate_route_drc.rpt
+    extract_or_estimate $report
+    return $index
+}
