@@ -3,7 +3,9 @@
 # Usage: eqcheck_job.sh SYNTH_DIR WORK_DIR THREADS LIBERTY...
 # EQUIVALENCE_UNGATED names a synthesis of the same RTL by the same script
 # with clock gating off, and EQUIVALENCE_NETLIST the netlist to prove (by
-# default the synthesized one). Only exit code 0 passes.
+# default the synthesized one). EQUIVALENCE_STEPS limits the run to some of
+# the steps rtl_ungated, ungated_gated, gated_unbalanced and balance. Only
+# exit code 0 passes.
 #
 # eqcheck finds no register relation between the RTL and a netlist with
 # inferred clock gates, so the ungated netlist bridges the gates. Its
@@ -15,6 +17,8 @@ synth=$(realpath "$1")
 work=$(mkdir -p "$2" && realpath "$2")
 threads=$3
 shift 3
+scripts=$(realpath "$(dirname "$0")/../scripts")
+steps=${EQUIVALENCE_STEPS:-rtl_ungated ungated_gated gated_unbalanced balance}
 ungated=$(realpath "${EQUIVALENCE_UNGATED:?names no ungated synthesis}")
 netlist=$(realpath "${EQUIVALENCE_NETLIST:-$synth/aln_engine.v}")
 
@@ -69,6 +73,10 @@ prove() {
   golden=$2
   candidate=$3
   shift 3
+  case " $steps " in
+    *" $step "*) ;;
+    *) echo "$step: not run"; return 0 ;;
+  esac
   cat > "$work/$step.yaml" <<JOB
 input_paths:
   - ['in/$golden', 'in/reference.v.boxes']
@@ -112,12 +120,31 @@ prove ungated_gated ungated.v gated.v \
   "registers: paired" \
   "clock_gates: as_enables"
 
-# Gated against the netlist to prove
-# Registers are free, because the lockup latches of the scan chains have no
-# partner. With scan_en low nothing reads them.
+# Routed netlist
+# The layout's group balance moves flops and synthesized gates between the
+# groups' shared gates, and the scan chains add lockup latches. A copy of
+# the routed netlist with every move undone pairs register by register with
+# the gated netlist, to which the routed netlist's lockup latches are added
+# unread. The balance itself is proved last.
 if [ "$netlist" != "$synth/aln_engine.v" ]; then
-  prove gated_netlist gated.v netlist.v \
-    "mode: replace" \
+  python3 "$scripts/equivalence_netlists.py" lockups "$work/in/gated.v" "$work/in/netlist.v" \
+    "$work/in/gated_lockups.v"
+  python3 "$scripts/equivalence_netlists.py" unbalance "$work/in/gated.v" "$work/in/netlist.v" \
+    "$work/in/unbalanced.v" "$work/moves.txt"
+
+  prove gated_unbalanced gated_lockups.v unbalanced.v \
+    "registers: paired" \
+    "clock_gates: as_enables"
+
+  # Group balance
+  # A moved unit hangs on another shared gate, whose latch may power up
+  # closed where its own gate's latch is open, so the proof starts after
+  # the reset, by which time every shared gate has opened. The registers
+  # are free, which the paired proof of the same netlists does not allow.
+  prove balance unbalanced.v netlist.v \
+    "mode: reset" \
+    "registers: free" \
     "reset: {rst_n: 0, cfg_rst_n: 0}" \
-    "reset_cycles: 16"
+    "reset_cycles: 16" \
+    "clock_gates: as_enables"
 fi
