@@ -32,7 +32,7 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed check_floorplan_fails check_placed_slack check_routed check_routed_fails power_sources \
-  fails signoff signoff_early ci ci_equivalence clean FORCE
+  equivalence_fails fails signoff signoff_early ci ci_equivalence clean FORCE
 all: place views check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
@@ -192,6 +192,20 @@ $(EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 	  $(call run_equivalence,$(EQUIVALENCE_DIR)/proof)
 	touch $@
 
+# The proof of the routed netlist must refuse a copy with one gate changed.
+# Only the step that pairs the routed registers with the gated ones runs,
+# and only a proof of difference (exit 1) counts as the refusal.
+equivalence_fails: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
+	mkdir -p $(EQUIVALENCE_DIR)/bad
+	python3 tests/cases/equivalence/make_bad_netlist.py $(FINAL_DIR)/$(DESIGN).v $(EQUIVALENCE_DIR)/bad/$(DESIGN).v
+	EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/bad/$(DESIGN).v \
+	  EQUIVALENCE_STEPS=gated_unbalanced $(call run_equivalence,$(EQUIVALENCE_DIR)/bad/proof); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "the equivalence proof refused the netlist with a changed gate, as it should"; \
+	else \
+	  echo "the equivalence proof ended with exit $$status on the netlist with a changed gate, not 1"; exit 1; \
+	fi
+
 # Floorplan and scan targets on the floorplan and the placed design
 define floorplan_check
 	mkdir -p $(dir $(3)); CHECK_DEF=$(abspath $(1)) CHECK_STAGE=$(2) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=$(FLOW_DIR)/config.mk \
@@ -256,7 +270,7 @@ signoff: final power_sources
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
-  reset_x_fails idle_power_fails capture_checks_fails
+  reset_x_fails idle_power_fails capture_checks_fails equivalence_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -279,7 +293,7 @@ ci:
 	$(MAKE) signoff_early
 	$(MAKE) final views_routed power_sources
 	$(MAKE) check_routed check_routed_fails
-	$(MAKE) ci_equivalence
+	$(MAKE) ci_equivalence equivalence_fails
 
 # An equivalence proof that ends without a pass fails CI unless the pending
 # list carries it under the key 'equivalence' with its figure.

@@ -1038,6 +1038,13 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        the pending list, in CI on the routed design
    * - BIST on the netlist
      - ``test=bist`` on the final netlist
+   * - equivalence proof
+     - The final netlist against the RTL, through the ungated and gated
+       synthesized netlists and a copy of the final netlist with the group
+       balance undone, with ``test_mode`` and ``scan_en`` held at 0 and
+       ``mbist_mode`` free, so in the functional and self-test modes. Shift is
+       left to the scan shift simulation and capture to sign-off's checks of
+       that mode, since the held pins cut both out of the proof
 
 The flow runs decide the physical figures, and the run records keep them. The
 first synthesis gave the cell count that fixed ``LANES``. The floorplan and
