@@ -86,8 +86,10 @@ LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) \
 PICTURE_LEFS = $(LAYOUT_LEFS)
 
 # Equivalence of the synthesized netlist with the RTL; only exit 0 passes
+EQUIVALENCE_THREADS ?= 4
+
 define run_equivalence
-	sh $(TOOLS_DIR)/eqcheck_job.sh $(SYNTH_DIR) $(1) $(SYNTH_THREADS) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+	sh $(TOOLS_DIR)/eqcheck_job.sh $(SYNTH_DIR) $(1) $(EQUIVALENCE_THREADS) $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 endef
 
 # Simulator command of the RTL bench with checkers: $(1) threads, $(2) file list, $(3) top, $(4) seed
