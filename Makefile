@@ -181,6 +181,7 @@ EQUIVALENCE_DIR = $(BUILD)/equivalence
 UNGATED_DIR = $(EQUIVALENCE_DIR)/ungated
 
 $(UNGATED_DIR)/$(DESIGN).v: private SYNTH_CLOCK_GATING = 0
+$(UNGATED_DIR)/$(DESIGN).v: private SYNTH_THREADS = $(EQUIVALENCE_THREADS)
 $(UNGATED_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_synthesis,$(UNGATED_DIR))
 
