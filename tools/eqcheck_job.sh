@@ -4,8 +4,9 @@
 # EQUIVALENCE_UNGATED names a synthesis of the same RTL by the same script
 # with clock gating off, and EQUIVALENCE_NETLIST the netlist to prove (by
 # default the synthesized one). EQUIVALENCE_STEPS limits the run to some of
-# the steps rtl_ungated, ungated_gated, gated_unbalanced and balance. Only
-# exit code 0 passes.
+# the steps rtl_ungated, ungated_gated, gated_unbalanced and balance, and
+# EQUIVALENCE_EXPECT_DIFFERENCE turns the run into the refusal of a faulty
+# netlist. Only exit code 0 passes.
 #
 # eqcheck finds no register relation between the RTL and a netlist with
 # inferred clock gates, so the ungated netlist bridges the gates. Its
@@ -19,6 +20,7 @@ threads=$3
 shift 3
 scripts=$(realpath "$(dirname "$0")/../scripts")
 steps=${EQUIVALENCE_STEPS:-rtl_ungated ungated_gated gated_unbalanced balance}
+budget=${EQUIVALENCE_BUDGET:-1200}
 ungated=$(realpath "${EQUIVALENCE_UNGATED:?names no ungated synthesis}")
 netlist=$(realpath "${EQUIVALENCE_NETLIST:-$synth/aln_engine.v}")
 
@@ -90,7 +92,7 @@ control_rule: off
 report_json: $step.json
 log_file: $step.log
 threads: $threads
-budget_wall_s: ${EQUIVALENCE_BUDGET:-1200}
+budget_wall_s: $budget
 JOB
   for key in "$@"; do
     echo "$key" >> "$work/$step.yaml"
@@ -99,9 +101,35 @@ JOB
   echo "$step: $golden against $candidate"
   (cd "$work" && eqcheck --config "$step.yaml" > "$step.out" 2>&1) && status=0 || status=$?
   grep -v 'search is at work' "$work/$step.out" | tail -1
-  if [ $status -ne 0 ]; then
+  if [ -n "${EQUIVALENCE_EXPECT_DIFFERENCE:-}" ]; then
+    expect_difference "$step" $status
+  elif [ $status -ne 0 ]; then
     exit $status
   fi
+}
+
+# Refusal of a netlist with a known fault
+# EQUIVALENCE_EXPECT_DIFFERENCE names the flop behind the fault. The step
+# must end NOT EQUIVALENT (exit 1), or without an answer (exit 2) where the
+# report names that flop's data as differing, as eqcheck does when a paired
+# register's data differs. Any other end, a pass included, fails the job.
+expect_difference() {
+  case $2 in
+    1|2) ;;
+    *) echo "$1: exit $2, where a difference was expected"; exit 1 ;;
+  esac
+  python3 - "$work/$1.json" "$EQUIVALENCE_EXPECT_DIFFERENCE" $2 <<'PY'
+import json
+import sys
+
+report, flop, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
+data = json.load(open(report))
+named = [reason["detail"] for reason in data.get("reasons", []) if flop + ":data differs" in reason["detail"]]
+if status == 1 or named:
+    print("%s: refused, %s" % (data["verdict"], named[0] if named else "a difference was proved"))
+    sys.exit(0)
+sys.exit("%s: %s without naming %s" % (data["verdict"], data.get("why", ""), flop))
+PY
 }
 
 # RTL against the ungated netlist
@@ -141,6 +169,8 @@ if [ "$netlist" != "$synth/aln_engine.v" ]; then
   # closed where its own gate's latch is open, so the proof starts after
   # the reset, by which time every shared gate has opened. The registers
   # are free, which the paired proof of the same netlists does not allow.
+  # The search has found no relation in 630 s, so its budget is kept short.
+  budget=${EQUIVALENCE_BALANCE_BUDGET:-600}
   prove balance unbalanced.v netlist.v \
     "mode: reset" \
     "registers: free" \
