@@ -195,16 +195,18 @@ $(EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 
 # The proof of the routed netlist must refuse a copy with one gate changed.
 # Only the step that pairs the routed registers with the gated ones runs,
-# and only a proof of difference (exit 1) counts as the refusal.
+# and the refusal counts only where the report names the flop behind the
+# changed gate.
 equivalence_fails: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 	mkdir -p $(EQUIVALENCE_DIR)/bad
-	python3 tests/cases/equivalence/make_bad_netlist.py $(FINAL_DIR)/$(DESIGN).v $(EQUIVALENCE_DIR)/bad/$(DESIGN).v
-	EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/bad/$(DESIGN).v \
-	  EQUIVALENCE_STEPS=gated_unbalanced $(call run_equivalence,$(EQUIVALENCE_DIR)/bad/proof); status=$$?; \
-	if [ $$status -eq 1 ]; then \
+	python3 tests/cases/equivalence/make_bad_netlist.py $(FINAL_DIR)/$(DESIGN).v \
+	  $(EQUIVALENCE_DIR)/bad/$(DESIGN).v $(EQUIVALENCE_DIR)/bad/flop.txt
+	if EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/bad/$(DESIGN).v \
+	    EQUIVALENCE_STEPS=gated_unbalanced EQUIVALENCE_EXPECT_DIFFERENCE="$$(cat $(EQUIVALENCE_DIR)/bad/flop.txt)" \
+	    $(call run_equivalence,$(EQUIVALENCE_DIR)/bad/proof); then \
 	  echo "the equivalence proof refused the netlist with a changed gate, as it should"; \
 	else \
-	  echo "the equivalence proof ended with exit $$status on the netlist with a changed gate, not 1"; exit 1; \
+	  echo "the equivalence proof did not refuse the netlist with a changed gate"; exit 1; \
 	fi
 
 # Floorplan and scan targets on the floorplan and the placed design
