@@ -60,7 +60,7 @@ name the run that made them.
 | Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 009 |
 | BIST passes on every macro | all 20 macros pass on the final netlist | BIST script, run 009 |
 | No control output unknown after reset (four-state) | known from core cycle 7 on the final netlist and 5 on the RTL (limit 12) | reset script, run 009 |
-| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists proved equal; gated against routed INCONCLUSIVE (the group balance moves gates between shared gates); sign-off's equiv and rtl checks pass | run 009 |
+| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists and the routed netlist with the group balance undone proved equal in functional and self-test modes (test_mode and scan_en held at 0); the balance itself, 68 units moved between shared gates, INCONCLUSIVE | routed build of ebb71e9 |
 
 Open items with their figures, those of the project's scripts included, are
 listed in signoff/pending. The design is flat (one
@@ -111,6 +111,17 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   budgets (s_axis_, m_axi_, m_axis_) out of its repair, since a buffer for
   shift hold there costs functional setup; their shift hold is left to
   sign-off.
+- The equivalence proof holds test_mode and scan_en at 0, so it covers the
+  functional and self-test modes only. Shift is left to the scan shift
+  simulation and capture to sign-off's checks of that mode.
+- The last step of that proof, the routed netlist with the group balance
+  undone against the routed netlist, is not decided. Register by register
+  the moved units see another shared gate's latch, which powers up free,
+  and after the reset the search finds no relation within its budget.
+  The balance moves only clock pins between the shared gates, and the
+  script that undoes it stops on any other clock change.
+- On the netlist with one gate changed the proof ends without an answer
+  that names the flop behind the gate, not with a proved difference.
 
 ## RTL freeze
 
@@ -138,7 +149,7 @@ the routed picture, the check of the sign-off feed points against the
 floorplan, the routed check (router violations, unrouted nets, slack against
 the pending list) and its failing case, and the equivalence proof of the
 routed netlist, which passes only with exit 0 or when the pending list
-carries it. A trial of ebc2635 on a clean checkout passed in about 50
+carries it, with its failing case (one gate changed in the routed netlist). A trial of ebc2635 on a clean checkout passed in about 50
 minutes (run 010).
 
 `make` alone builds the placed design from the committed files, `make final`
