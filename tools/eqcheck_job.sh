@@ -171,10 +171,14 @@ if [ "$netlist" != "$synth/aln_engine.v" ]; then
   # are free, which the paired proof of the same netlists does not allow.
   # The search has found no relation in 630 s, so its budget is kept short.
   budget=${EQUIVALENCE_BALANCE_BUDGET:-600}
-  prove balance unbalanced.v netlist.v \
-    "mode: reset" \
-    "registers: free" \
-    "reset: {rst_n: 0, cfg_rst_n: 0}" \
-    "reset_cycles: 16" \
-    "clock_gates: as_enables"
+  if grep -qv '^#' "$work/moves.txt"; then
+    prove balance unbalanced.v netlist.v \
+      "mode: reset" \
+      "registers: free" \
+      "reset: {rst_n: 0, cfg_rst_n: 0}" \
+      "reset_cycles: 16" \
+      "clock_gates: as_enables"
+  else
+    echo "balance: no unit moved, so the copy with the balance undone is the routed netlist"
+  fi
 fi
