@@ -68,8 +68,11 @@ PY
 # Functional mode
 # test_mode and scan_en are low in functional mode. That holds the scan flops
 # on their data inputs and the root clock switch on clk, while test_clk runs
-# free as a clock of its own. The golden's root clock is a switch of two
-# gated clocks, which the pulse guard cannot judge, so the guard is off.
+# free as a clock of its own. mbist_mode stays free, so self-test, which
+# keeps both pins low, is proved too. Shift and capture are not: the scan
+# shift simulation and sign-off's checks of those modes cover them. The
+# golden's root clock is a switch of two gated clocks, which the pulse guard
+# cannot judge, so the guard is off.
 prove() {
   step=$1
   golden=$2
