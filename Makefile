@@ -32,7 +32,8 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed views_pictures views_units views_clock views_congestion check_floorplan_fails check_placed_slack \
-  check_routed check_routed_fails power_sources fails signoff signoff_early ci ci_layout ci_equivalence clean FORCE
+  check_routed check_routed_fails power_sources equivalence_fails fails signoff signoff_early ci ci_layout \
+  ci_equivalence clean FORCE
 all: place views check_floorplan
 
 # Stamps hold the hashes of a stage's inputs and settings, and change only
@@ -218,6 +219,7 @@ EQUIVALENCE_DIR = $(BUILD)/equivalence
 UNGATED_DIR = $(EQUIVALENCE_DIR)/ungated
 
 $(UNGATED_DIR)/$(DESIGN).v: private SYNTH_CLOCK_GATING = 0
+$(UNGATED_DIR)/$(DESIGN).v: private SYNTH_THREADS = $(EQUIVALENCE_THREADS)
 $(UNGATED_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_synthesis,$(UNGATED_DIR))
 
@@ -228,6 +230,22 @@ $(EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 	EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
 	  $(call run_equivalence,$(EQUIVALENCE_DIR)/proof)
 	touch $@
+
+# The proof of the routed netlist must refuse a copy with one gate changed.
+# Only the step that pairs the routed registers with the gated ones runs,
+# and the refusal counts only where the report names the flop behind the
+# changed gate.
+equivalence_fails: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
+	mkdir -p $(EQUIVALENCE_DIR)/bad
+	python3 tests/cases/equivalence/make_bad_netlist.py $(FINAL_DIR)/$(DESIGN).v \
+	  $(EQUIVALENCE_DIR)/bad/$(DESIGN).v $(EQUIVALENCE_DIR)/bad/flop.txt
+	if EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/bad/$(DESIGN).v \
+	    EQUIVALENCE_STEPS=gated_unbalanced EQUIVALENCE_EXPECT_DIFFERENCE="$$(cat $(EQUIVALENCE_DIR)/bad/flop.txt)" \
+	    $(call run_equivalence,$(EQUIVALENCE_DIR)/bad/proof); then \
+	  echo "the equivalence proof refused the netlist with a changed gate, as it should"; \
+	else \
+	  echo "the equivalence proof did not refuse the netlist with a changed gate"; exit 1; \
+	fi
 
 # Floorplan and scan targets on the floorplan and the placed design
 define floorplan_check
@@ -294,7 +312,7 @@ signoff: final power_sources
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
   reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails \
-  handoff_fails sleep_check_fails
+  handoff_fails sleep_check_fails equivalence_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -336,7 +354,7 @@ ci_layout:
 	$(MAKE) signoff_early
 	$(MAKE) final views_routed views_pictures power_sources
 	$(MAKE) check_routed check_routed_fails
-	$(MAKE) ci_equivalence
+	$(MAKE) ci_equivalence equivalence_fails
 
 # An equivalence proof that ends without a pass fails CI unless the pending
 # list carries it under the key 'equivalence' with its figure.

@@ -3,7 +3,10 @@
 # Usage: eqcheck_job.sh SYNTH_DIR WORK_DIR THREADS LIBERTY...
 # EQUIVALENCE_UNGATED names a synthesis of the same RTL by the same script
 # with clock gating off, and EQUIVALENCE_NETLIST the netlist to prove (by
-# default the synthesized one). Only exit code 0 passes.
+# default the synthesized one). EQUIVALENCE_STEPS limits the run to some of
+# the steps rtl_ungated, ungated_gated, gated_unbalanced and balance, and
+# EQUIVALENCE_EXPECT_DIFFERENCE turns the run into the refusal of a faulty
+# netlist. Only exit code 0 passes.
 #
 # eqcheck finds no register relation between the RTL and a netlist with
 # inferred clock gates, so the ungated netlist bridges the gates. Its
@@ -15,6 +18,9 @@ synth=$(realpath "$1")
 work=$(mkdir -p "$2" && realpath "$2")
 threads=$3
 shift 3
+scripts=$(realpath "$(dirname "$0")/../scripts")
+steps=${EQUIVALENCE_STEPS:-rtl_ungated ungated_gated gated_unbalanced balance}
+budget=${EQUIVALENCE_BUDGET:-1200}
 ungated=$(realpath "${EQUIVALENCE_UNGATED:?names no ungated synthesis}")
 netlist=$(realpath "${EQUIVALENCE_NETLIST:-$synth/aln_engine.v}")
 
@@ -62,13 +68,20 @@ PY
 # Functional mode
 # test_mode and scan_en are low in functional mode. That holds the scan flops
 # on their data inputs and the root clock switch on clk, while test_clk runs
-# free as a clock of its own. The golden's root clock is a switch of two
-# gated clocks, which the pulse guard cannot judge, so the guard is off.
+# free as a clock of its own. mbist_mode stays free, so self-test, which
+# keeps both pins low, is proved too. Shift and capture are not: the scan
+# shift simulation and sign-off's checks of those modes cover them. The
+# golden's root clock is a switch of two gated clocks, which the pulse guard
+# cannot judge, so the guard is off.
 prove() {
   step=$1
   golden=$2
   candidate=$3
   shift 3
+  case " $steps " in
+    *" $step "*) ;;
+    *) echo "$step: not run"; return 0 ;;
+  esac
   cat > "$work/$step.yaml" <<JOB
 input_paths:
   - ['in/$golden', 'in/reference.v.boxes']
@@ -82,7 +95,7 @@ control_rule: off
 report_json: $step.json
 log_file: $step.log
 threads: $threads
-budget_wall_s: ${EQUIVALENCE_BUDGET:-1200}
+budget_wall_s: $budget
 JOB
   for key in "$@"; do
     echo "$key" >> "$work/$step.yaml"
@@ -91,9 +104,35 @@ JOB
   echo "$step: $golden against $candidate"
   (cd "$work" && eqcheck --config "$step.yaml" > "$step.out" 2>&1) && status=0 || status=$?
   grep -v 'search is at work' "$work/$step.out" | tail -1
-  if [ $status -ne 0 ]; then
+  if [ -n "${EQUIVALENCE_EXPECT_DIFFERENCE:-}" ]; then
+    expect_difference "$step" $status
+  elif [ $status -ne 0 ]; then
     exit $status
   fi
+}
+
+# Refusal of a netlist with a known fault
+# EQUIVALENCE_EXPECT_DIFFERENCE names the flop behind the fault. The step
+# must end NOT EQUIVALENT (exit 1), or without an answer (exit 2) where the
+# report names that flop's data as differing, as eqcheck does when a paired
+# register's data differs. Any other end, a pass included, fails the job.
+expect_difference() {
+  case $2 in
+    1|2) ;;
+    *) echo "$1: exit $2, where a difference was expected"; exit 1 ;;
+  esac
+  python3 - "$work/$1.json" "$EQUIVALENCE_EXPECT_DIFFERENCE" $2 <<'PY'
+import json
+import sys
+
+report, flop, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
+data = json.load(open(report))
+named = [reason["detail"] for reason in data.get("reasons", []) if flop + ":data differs" in reason["detail"]]
+if status == 1 or named:
+    print("%s: refused, %s" % (data["verdict"], named[0] if named else "a difference was proved"))
+    sys.exit(0)
+sys.exit("%s: %s without naming %s" % (data["verdict"], data.get("why", ""), flop))
+PY
 }
 
 # RTL against the ungated netlist
@@ -112,12 +151,37 @@ prove ungated_gated ungated.v gated.v \
   "registers: paired" \
   "clock_gates: as_enables"
 
-# Gated against the netlist to prove
-# Registers are free, because the lockup latches of the scan chains have no
-# partner. With scan_en low nothing reads them.
+# Routed netlist
+# The layout's group balance moves flops and synthesized gates between the
+# groups' shared gates, and the scan chains add lockup latches. A copy of
+# the routed netlist with every move undone pairs register by register with
+# the gated netlist, to which the routed netlist's lockup latches are added
+# unread. The balance itself is proved last.
 if [ "$netlist" != "$synth/aln_engine.v" ]; then
-  prove gated_netlist gated.v netlist.v \
-    "mode: replace" \
-    "reset: {rst_n: 0, cfg_rst_n: 0}" \
-    "reset_cycles: 16"
+  python3 "$scripts/equivalence_netlists.py" lockups "$work/in/gated.v" "$work/in/netlist.v" \
+    "$work/in/gated_lockups.v"
+  python3 "$scripts/equivalence_netlists.py" unbalance "$work/in/gated.v" "$work/in/netlist.v" \
+    "$work/in/unbalanced.v" "$work/moves.txt"
+
+  prove gated_unbalanced gated_lockups.v unbalanced.v \
+    "registers: paired" \
+    "clock_gates: as_enables"
+
+  # Group balance
+  # A moved unit hangs on another shared gate, whose latch may power up
+  # closed where its own gate's latch is open, so the proof starts after
+  # the reset, by which time every shared gate has opened. The registers
+  # are free, which the paired proof of the same netlists does not allow.
+  # The search has found no relation in 630 s, so its budget is kept short.
+  budget=${EQUIVALENCE_BALANCE_BUDGET:-600}
+  if grep -qv '^#' "$work/moves.txt"; then
+    prove balance unbalanced.v netlist.v \
+      "mode: reset" \
+      "registers: free" \
+      "reset: {rst_n: 0, cfg_rst_n: 0}" \
+      "reset_cycles: 16" \
+      "clock_gates: as_enables"
+  else
+    echo "balance: no unit moved, so the copy with the balance undone is the routed netlist"
+  fi
 fi
