@@ -33,13 +33,23 @@ def expand(netlist, source, target):
     header = []
     scopes = []
     nets = {}
+    # Only the nets of the netlist's own scope count. Models below it, such
+    # as the testbench's memory models, write scopes of their own.
+    blocks = []
     for line in Path(source).read_text(errors="replace").splitlines():
         stripped = line.strip()
         entry = NET_ENTRY.match(stripped)
         if entry:
-            nets[net_key(entry.group(1))] = (entry.group(1), entry.group(2))
+            if blocks == ["INSTANCE", "INSTANCE", "NET"]:
+                nets[net_key(entry.group(1))] = (entry.group(1), entry.group(2))
         elif stripped.startswith("(INSTANCE"):
-            scopes.append(stripped)
+            blocks.append("INSTANCE")
+            if len(blocks) <= 2:
+                scopes.append(stripped)
+        elif stripped.startswith("(NET") or stripped.startswith("(PORT"):
+            blocks.append("NET")
+        elif stripped == ")" and blocks:
+            blocks.pop()
         elif not scopes and stripped:
             header.append(stripped)
     if not nets or not scopes:
