@@ -303,8 +303,10 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 signoff_early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+SIGNOFF_ARGS ?=
+
 signoff: final power_sources
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k netsim || status=1; \
 	$(MAKE) -k reports || status=1; \
 	exit $$status
