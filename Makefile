@@ -314,7 +314,7 @@ signoff: final power_sources
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
   reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails \
-  handoff_fails sleep_check_fails equivalence_fails
+  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -340,7 +340,7 @@ ci:
 	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
 	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails capture_checks_groups_fails \
-	    sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
+	    capture_checks_reset_fails sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
 	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
 	wait; \

@@ -57,7 +57,9 @@ bind aln_engine capture_checks u_capture_checks (
 // rise of the shift mode, opens on the ninth, and group g's gates pass edge
 // 10 + g and every fourth edge after it. A capture window gives every gate
 // exactly CONTROL[9:8] + 1 pulses. In self-test every gate passes every clk
-// edge, whatever the engine's activity.
+// edge, whatever the engine's activity. Outside test mode every shared gate
+// passes the clk edge that ends a cycle with either reset asserted in the
+// core domain, even when the engine slept before it.
 module group_pulse_checks (
   input logic       clk,
   input logic       test_clk,
@@ -67,7 +69,10 @@ module group_pulse_checks (
   input logic       capture_mode,
   input logic [3:0] shared_clk,
   input logic [3:0] lane_clk,
-  input logic [1:0] pulses_minus_one
+  input logic       control_clk,
+  input logic [1:0] pulses_minus_one,
+  input logic       core_reset,
+  input logic       cfg_reset_core
 );
 
   localparam int FIRST_EDGE = 10;
@@ -84,6 +89,10 @@ module group_pulse_checks (
   logic [3:0]  shared_edge = '0;
   logic [3:0]  lane_edge = '0;
   int unsigned mbist_run = 0;
+  int unsigned reset_cycles = 0;
+  int unsigned reset_missed = 0;
+  bit          reset_before = 0;
+  bit          control_edge = 0;
 
   for (genvar g = 0; g < 4; g++) begin : g_count
     always @(posedge shared_clk[g]) begin
@@ -96,6 +105,10 @@ module group_pulse_checks (
       lane_pulses[1][g]++;
       lane_edge[g] = 1'b1;
     end
+  end
+
+  always @(posedge control_clk) begin
+    control_edge = 1'b1;
   end
 
   function automatic void clear_counts(int mode);
@@ -176,15 +189,35 @@ module group_pulse_checks (
         $error("a gate missed a clk edge in self-test");
       end
     end
+
+    // Reset cycles, each checked at the next falling edge. The wake logic
+    // opens the shared gates from the early copy of each synchronizer, a
+    // cycle before the reset itself, so a sleeping engine is no excuse. An
+    // edge that the control gate missed too was held back by the root switch,
+    // which hands over to clk a few cycles after test mode.
+    if (reset_before && test_mode === 1'b0 && control_edge) begin
+      reset_cycles++;
+      if (shared_edge != 4'hF) begin
+        reset_missed++;
+        $display("CAPTURE_CHECKS reset: shared gates %b passed the clk edge at %0t", shared_edge,
+                 $realtime);
+        $error("a shared gate held back the clk edge that ends a reset cycle");
+      end
+    end
+    reset_before = test_mode === 1'b0 && (core_reset === 1'b1 || cfg_reset_core === 1'b1);
+
     shared_edge = '0;
     lane_edge = '0;
+    control_edge = 1'b0;
   end
 
   final begin
-    $display("CAPTURE_CHECKS groups shift %0d capture %0d wrong %0d self-test %0d", shift_windows,
-             capture_windows, wrong, mbist_cycles);
+    $display("CAPTURE_CHECKS groups shift %0d capture %0d wrong %0d self-test %0d reset %0d missed %0d",
+             shift_windows, capture_windows, wrong, mbist_cycles, reset_cycles, reset_missed);
     if (shift_windows == 0 || capture_windows == 0)
       $error("group clock pulses never checked in shift or capture");
+    if (reset_cycles == 0)
+      $error("shared gates never checked in a reset cycle");
   end
 
 endmodule
@@ -198,5 +231,8 @@ bind clock_control group_pulse_checks u_group_pulse_checks (
   .capture_mode     (capture_mode),
   .shared_clk       (shared_clk),
   .lane_clk         (lane_clk),
-  .pulses_minus_one (capture_pulses_minus_one)
+  .control_clk      (control_clk),
+  .pulses_minus_one (capture_pulses_minus_one),
+  .core_reset       (core_reset),
+  .cfg_reset_core   (cfg_reset_core)
 );
