@@ -1506,6 +1506,7 @@ module aln_engine_tb;
   task automatic test_cfg_reset();
     int first;
     logic [31:0] data;
+    longint asleep_cycle;
 
     set_memory(20, 100, 80);
     gap_percent = 10;
@@ -1560,6 +1561,18 @@ module aln_engine_tb;
     run_batch(1);
     wait_results_drained();
     check_counters(0);
+
+    // A stopped engine sleeps, and a configuration reset alone wakes it.
+    disable_engine();
+    wait_stopped();
+    wait_asleep("stopped", asleep_cycle);
+    cfg_reset_from_sleep("configuration reset while stopped");
+    repeat (30)
+      @(posedge clk);
+    @(negedge clk);
+    cfg_rst_n = 1;
+    expect_register(CONTROL, 32'h0000_0100);
+    wait_asleep("after the configuration reset", asleep_cycle);
   endtask
 
   task automatic test_enable();
@@ -1752,6 +1765,23 @@ module aln_engine_tb;
       asleep_cycle = cycle - 1;
   endtask
 
+  // A reset of either domain wakes the engine from the early copy of its
+  // synchronizer, the second of three stages. With cfg_rst_n asserted in
+  // cycle t, the wake term holds in t + 2, awake rises at its end, and the
+  // miss unit computes m_axi_rready high at the end of t + 3.
+  task automatic cfg_reset_from_sleep(input string where);
+    int edges;
+    @(negedge clk);
+    cfg_rst_n = 0;
+    edges = 0;
+    while (m_axi_rready !== 1'b1 && edges < 8) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (edges != 4)
+      fail($sformatf("%s: m_axi_rready rose %0d clk edges after cfg_rst_n, expected 4", where, edges));
+  endtask
+
   // the next long read of the pair batch, alone
   task automatic start_sleep_read(output int read);
     read = sleep_reads.pop_front();
@@ -1859,9 +1889,11 @@ module aln_engine_tb;
     if (s_axis_tready !== 1'b0)
       fail("register access woke the engine");
 
-    // The tag sweep of a start while asleep clears the cache.
+    // A stopped engine sleeps too, and the tag sweep of a start while
+    // asleep clears the cache.
     disable_engine();
     wait_stopped();
+    wait_asleep("stopped", asleep_cycle);
     memory.clear_fetched();
     enable_engine();
     wait_status(32'h3, 32'h1);
@@ -1886,8 +1918,7 @@ module aln_engine_tb;
 
     // A configuration reset alone while asleep clears the enable, which the
     // core must see to stop.
-    @(negedge clk);
-    cfg_rst_n = 0;
+    cfg_reset_from_sleep("configuration reset while running");
     repeat (30)
       @(posedge clk);
     @(negedge clk);
