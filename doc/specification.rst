@@ -545,8 +545,8 @@ only when none of its units is busy, so sleep and wake change no function.
        ``m_axis_tvalid``
    * - engine control
      - the state machine is in SWEEP or DRAINING, a bank is sweeping, the
-       enable is set in STOPPED or clear in RUNNING, or the counter clear is
-       high
+       enable is set in any other state than RUNNING or clear in RUNNING, or
+       the counter clear is high
    * - register write
      - the AXI4-Lite slave executes a write to CONTROL or COUNTER_CLEAR
    * - self-test
@@ -592,7 +592,11 @@ early copy as before. The synchronizers have three stages. The early copy is
 the second, a cycle ahead of the third, which drives the reset of the
 registers, so the wake logic never sees the first stage, which may be
 metastable, and the shared gates are open before the first cycle of the
-reset. After the reset the quiet count starts again.
+reset. After the reset the quiet count starts again. For example, take
+``cfg_rst_n`` asserted in a cycle t while the engine sleeps. The early copy is
+high in t + 2 and ``awake`` rises at its end. The reset itself holds from
+t + 3, and the shared registers take the edge that ends t + 3, at which the
+miss unit computes ``m_axi_rready`` high.
 
 In shift and capture the shared gates follow the shift sequencer and the
 capture window like every other gate, and ``awake``, ``sleep_pending`` and
@@ -1120,7 +1124,9 @@ that the bench names. Memories and flops start random in gate-level runs.
        and a read cut mid-packet, then an access in the first cycle after
    * - ``test=cfg_reset``
      - ``cfg_rst_n`` alone in mid-traffic in the same way, then an access in
-       the first cycle after
+       the first cycle after. Then the engine is stopped and must sleep, and
+       ``cfg_rst_n`` alone while it sleeps must raise ``m_axi_rready`` at the
+       end of t + 3, as in the example under `Sleep and wake`_
    * - ``test=enable``
      - Enable cleared and set again with index reads outstanding at 600
        cycles of latency and a new index base, register access rules
@@ -1184,10 +1190,13 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        in the cycle before the capture count loads, and each group's shared
        and lane gates pulse on schedule, in shift on edge 10 + g after the
        rise of ``scan_en`` and every fourth edge after it, in capture exactly
-       CONTROL[9:8] + 1 times, and in self-test on every ``clk`` edge
+       CONTROL[9:8] + 1 times, and in self-test on every ``clk`` edge.
+       Outside test mode every shared gate passes the ``clk`` edge that ends
+       a cycle with either reset asserted in the core domain
    * - sleep cases
      - ``test=sleep`` on the RTL with the same checkers. The engine must
-       sleep before each case, and then a header offered from four cycles
+       sleep before each case, stopped as well as enabled, and then a header
+       offered from four cycles
        before sleep to three cycles into it is taken within four cycles,
        and not at once while asleep. A response with no outstanding read
        finds ``m_axi_rready`` low and is taken within four cycles, and an
@@ -1195,9 +1204,11 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        reads and a SEARCH write while asleep read back right and leave the
        engine asleep, and a start while asleep sweeps the tags. Each reset
        alone while asleep and in the first cycle after a wake leaves the
-       engine able to run a read. Shift, capture and self-test entered from
-       sleep give every gate its test pulses, and self-test makes five
-       writes and five reads of every word.
+       engine able to run a read, and the configuration reset raises
+       ``m_axi_rready`` at the end of t + 3 as in ``test=cfg_reset``.
+       Shift, capture and self-test entered from sleep give every gate its
+       test pulses, and self-test makes five writes and five reads of every
+       word.
    * - idle ratio
      - Idle against full-load cell power from ``test=idle`` and
        ``test=workload`` on the final netlist
