@@ -1,5 +1,8 @@
 # Settings of the ECO stages on the routed design
 
+# Inverter for the falling edge of the root switch's flops
+export ROOT_CLOCK_INVERTER = INVx4_ASAP7_75t_R
+
 # Hold margin (ps) with the flow's constraints, then setup margin (ps) and
 # slew in the modes on the core clock, the functional one last, then hold in
 # those modes, in up to three passes of setup

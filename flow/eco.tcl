@@ -14,6 +14,48 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 extract_or_estimate $report
 set before [report_figures $report before]
 
+# Root flop inverters
+# The root switch's falling-edge flops hang on a buffer at the clock port,
+# outside the tree, through the inverter that synthesis gave them. An INVx1
+# there gave them a 77 ps clock edge at the typical corner in run 011,
+# against sign-off's 60 ps, so it is sized up.
+set block [ord::get_db_block]
+set inverter [[ord::get_db] findMaster $::env(ROOT_CLOCK_INVERTER)]
+set resized {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set root_flop 0
+    foreach pattern $::env(ROOT_CLOCK_FLOPS) {
+        if {[string match $pattern $name]} {
+            set root_flop 1
+        }
+    }
+    if {!$root_flop} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match INV* [[$driver getMaster] getName]] && [$driver getMaster] ne $inverter} {
+            dict set resized [$driver getName] $driver
+        }
+    }
+}
+if {[dict size $resized]} {
+    set snapshot [layout_snapshot]
+    global_route -start_incremental
+    dict for {name driver} $resized {
+        $driver swapMaster $inverter
+        puts $report "root flop inverter $name sized to $::env(ROOT_CLOCK_INVERTER)"
+    }
+    legalize_changed $snapshot
+    reroute_touched $snapshot $::env(REPORTS_DIR)/eco_root_route_drc.rpt
+    extract_or_estimate $report
+} else {
+    empty_report $::env(REPORTS_DIR)/eco_root_route_drc.rpt
+}
+set before [report_figures $report root_inverters]
+
 # Round 1: hold, with the flow's constraints
 # Hold misses, and paths within the repair margin, get buffers at their
 # loads, since sign-off times each mode alone and finds a few ps less at the
