@@ -7,6 +7,45 @@ the fabric stop, and configuration, clocks, resets and test on its south edge.
 These notes give what the chip has to provide around it. The ports, formats and
 registers are in the interface description.
 
+Outline and placement
+---------------------
+
+The die is 325.836 x 232.740 um, the outline that the floorplan took at the
+RTL freeze, and the layout keeps it. Signals use M1 to M7 and the supply mesh
+M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``s_axis_*`` and ``m_axis_*``, between the two stack macros in the
+       west corners
+   * - north
+     - M5
+     - ``m_axi_*``, 60 um in from each corner
+   * - south
+     - M5
+     - ``clk`` and ``test_clk`` at the middle; ``s_axil_*``, ``rst_n``,
+       ``cfg_rst_n`` and ``cfg_phase`` to the west of them; ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` and ``mbist_*`` to the east
+   * - east
+     - none
+     - no pins
+
+Pins sit on the die edge, and the block needs no halo of its own, since its
+core starts 2.16 um inside the die and its obstructions cover M1 to M7 over
+the whole die. The east edge has no pins, so two copies may abut there. The
+other three edges need the chip's routing to reach their pins. The bumps
+must fall on the block's feed points (see Power grid and bumps), so copies
+stand at a pitch that is a multiple of the 50 um bump pitch in each
+direction: 350 um across and 250 um up leave channels of 24.2 um and
+17.3 um between copies.
+
 Clocks and ``cfg_phase``
 ------------------------
 
@@ -66,6 +105,21 @@ edge. The tester holds both resets high in shift and capture unless a pattern
 tests them. Before functional use after test mode, both resets are asserted
 together with ``test_mode`` low for at least 16 core cycles, which clears the
 pattern values of the wake logic and the port readies.
+
+Sleep and wake
+--------------
+
+The engine stops the clocks of its shared logic when it has had nothing to
+do for 16 quiet cycles, and its lanes when they have no read. The ports show
+it only through the readies. While asleep, ``s_axis_tready`` and
+``m_axi_rready`` are low. A read beat offered then wakes the engine and, in
+RUNNING, is accepted by the end of the fourth cycle counting the cycle in
+which ``tvalid`` rises. An index read is never outstanding while the engine
+sleeps. A response that comes without one finds ``m_axi_rready`` low, wakes
+the engine and is dropped. ``m_axis_tvalid`` keeps the engine awake until its
+record is taken, and the AXI4-Lite port runs on while the engine sleeps, with
+status and counters held. The interface description defines the quiet
+cycles by port events.
 
 Port timing
 -----------
@@ -235,41 +289,69 @@ Power
      - Limit
      - Run
    * - Standard-cell power, full load
-     - open
+     - 48.6 mW
      -
-     - ``test=workload``, final netlist
+     - ``test=workload`` from 11,715 to 18,499 ns, final netlist, typical
+       corner
    * - Macro power at full access
      - 48 mW
      -
      - fixed by the macro figures
    * - Standard-cell power, idle
-     - open
+     - 1.07 mW
      -
-     - ``test=idle``, final netlist
+     - ``test=idle`` from 876 to 4,880 ns, final netlist, typical corner
    * - Idle over full load
-     - open
+     - 2.2%
      - 15%
      - idle ratio script
    * - Shift power
-     - open
+     - 23.5 mW, of it 10.7 mW in macros
      -
-     - staggered scan shift simulation
+     - staggered scan shift simulation of the final netlist
    * - Peak functional power
-     - open
+     - 106.5 mW, of it 48 mW in macros
      -
      - IR script, scaled from ``test=workload``
    * - Static IR, VDD and VSS, at 1.25 times peak
-     - open
+     - 1.81% and 2.02%
      - 3%
      - IR script
    * - Static IR, VDD and VSS, at 1.25 times shift power
-     - open
+     - 0.49% and 0.60%
      - 3%
      - IR script
    * - Static IR at sign-off's power
-     - open
+     - 1.75% on the worse rail
      - 2.4%
      - sign-off
+
+Every figure is from release 1.0 (run 011). The IR script's figures are
+1.25 times the powers above, with the feed points of Power grid and bumps.
+
+Open items
+----------
+
+The block is not signed off. These items of release 1.0 (run 011) stand
+open, each in the pending list of the sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure and what it means for the chip
+   * - Functional skew
+     - 116.9 ps at the slow corner and 86.5 ps at the fast corner over every
+       register and memory clock pin, against 60 ps. Every path inside the
+       block meets setup and hold with this tree, so the skew costs the chip
+       nothing at the ports, whose budgets count from the mean arrival of
+       the port registers.
+   * - Equivalence of the routed netlist
+     - proved in steps up to the netlist with the group balance undone; the
+       balance itself, which moves clock pins between shared gates only, is
+       not decided. Sign-off's own equivalence and RTL checks of the final
+       netlist pass.
 
 Hand-off views
 --------------

@@ -137,3 +137,66 @@ edge was short of real tracks.
      - n/a
      - 0
      - n/a
+   * - 011a
+     - ebb71e9, two clean builds side by side
+     - GDS; sign-off slack and electrical
+     - +3.6 (sign-off, every mode)
+     - 0
+     - +10.6
+     - 5,736
+     - 0
+     - n/a
+   * - 011b
+     - ed5de3d (idle gating; outline grown to 326.214 x 233.010 um)
+     - GDS; sign-off slack and electrical
+     - +11.9 (sign-off, every mode)
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - n/a
+   * - 011c
+     - c6f1b54 (freeze outline)
+     - GDS
+     - -7.1 (ECO, one gate enable)
+     - n/a
+     - +9.2
+     - n/a
+     - n/a
+     - n/a
+   * - 011d to 011g
+     - trials of group gates fixed in place, see the record
+     - tree or GDS
+     - -79.5 to -145.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 011h
+     - 488b503 (gates beside their flops)
+     - GDS
+     - -5.4 (ECO, clockgate$_435)
+     - n/a
+     - +9.0
+     - n/a
+     - n/a
+     - n/a
+   * - 011i
+     - a9c2afa's flow, trial build
+     - GDS; sign-off slack
+     - +8.6 (sign-off, every mode)
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - n/a
+   * - 011
+     - f1a5f83, release 1.0, clean checkout
+     - GDS, whole sign-off run, project scripts, hand-off views
+     - +8.6 (sign-off, every mode)
+     - 0
+     - +12.0
+     - 8,230 (0 edges short of tracks)
+     - 0
+     - 18,295 (sign-off)
