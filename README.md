@@ -42,8 +42,9 @@ M5 to M7. Detailed routing ends with no violation.
 
 Release 1.0 is commit f1a5f83. Its `make signoff` on a clean checkout is
 run 011 (runs/011-closure.rst, section Release run), and every figure below
-comes from it unless it names another run. Two more clean builds of the same
-flow, a trial and a CI trial, gave the same final DEF (sha256 5fa5fe80...).
+comes from it unless it names another run. Two more builds of the same
+flow, a trial from a copied build folder and a CI trial on a clean checkout,
+gave the same final DEF (sha256 5fa5fe80...).
 The commits after it change the bench, the documents and the records, and
 one the ECO stage (26689be), whose layout differs from the release's in two
 inverters, the fill beside them and the wires routed again.
