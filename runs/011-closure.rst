@@ -337,3 +337,39 @@ written to runs/signoff.csv by --record.
    PASS handoff_lef: outline, 733 pins and the supply straps match the DEF
    PASS handoff_liberty: 1412 port arcs match the port timing report
    PASS bist_netlist
+
+After the release: the root switch's inverters (26689be)
+---------------------------------------------------------
+
+The ECO stage now sizes the inverter between the root buffer and the root
+switch's falling-edge flops to INVx4. Rebuilt from the release build folder
+(only the ECO and final stages ran), the layout differs from the release's
+in those two inverters, the fill beside them and the wires routed again
+(sha256 of the DEF ff5d879c...). Sign-off's slack and electrical checks on
+it (``--only clocks,slack,electrical``, an output folder of its own) gave::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        72 of 72 items passed
+   (setup +8.572 ps and hold +11.953 ps, as in the release run)
+
+The clocks check waits for the shift audit, about 90 minutes, and had not
+ended when this record was written, so the clock slew of the mended layout
+has no sign-off figure yet. The layout tool's own reading at the typical
+corner, with the flow's extraction, gives at the two clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release layout
+     - Mended layout
+   * - u_clocks.u_root_mux.test_sync_first/CLK
+     - 83.3 ps (sign-off 77.3 ps)
+     - 28.5 ps
+   * - u_clocks.u_root_mux.test_sync_second/CLK
+     - 82.7 ps
+     - 26.1 ps
+
+A CI trial of 4310695 (the bench with the survivors' tests) on a clean
+checkout passed in 25 minutes (1,514 s), its mutants check leaving only the
+two survivors argued equivalent, and gave the release's final DEF again.

@@ -55,9 +55,11 @@ The design is not signed off. The release run ended SIGNOFF FAIL with 27
 checks passed and one failed: the clock check found a 77.3 ps clock edge at
 two flops of the root switch at the typical corner, against 60 ps. Their
 falling edge comes through an INVx1 of synthesis outside the tree. The ECO
-stage sizes that inverter up since 26689be, after the release, and
-sign-off's clocks, slack and electrical checks alone on that layout are in
-run 011's record; the whole run has not been repeated. Every project script
+stage sizes that inverter up since 26689be, after the release. On that
+layout sign-off's slack and electrical checks pass with the same figures,
+and the layout tool reads a 28.5 ps edge at those pins (83.3 ps on the
+release layout), but sign-off's clocks check of it has not been run to its
+end, and the whole run has not been repeated. Every project script
 passes except the skew report: functional skew is 116.9 ps at the slow
 corner against 60 ps, after three attempts on record. The last step of the
 equivalence chain, the group balance, ends without a decision. These stand
