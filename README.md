@@ -196,7 +196,7 @@ which one runs each step are described in tools/README.rst.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `aln_engine` |
-| tb/ | self-checking top-level testbench, AXI4 memory model, scan shift and reset benches |
+| tb/ | self-checking top-level testbench, AXI4 and memory macro models, checkers, scan shift and reset benches |
 | model/ | reference model and the generator of tests/cases/ |
 | tests/cases/ | generated test inputs, and the bad inputs of the project's checks |
 | constraints/ | base constraints and one file per mode (func, shift, capture, mbist) |
