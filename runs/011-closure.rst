@@ -373,3 +373,8 @@ corner, with the flow's extraction, gives at the two clock pins:
 A CI trial of 4310695 (the bench with the survivors' tests) on a clean
 checkout passed in 25 minutes (1,514 s), its mutants check leaving only the
 two survivors argued equivalent, and gave the release's final DEF again.
+A CI trial of d322bcc, which carries the mended ECO stage, passed on a clean
+checkout in 28 minutes (1,684 s) and gave the mended layout's DEF again
+(sha256 ff5d879c...), so the copied-folder rebuild and the clean build
+agree there too. Its routed check reads the router's reports of the stages
+before the two new ECO steps only (see the README's weaknesses).

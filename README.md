@@ -132,6 +132,10 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   simulation and capture to sign-off's checks of that mode.
 - On the netlist with one gate changed the proof ends without an answer
   that names the flop behind the gate, not with a proved difference.
+- The routed check reads the router's violation reports of the detailed
+  route and of the ECO's hold, setup and shift passes, but not those of the
+  two newer ECO steps (the root switch's inverters and the late gate
+  enables). Sign-off's routing and drc checks judge the final layout.
 - The clock tree's insertion delay follows the placement of the group
   gates, which the placer chooses: 541 to 724 ps at the slow corner over the
   builds of run 011, with little change in the RTL. Fixing the gates in
