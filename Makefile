@@ -130,7 +130,7 @@ route: $(BUILD)/route/done
 
 # ECO on the routed design, then filler cells
 $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/done
-	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.mk flow/eco.tcl flow/eco_common.tcl flow/eco_shift.tcl $(MODE_CONSTRAINT_FILES),)
+	$(call content_stamp,$(BUILD)/route/inputs.sha256 flow/eco.mk flow/eco.tcl flow/eco_common.tcl flow/eco_skew.tcl flow/eco_shift.tcl $(MODE_CONSTRAINT_FILES),)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
@@ -271,8 +271,9 @@ check_floorplan_fails: $(PLACED_DEF)
 # Routed layout: router violations, unrouted nets, slack against the pending list
 ROUTED_CHECK = python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN).def \
   --drc $(ORFS_REPORTS)/5_route_drc.rpt --drc $(ORFS_REPORTS)/eco_route_drc.rpt \
-  --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt --drc $(ORFS_REPORTS)/eco_mode_hold_route_drc.rpt \
-  --drc $(ORFS_REPORTS)/eco_shift_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_root_route_drc.rpt --drc $(ORFS_REPORTS)/eco_setup_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_gate_route_drc.rpt --drc $(ORFS_REPORTS)/eco_skew_route_drc.rpt \
+  --drc $(ORFS_REPORTS)/eco_mode_hold_route_drc.rpt --drc $(ORFS_REPORTS)/eco_shift_route_drc.rpt \
   --timing $(ORFS_REPORTS)/eco.txt --pending signoff/pending
 
 check_routed: $(FINAL_DIR)/$(DESIGN).gds

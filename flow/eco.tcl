@@ -1,6 +1,7 @@
 # ECO on the routed design: time it on extracted wires, mend hold, then setup and slew in each mode, route again
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_skew.tcl]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
@@ -143,6 +144,17 @@ set count [delay_late_gates $report $::env(ECO_SETUP_MARGIN) $hold_margin]
 puts $report "late gate buffers $count"
 if {$count} {
     modes_met $report after_late_gates
+}
+
+# Clock skew at the leaves, then setup once more where the balance left a
+# miss, with the functional constraints read last
+set count [balance_clock_sinks $report]
+puts $report "skew rerouted_nets $count"
+incr rerouted $count
+if {$count && ![modes_met $report after_skew]} {
+    set count [setup_pass $report skew $::env(ECO_SETUP_MARGIN)]
+    puts $report "pass skew rerouted_nets $count"
+    incr rerouted $count
 }
 
 # Round 3: hold in each sign-off mode on the core clock

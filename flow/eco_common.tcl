@@ -73,9 +73,12 @@ proc legalize_changed {snapshot} {
 }
 
 # Wires of nets whose pins changed, moved or were resized are taken out and
-# routed anew
-proc reroute_touched {snapshot drc_report} {
+# routed anew, with any further nets that are given
+proc reroute_touched {snapshot drc_report {nets {}}} {
     set touched {}
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[unchanged $snapshot $inst]} continue
         foreach iterm [$inst getITerms] {
@@ -219,6 +222,7 @@ proc delay_late_gates {report setup_margin hold_margin} {
         }
     }
     if {![llength $chosen]} {
+        empty_report $::env(REPORTS_DIR)/eco_gate_route_drc.rpt
         return 0
     }
     set snapshot [layout_snapshot]
