@@ -234,7 +234,8 @@ $(EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 # The proof of the routed netlist must refuse a copy with one gate changed.
 # Only the step that pairs the routed registers with the gated ones runs,
 # and the refusal counts only where the report names the flop behind the
-# changed gate.
+# changed gate. The balance step must refuse a lane gate's enable in place
+# of the second shared gate's.
 equivalence_fails: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 	mkdir -p $(EQUIVALENCE_DIR)/bad
 	python3 tests/cases/equivalence/make_bad_netlist.py $(FINAL_DIR)/$(DESIGN).v \
@@ -245,6 +246,13 @@ equivalence_fails: $(FINAL_DIR)/$(DESIGN).gds $(UNGATED_DIR)/$(DESIGN).v
 	  echo "the equivalence proof refused the netlist with a changed gate, as it should"; \
 	else \
 	  echo "the equivalence proof did not refuse the netlist with a changed gate"; exit 1; \
+	fi
+	if EQUIVALENCE_UNGATED=$(UNGATED_DIR) EQUIVALENCE_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	    EQUIVALENCE_STEPS=balance EQUIVALENCE_WRONG_ENABLE='u_clocks.g_lane[1].u_gate.u_icg' \
+	    EQUIVALENCE_EXPECT_DIFFERENCE=shared_enable_1 $(call run_equivalence,$(EQUIVALENCE_DIR)/bad/balance); then \
+	  echo "the balance step refused a lane gate's enable in place of a shared gate's, as it should"; \
+	else \
+	  echo "the balance step did not refuse a lane gate's enable in place of a shared gate's"; exit 1; \
 	fi
 
 # Floorplan and scan targets on the floorplan and the placed design

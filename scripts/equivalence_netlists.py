@@ -11,6 +11,13 @@ synthesized clock gate that hangs on another group's shared gate than in the
 synthesized netlist goes back to its own group's gate, and the moves are
 listed. Any other change of a clock root stops the script, since only the
 shared gates have one enable outside shift.
+
+enables: two copies of the routed netlist that bring the enables of the
+groups' four shared gates out as ports, one with each gate's own enable and
+one with the first gate's enable on all four ports. With the mode pins held,
+the two are equal exactly when the four gates have one enable, and then a
+unit passes the same clock pulses on any of them. The script stops unless
+the four gates' clocks come from one source through buffers alone.
 """
 
 import argparse
@@ -189,6 +196,43 @@ def unbalance(arguments):
     print(f"unbalance: {len(moves)} units back on their own group's shared gate")
 
 
+def add_outputs(text, outputs):
+    """The netlist with output ports driven from the given nets."""
+    header = re.search(r"^module\s+\S+\s*\((.*?)\);", text, re.S | re.M)
+    if header is None:
+        sys.exit("no module header")
+    names = list(outputs)
+    ports = header.group(1).rstrip() + "".join(f",\n    {name}" for name in names)
+    declarations = "".join(f"\n  output {name};" for name in names)
+    assignments = "".join(f"\n  assign {name} = {net};" for name, net in outputs.items())
+    end = text.rindex("endmodule")
+    return (text[:header.start(1)] + ports + text[header.end(1):header.end()] + declarations
+            + text[header.end():end] + assignments + "\n" + text[end:])
+
+
+def enables(arguments):
+    routed = Netlist(arguments.routed)
+    gates = routed.shared_gates()
+    sources = set()
+    for group, name in sorted(gates.items()):
+        source, pin, inversions = routed.source(routed.cells[name][1]["CLK"])
+        if inversions % 2:
+            sys.exit(f"{name}: its clock passes an odd number of inverters")
+        sources.add((source, pin))
+    if len(sources) != 1:
+        sys.exit(f"the shared gates' clocks come from {len(sources)} sources: {sorted(map(str, sources))}")
+    enable = {group: routed.cells[name][1]["ENA"] for group, name in gates.items()}
+    if arguments.wrong_enable:
+        if arguments.wrong_enable not in routed.cells:
+            sys.exit(f"no cell {arguments.wrong_enable}")
+        enable[1] = routed.cells[arguments.wrong_enable][1]["ENA"]
+    each = {f"shared_enable_{group}": enable[group] for group in sorted(gates)}
+    first = {f"shared_enable_{group}": enable[0] for group in sorted(gates)}
+    Path(arguments.each).write_text(add_outputs(routed.text, each))
+    Path(arguments.first).write_text(add_outputs(routed.text, first))
+    print(f"enables: shared gates clocked from {sources.pop()[0]}, enables " + ", ".join(enable[group] for group in sorted(gates)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -205,6 +249,13 @@ def main():
     step.add_argument("output")
     step.add_argument("moves")
     step.set_defaults(run=unbalance)
+
+    step = steps.add_parser("enables")
+    step.add_argument("routed")
+    step.add_argument("each")
+    step.add_argument("first")
+    step.add_argument("--wrong-enable", help="clock gate whose enable feeds the second port, for a failing case")
+    step.set_defaults(run=enables)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
