@@ -6,7 +6,9 @@
 # default the synthesized one). EQUIVALENCE_STEPS limits the run to some of
 # the steps rtl_ungated, ungated_gated, gated_unbalanced and balance, and
 # EQUIVALENCE_EXPECT_DIFFERENCE turns the run into the refusal of a faulty
-# netlist. Only exit code 0 passes.
+# netlist. EQUIVALENCE_WRONG_ENABLE names a clock gate whose enable stands
+# in for the second shared gate's in the balance step, as its faulty case.
+# Only exit code 0 passes.
 #
 # eqcheck finds no register relation between the RTL and a netlist with
 # inferred clock gates, so the ungated netlist bridges the gates. Its
@@ -168,18 +170,23 @@ if [ "$netlist" != "$synth/aln_engine.v" ]; then
     "clock_gates: as_enables"
 
   # Group balance
-  # A moved unit hangs on another shared gate, whose latch may power up
-  # closed where its own gate's latch is open, so the proof starts after
-  # the reset, by which time every shared gate has opened. The registers
-  # are free, which the paired proof of the same netlists does not allow.
-  # The search has found no relation in 630 s, so its budget is kept short.
-  budget=${EQUIVALENCE_BALANCE_BUDGET:-600}
+  # The balance moves units between the groups' shared gates only, which
+  # unbalance checks. Outside shift, all four gates are to open on one
+  # enable from one clock. The script checks that their clocks come from one
+  # source through buffers, and the proof shows their enables equal in every
+  # state, with the first gate's enable and each gate's own brought out as
+  # ports of two copies of the routed netlist. From the first low phase of
+  # the clock on, a unit then sees the same pulses on any of the four gates,
+  # so the routed netlist acts as the copy with the moves undone. A search
+  # for a register relation between those two netlists after the reset
+  # ended without an answer in 460 to 635 s, since every gate's latch powers
+  # up free.
   if grep -qv '^#' "$work/moves.txt"; then
-    prove balance unbalanced.v netlist.v \
-      "mode: reset" \
-      "registers: free" \
-      "reset: {rst_n: 0, cfg_rst_n: 0}" \
-      "reset_cycles: 16" \
+    python3 "$scripts/equivalence_netlists.py" enables "$work/in/netlist.v" \
+      "$work/in/enables_each.v" "$work/in/enables_first.v" \
+      ${EQUIVALENCE_WRONG_ENABLE:+--wrong-enable "$EQUIVALENCE_WRONG_ENABLE"}
+    prove balance enables_first.v enables_each.v \
+      "registers: paired" \
       "clock_gates: as_enables"
   else
     echo "balance: no unit moved, so the copy with the balance undone is the routed netlist"
