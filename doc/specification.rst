@@ -672,6 +672,27 @@ flops left their paths into the root gates 302 ps short in run 006. These
 flops exchange data with no register of the tree, and the skew report lists
 them apart.
 
+The tree is built on placement estimates, and on the routed wires the
+registers of release 1.0 spread over 88.7 ps at the slow corner and the
+SRAMs from 47 ps before to 70 ps after their planned offset. The ECO stage
+therefore balances the leaves on extracted wires at the slow corner. A leaf
+is a clock net that a buffer drives and only register or SRAM clock pins
+load. The registers are brought into a window 42 ps wide whose top lies 32
+ps above their mean. An early leaf gets buffers in series ahead of its
+driver, which changes the load of no other net. A late leaf gets the
+buffers of its branch sized up, as far as every leaf below each buffer is
+late, and never a buffer right behind a gate, whose x1 output slows more
+than the buffer gains. Each SRAM's own clock buffer drives a pin of about
+25 fF and is sized up. The SRAMs aim 50 ps before the register mean at the
+slow corner. The tree's delays at the fast corner are about half of those
+at the slow one while the planned offset is not, so only near that aim do
+both corners see them within the spread. An SRAM that stays late takes its
+clock from a net higher up its tree, through a new buffer beside the branch
+buffer that the net feeds. Moving late leaves up their tree directly loaded
+the nets above them and widened the spread in the trials of run 012. Gates
+and the nets that feed them are never changed, so no enable loses time. The
+setup passes then run once more.
+
 Resets
 ~~~~~~
 
@@ -1230,7 +1251,10 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
      - The final netlist against the RTL, through the ungated and gated
        synthesized netlists and a copy of the final netlist with the group
        balance undone, with ``test_mode`` and ``scan_en`` held at 0 and
-       ``mbist_mode`` free, so in the functional and self-test modes. Shift is
+       ``mbist_mode`` free, so in the functional and self-test modes. The
+       balance moves units between the four shared gates only, so the last
+       step proves that their enables are equal in every state and checks
+       that their clocks come from one source through buffers. Shift is
        left to the scan shift simulation and capture to sign-off's checks of
        that mode, since the held pins cut both out of the proof
 
