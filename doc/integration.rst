@@ -289,7 +289,7 @@ Power
      - Limit
      - Run
    * - Standard-cell power, full load
-     - 48.6 mW
+     - 49.3 mW
      -
      - ``test=workload`` from 11,715 to 18,499 ns, final netlist, typical
        corner
@@ -298,7 +298,7 @@ Power
      -
      - fixed by the macro figures
    * - Standard-cell power, idle
-     - 1.07 mW
+     - 1.08 mW
      -
      - ``test=idle`` from 876 to 4,880 ns, final netlist, typical corner
    * - Idle over full load
@@ -306,15 +306,15 @@ Power
      - 15%
      - idle ratio script
    * - Shift power
-     - 23.5 mW, of it 10.7 mW in macros
+     - 23.7 mW, of it 10.7 mW in macros
      -
      - staggered scan shift simulation of the final netlist
    * - Peak functional power
-     - 106.5 mW, of it 48 mW in macros
+     - 107.1 mW, of it 48 mW in macros
      -
      - IR script, scaled from ``test=workload``
    * - Static IR, VDD and VSS, at 1.25 times peak
-     - 1.81% and 2.02%
+     - 2.03% and 2.02%
      - 3%
      - IR script
    * - Static IR, VDD and VSS, at 1.25 times shift power
@@ -326,32 +326,18 @@ Power
      - 2.4%
      - sign-off
 
-Every figure is from release 1.0 (run 011). The IR script's figures are
+Every figure is from release 1.1 (run 012). The IR script's figures are
 1.25 times the powers above, with the feed points of Power grid and bumps.
 
 Open items
 ----------
 
-The block is not signed off. These items of release 1.0 (run 011) stand
-open, each in the pending list of the sign-off configuration:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Item
-     - Figure and what it means for the chip
-   * - Functional skew
-     - 116.9 ps at the slow corner and 86.5 ps at the fast corner over every
-       register and memory clock pin, against 60 ps. Every path inside the
-       block meets setup and hold with this tree, so the skew costs the chip
-       nothing at the ports, whose budgets count from the mean arrival of
-       the port registers.
-   * - Equivalence of the routed netlist
-     - proved in steps up to the netlist with the group balance undone; the
-       balance itself, which moves clock pins between shared gates only, is
-       not decided. Sign-off's own equivalence and RTL checks of the final
-       netlist pass.
+Release 1.1 (run 012) is signed off, every project target is met, and the
+pending list of the sign-off configuration is empty. The weaknesses that the
+checks or reasoning found are listed in the README. Two of them concern
+integration. The setup margin inside the block is 5.0 ps at the slow corner,
+and the skew balance of the ECO stage is fitted to this layout's clock tree,
+so a new layout of the block must show the skew report passing again.
 
 Hand-off views
 --------------

@@ -200,3 +200,30 @@ edge was short of real tracks.
      - 8,230 (0 edges short of tracks)
      - 0
      - 18,295 (sign-off)
+   * - 012a
+     - 0ec9632 (root inverters sized up), clean checkout
+     - GDS, whole sign-off run, project scripts
+     - +8.6 (sign-off, every mode)
+     - 0
+     - +12.0
+     - 8,230 (0 edges short of tracks)
+     - 0
+     - 18,295 (sign-off)
+   * - 012b
+     - trials 1 to 9 of the skew balance, copied build folder
+     - GDS; skew report; sign-off slack for trial 9
+     - +5.0 (sign-off, trial 9)
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - n/a
+   * - 012
+     - 0c1742f, release 1.1, clean checkout
+     - GDS, whole sign-off run (SIGNOFF PASS), project scripts, equivalence, hand-off views
+     - +5.0 (sign-off, every mode)
+     - 0
+     - +11.3
+     - 8,230 (0 edges short of tracks)
+     - 0
+     - 18,384 (sign-off)

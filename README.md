@@ -12,8 +12,8 @@ notes for chip integration in doc/integration.rst.
 
 ![Routed aln_engine, cells coloured by unit: two rows of cache banks around the crossbar channel, a lane on each side with its memories in the north corners](doc/images/aln_engine_units.png)
 
-The pictures show the routed block of release 1.0 (commit f1a5f83, run
-011). Each was drawn from the final DEF by scripts/layout_pictures.py
+The pictures show the routed block of release 1.1 (commit 0c1742f, run
+012). Each was drawn from the final DEF by scripts/layout_pictures.py
 (`make views_pictures`), and the last from the router's congestion report
 too. Registers are coloured by their unit's name, and the other logic, whose
 names carry no hierarchy after synthesis, takes the unit of the registers
@@ -23,8 +23,9 @@ are not drawn.
 
 ![Clock tree of the routed aln_engine over the faded placement](doc/images/aln_engine_clock.png)
 
-The clock tree has 3,770 buffers and inverters and 903 clock gates on 4,682
-clock nets, with 45.6 mm of wire above the leaves and 56.6 mm in them.
+The clock tree has 4,063 buffers and inverters and 903 clock gates on 4,975
+clock nets, with 46.1 mm of wire above the leaves and 56.7 mm in them. The
+ECO stage's skew balance added most of the buffers since release 1.0 (3,770).
 
 ![Global-route overflow of the routed aln_engine over the faded placement](doc/images/aln_engine_congestion.png)
 
@@ -38,71 +39,66 @@ between them, and most of the rest over the data macros of banks 1, 2, 5
 and 6. The data macros block M1 to M4, so a net that crosses them has only
 M5 to M7. Detailed routing ends with no violation.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f1a5f83. Its `make signoff` on a clean checkout is
-run 011 (runs/011-closure.rst, section Release run), and every figure below
-comes from it unless it names another run. Two more builds of the same
-flow, a trial from a copied build folder and a CI trial on a clean checkout,
-gave the same final DEF (sha256 5fa5fe80...).
-The commits after it change the bench, the documents and the records, and
-one the ECO stage (26689be), whose layout differs from the release's in two
-inverters, the fill beside them and the wires routed again.
+Release 1.1 is commit 0c1742f. Its `make signoff` on a clean checkout is run
+012 (runs/012-skew-and-equivalence.rst, section Release run), and every
+figure below comes from it unless it names another run. Two more builds of
+the same flow, the last trial from a copied build folder and a CI trial on a
+clean checkout, gave the same final DEF (sha256 c59ad4dd778e00da...). The
+equivalence chain and `make handoff` ran on the release run's build, and
+the commits after it change only the documents and the records.
+
+Release 1.0 (f1a5f83, run 011) ended SIGNOFF FAIL on the clock slew of two
+root-switch flops. Release 1.1 adds the larger root inverters (26689be), the
+ECO stage's skew balance at the tree's leaves (ec6ce11) and a decided last
+step of the equivalence chain (10dd56f).
 
 ## Status
 
-The design is not signed off. The release run ended SIGNOFF FAIL with 27
-checks passed and one failed: the clock check found a 77.3 ps clock edge at
-two flops of the root switch at the typical corner, against 60 ps. Their
-falling edge comes through an INVx1 of synthesis outside the tree. The ECO
-stage sizes that inverter up since 26689be, after the release. On that
-layout sign-off's slack and electrical checks pass with the same figures,
-and the layout tool reads a 28.5 ps edge at those pins (83.3 ps on the
-release layout), but sign-off's clocks check of it has not been run to its
-end, and the whole run has not been repeated. Every project script
-passes except the skew report: functional skew is 116.9 ps at the slow
-corner against 60 ps, after three attempts on record. The last step of the
-equivalence chain, the group balance, ends without a decision. These stand
-in signoff/pending with their figures and causes.
+The design is signed off. The release run ended SIGNOFF PASS with 28 checks
+passed and none failed, and every project script passed: skew, utilization,
+SLVT, hold buffers, idle power, IR at 1.25 times peak and shift power, scan
+shift, BIST and the four-state reset on the final netlist. The equivalence
+chain from the RTL to the routed netlist ended EQUIVALENT in all four steps
+on the same build, and in the CI trial of the same commit. The pending list
+of the sign-off configuration is empty.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function: self-checking bench, twelve runs | all pass in Verilator (sign-off's bench) and in the simulator, and every gate-level run passes on the synthesized and the final netlist (24 of 24) | sign-off bench and gatesim, run 011 |
-| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 011 |
-| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 011 |
-| About 83,000 cells, LANES 2 to 4 | LANES = 2, 81,236 cells synthesized (81,216 and 80,889 logic cells by sign-off's counts; 134,979 at four lanes in run 001) | synthesis and sign-off, run 011 |
+| Function: self-checking bench, twelve runs | all pass in Verilator (sign-off's bench) and in the simulator, and every gate-level run passes on the synthesized and the final netlist (24 of 24) | sign-off bench and gatesim, run 012 |
+| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 012 |
+| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 012 |
+| About 83,000 cells, LANES 2 to 4 | LANES = 2, 81,236 cells synthesized (81,216 and 80,889 logic cells by sign-off's counts; 134,979 at four lanes in run 001) | synthesis and sign-off, run 012 |
 | 24 macros (at four lanes) | 20 at two lanes | run 002 |
-| Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die (75,835 um2, the freeze outline, within the goal of 75,836), 60.11% at the floorplan, 1.4000 to 1 | utilization script and sign-off goals, run 011 |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in every mode and corner, worst +8.6 ps (func, capture and mbist at SS; shift +122.3 ps) | sign-off slack, run 011 |
-| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner, worst +12.0 ps (FF) | sign-off slack, run 011 |
-| Slew at most 0.2 ns | met in every mode and corner | sign-off electrical, run 011 |
-| Clock slew at most 60 ps | 77.3 ps at two root-switch flops at TT, every other clock pin met; mended after the release (26689be, see Status) | sign-off clocks, run 011 |
-| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode; port register skew 26.0 ps | sign-off slack and clocks, run 011 |
-| Functional skew within 60 ps over every register and macro | 116.9 ps at SS and 86.5 ps at FF (run 009: 90.1 and 74.6 ps); registers alone 88.7 and 47.5 ps | skew script, run 011 |
-| Idle power at most 15% of full load | 2.2% (1.07 against 48.6 mW of cells; run 009: 16.4%) | idle power script, run 011 |
-| SLVT at most 35% of cells | 0% | Vt script, run 011 |
-| Hold buffers under 7% of cell area | 5.95% | hold buffer script, run 011 |
-| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 1.81% and VSS 2.02%, at 1.25 x shift power 0.49% and 0.60% (project script); at sign-off's power 1.75% on the worse rail | IR script and sign-off ir, run 011 |
-| Line and branch coverage at least 90% | 99.77% of lines, 99.71% of branches | sign-off coverage, run 011 |
-| Mutants caught (85% of 30, 70% of 20 in control) | 29 of 30 (96.7%) and 17 of 20 (85%); 30 of 30 and 18 of 20 with the bench of 4310695 | sign-off mutants, run 011; sign-off's mutants check alone on 4310695 |
-| Sixteen balanced chains in four groups | 16 chains of 1,472 and 1,473 flops, 5 lockup latches; flush and a random pattern pass through every chain of the final netlist | scan shift simulation, run 011 |
-| Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 011 |
-| BIST passes on every macro | all 20 macros pass on the final netlist, done after 2,628 cycles | BIST script, run 011 |
-| No control output unknown after reset (four-state) | known from core cycle 6 on the final netlist, with traffic through 111 index read responses (limit 12) | reset script, run 011 |
-| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists and the routed netlist with the group balance undone proved equal in functional and self-test modes (test_mode and scan_en held at 0); the balance itself, 50 units moved between shared gates, INCONCLUSIVE after 473 s; sign-off's equiv and rtl checks pass | equivalence chain in the CI trial of f1a5f83, sign-off, run 011 |
+| Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die (75,835 um2, the freeze outline, within the goal of 75,836), 60.11% at the floorplan, 1.4000 to 1 | utilization script and sign-off goals, run 012 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in every mode and corner, worst +5.0 ps (func, capture and mbist at SS; shift +122.6 ps) | sign-off slack, run 012 |
+| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner, worst +11.3 ps (FF) | sign-off slack, run 012 |
+| Slew at most 0.2 ns | met in every mode and corner | sign-off electrical, run 012 |
+| Clock slew at most 60 ps | met at every clock pin, worst 41.1 ps (run 011: 77.3 ps at two root-switch flops) | sign-off clocks, run 012 |
+| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode; port register skew 26.7 ps | sign-off slack and clocks, run 012 |
+| Functional skew within 60 ps over every register and macro | 56.9 ps at SS and 54.9 ps at FF (run 011: 116.9 and 86.5 ps); registers alone 56.6 and 44.8 ps | skew script, run 012 |
+| Idle power at most 15% of full load | 2.2% (1.08 against 49.3 mW of cells; run 009: 16.4%) | idle power script, run 012 |
+| SLVT at most 35% of cells | 0% | Vt script, run 012 |
+| Hold buffers under 7% of cell area | 6.21% (run 011: 5.95%) | hold buffer script, run 012 |
+| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 2.03% and VSS 2.02%, at 1.25 x shift power 0.49% and 0.60% (project script); at sign-off's power 1.75% on the worse rail | IR script and sign-off ir, run 012 |
+| Line and branch coverage at least 90% | 99.77% of lines, 99.71% of branches | sign-off coverage, run 012 |
+| Mutants caught (85% of 30, 70% of 20 in control) | 30 of 30 (100%) and 18 of 20 (90%) | sign-off mutants, run 012 |
+| Sixteen balanced chains in four groups | 16 chains of 1,472 and 1,473 flops, 5 lockup latches; flush and a random pattern pass through every chain of the final netlist | scan shift simulation, run 012 |
+| Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 012 |
+| BIST passes on every macro | all 20 macros pass on the final netlist, done after 2,628 cycles | BIST script, run 012 |
+| No control output unknown after reset (four-state) | known from core cycle 6 on the final netlist, with traffic through 111 index read responses (limit 12) | reset script, run 012 |
+| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists, the routed netlist with the group balance undone, and the equal enables of the four shared gates between which the balance moved 50 units, all EQUIVALENT in functional and self-test modes (test_mode and scan_en held at 0); sign-off's equiv and rtl checks pass | equivalence chain on run 012's build and in the CI trial of 0c1742f, sign-off, run 012 |
 
-Open items with their figures, those of the project's scripts included, are
-listed in signoff/pending. The design is flat (one level, no hardened
+The pending list in signoff/ is empty. An open item, of sign-off or of a
+project script, would stand there with its figure and cause. The design is flat (one level, no hardened
 partition), so flat timing across a hierarchy does not apply.
 
 Known weaknesses, found by the checks or by reasoning and not yet mended:
 
 - Two mutants survive, an idle reload of bank 3's output register and the
   loader's header flag inverted twice on its way, and the verification
-  section of the specification argues that both change no output. Two more
-  survived the release run, a configuration reset's early copy left out of
-  the wake logic and the engine control's SWEEP term read as STOPPED; the
-  bench has tests for them since 4310695, after the release.
+  section of the specification argues that both change no output.
 - Half-result slots are shared, four a lane, so when all are busy a replay
   fetches both blocks again.
 - The engine sleeps about 51 cycles after the last end record in the bench's
@@ -121,8 +117,9 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   so the idle run checks it there only as one run of at most four cfg_phase
   changes; the exact count is checked on the RTL and, on the netlist, on
   captures entered from functional mode.
-- The ECO stage's own setup figure differs from sign-off's by 2 to 7 ps
-  either way (+3.2 against +8.6 ps on the release layout).
+- The ECO stage's own setup figure differs from sign-off's by 1 to 7 ps
+  either way (+4.1 against +5.0 ps on the release layout), and the
+  release's setup margin at the slow corner is 5.0 ps.
 - The ECO session for shift hold leaves the inputs on the core clock's
   budgets (s_axis_, m_axi_, m_axis_) out of its repair, since a buffer for
   shift hold there costs functional setup; their shift hold is left to
@@ -132,14 +129,20 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   simulation and capture to sign-off's checks of that mode.
 - On the netlist with one gate changed the proof ends without an answer
   that names the flop behind the gate, not with a proved difference.
-- The routed check reads the router's violation reports of the detailed
-  route and of the ECO's hold, setup and shift passes, but not those of the
-  two newer ECO steps (the root switch's inverters and the late gate
-  enables). Sign-off's routing and drc checks judge the final layout.
+- The balance step proves the four shared gates' enables equal and checks
+  that their clocks share one source. That a moved unit then passes the
+  same pulses, from the first low phase of the clock on, is argued in the
+  script and the runs record, not proved.
 - The clock tree's insertion delay follows the placement of the group
   gates, which the placer chooses: 541 to 724 ps at the slow corner over the
   builds of run 011, with little change in the RTL. Fixing the gates in
   place, at the die's middle or at their loads, made timing worse.
+- The skew balance's window and SRAM aim are settings fitted to this
+  layout's tree (runs record 012). It leaves 3.1 ps of the 60 ps at the slow
+  corner and 5.1 ps at the fast one, and a placement that moves the tree may
+  need them set again. Its estimates of a tap's delay were off by up to
+  50 ps in the trials, so the SRAMs rest on the second and third rounds'
+  measurements.
 
 ## RTL freeze
 
@@ -174,8 +177,8 @@ the pending list) and its failing case, and the equivalence proof of the
 routed netlist, which passes only with exit 0 or when the pending list
 carries it, with its failing case (one gate changed in the routed netlist).
 The three parts (function checks, checkers on the RTL, layout) run side by
-side. A CI trial of f1a5f83 on a clean checkout passed in 31 minutes, with
-the release run's sign-off running beside it (run 011).
+side. A CI trial of 0c1742f on a clean checkout passed in 27 minutes, with
+the release run's sign-off running beside it (run 012).
 
 `make` alone builds the placed design from the committed files, `make final`
 takes it to the final DEF, netlist and GDS in build/flow/final, and
