@@ -612,6 +612,105 @@ synchronizer, so it may change only after ``rst_n`` has been asserted for 8
 core cycles, when the reset term already holds the gates open and the OR
 output does not move.
 
+Clock tree
+~~~~~~~~~~
+
+Release 1.1 leaves the tree to the tree builder from the clk pin on, with
+the root switch and the nine gates wherever the placer puts them. Its
+register clock mean is 663 ps at SS, and about 390 ps of it (late derate)
+lie between the pin and a shared gate's output: root inverters, the root
+switch, two BUFx12 and the gate. Two registers under different shared gates
+part just below the root switch, so the 5% OCV is charged on 280 to 380 ps
+of each clock path. The plan below, the designed tree, fixes the root, the
+gates and a trunk from the pin before the tree is built, and leaves the
+builder the part below the gates. The flow builds it when the clock tree
+setting of its configuration (``CLOCK_TREE``) is ``designed``; its trials
+are those of run 013.
+
+Where the clock cells stand:
+
+* The clk and test_clk pins stand at the middle of the south edge (x =
+  162.9 um), as before.
+* The root switch stands at the clock root, the middle of the crossbar
+  channel between the two rows of data macros, at (162.9, 116.4) um: its
+  two root gates on the row below the root and its OR on the root row.
+* The nine gates and the divider's gate stand on the two rows above the OR,
+  the four lane gates on the first (lane 2, 0, 1, 3 from west to east) and
+  the shared gates, the control gate and the divider's gate on the second
+  (shared 0, 2, control, divider, shared 3, shared 1), each row centred on
+  the root. All are fixed before global placement, so that the placer puts
+  the selects and enable flops beside them.
+
+The trunk:
+
+* A BUFx12f on the first row inside the core, straight in from the clk pin,
+  drives one wire of about 118 um up the seam between the data macros of
+  banks 5 and 6, where no row lies, to the root switch's clk gate. The wire
+  has twice the width and spacing of the layer, as the upper levels of the
+  tree have, and the router lays it on the clock layers (M4 to M7). Its
+  delay is that of the buffer into about 20 fF, 45 to 50 ps at SS.
+* The OR of the root switch, an OR2x6, drives the nine gates' clock pins,
+  which lie within about 6 um of it on one net of about 19 fF. Every gate
+  therefore sees the same clock edge by construction and not by balance, at
+  either corner; a gate's output then differs from the others only by its
+  own load, the first buffer of its tree. A gate's arrival is set by the
+  trunk, whatever the placement.
+* The pin's net, the trunk and the root net are kept out of the tree
+  builder, which builds each gate's tree from the gate's output and
+  balances the branches behind the synthesized gates against the rest, with
+  the same skew bound of 45 ps as release 1.1.
+
+Arrival of a rising clk edge at SS and FF, stage by stage, midway between
+the early and late arrival, on the routed wires before the ECO stage of
+trial A of run 013:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Stage
+     - SS (ps)
+     - FF (ps)
+   * - Port, with the driver that the constraints give it, and the BUFx12f
+       beside it driving the trunk
+     - 76
+     - 31
+   * - Trunk wire and the root switch's clk gate (ICGx1)
+     - 121
+     - 60
+   * - The OR2x6, driving the nine gates
+     - 169
+     - 84
+   * - The nine gates (ICGx1): the lane and shared gates, then the control
+       gate, which drives the most load
+     - 199 to 209, 222
+     - 99 to 104, 109
+   * - The tree below the gates: five to nine levels of buffers, a
+       synthesized gate and the leaf buffer; register mean
+     - 528
+     - n/a
+
+The clock paths of two registers under different gates part at the OR, at
+169 ps, and those under one gate at the gate's output or below it. The 5%
+OCV is then charged on about 360 ps of each path, against 280 to 380 ps in
+release 1.1, so the shorter insertion pays for the earlier parting point
+only where two paths part at the root.
+
+Registers keep the shared gates that the synthesis gave them, with the
+group balance below. Each shared gate's tree could cover one band of the
+die instead, if the shared units were given to the gates by place, with
+the four groups' flop counts kept equal. The lane gates, which carry 65% of
+the flops, have their members by the RTL and reach both the lane's strip
+and the bank block, so the trees of all nine gates start at the root and
+spread over most of the die either way.
+
+The SRAM clock pins keep their plan (see `SRAM clocks`_): each hangs, after
+the tree is built, on the net of its own gate's tree whose arrival comes
+nearest 50 ps before the register mean, through a buffer beside its pin.
+The builder takes no latency on a pin, so the early offset is built at that
+step, on the standing tree, and the ECO stage corrects it on the routed
+wires as before.
+
 SRAM clocks
 ~~~~~~~~~~~
 
