@@ -86,7 +86,7 @@ floorplan: $(BUILD)/floorplan/done
 
 # Global placement, scan stitching, detailed placement and timing repair
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/done
-	$(call content_stamp,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl flow/placed_report.tcl,)
+	$(call content_stamp,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl flow/clock_root.tcl flow/placed_report.tcl,)
 
 $(PLACED_DEF): $(BUILD)/place/inputs.sha256
 	rm -f $(ORFS_RESULTS)/3_*
@@ -104,7 +104,7 @@ place: $(PLACED_DEF)
 
 # Clock tree, with the SRAM clocks hung early and timing repaired after it
 $(BUILD)/cts/inputs.sha256: FORCE | $(PLACED_DEF)
-	$(call content_stamp,$(BUILD)/place/inputs.sha256 flow/route.mk flow/cts_detach.tcl flow/cts_post.tcl,)
+	$(call content_stamp,$(BUILD)/place/inputs.sha256 flow/route.mk flow/cts_detach.tcl flow/clock_trunk.tcl flow/cts_post.tcl,)
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha256
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*

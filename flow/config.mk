@@ -37,6 +37,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Clock tree: builder (release 1.1: the tree builder works from the clk pin)
+# or designed (the clocking plan of the specification: root switch, gates and
+# trunk fixed before the tree, the builder below the gates only). Changed by
+# editing this line, so that the content stamps rebuild from the floorplan.
+export CLOCK_TREE = builder
+ifeq ($(CLOCK_TREE),designed)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_root.tcl
+endif
+
 # Scan
 # Flops left off the chains, as instance name patterns: synchronizers,
 # the clock divider, the shift sequencer and the capture controller

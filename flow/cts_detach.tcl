@@ -91,3 +91,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 utl::info FLW 942 "$moved synthesized gates moved beside their flops"
+
+# With the designed tree, the trunk from the clk pin to the root switch and
+# the root net stand before the tree and are kept out of it.
+if {$::env(CLOCK_TREE) eq "designed"} {
+    source $::env(FLOW_DIR)/clock_trunk.tcl
+}

@@ -47,6 +47,11 @@ export ECO_SKEW_MACRO_TOLERANCE = 8
 export ECO_SKEW_TAP_PS = 20
 export ECO_SKEW_TAPS_PER_NET = 2
 
+# With the designed tree, a synthesized gate all of whose leaves come late
+# takes its clock from higher up its group's tree first, through the same
+# tap buffer (skew_lift_gates in eco_skew.tcl)
+export ECO_SKEW_LIFT_GATES = $(if $(filter designed,$(CLOCK_TREE)),1,0)
+
 # Launch slack (ps) that a padded leaf's flops must keep. The setup passes
 # that follow mend what the buffers take beyond the ECO's margin.
 export ECO_SKEW_SLACK_MARGIN = 0

@@ -406,6 +406,132 @@ proc skew_round {report leaves index_name round} {
     list $padded $sized
 }
 
+# Late gates
+# Below a synthesized gate, the leaves of a branch that the builder drew
+# across a crowded channel come late together, by up to 100 ps on the
+# routed wires where its estimate saw none (run 013). No buffer of such a
+# branch can be sized up, since leaves in the window share it. The gate's
+# clock pin then takes its clock from a net further up its group's tree,
+# through a new buffer beside the buffer of the branch that the net feeds,
+# as a late SRAM does: the gate and all its flops come earlier together,
+# and the net gains one input and no wire. A gate is lifted only where
+# every leaf below it is late, where its enable and the paths into its
+# flops keep the time that the lift takes, and by the net that brings its
+# latest leaf nearest the register mean, never below the window. Returns
+# the number of gates lifted.
+proc skew_gate_above {driver} {
+    set inst [$driver getInst]
+    while {[skew_is_buffer $inst]} {
+        set input [skew_input $inst]
+        if {$input eq ""} {
+            return ""
+        }
+        set upper [skew_driver [$input getNet]]
+        if {$upper eq ""} {
+            return ""
+        }
+        set inst [$upper getInst]
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    if {[string match u_clocks.* [string map {\\ {}} [$inst getName]]]} {
+        return ""
+    }
+    return $inst
+}
+
+proc skew_lift_gates {report leaves} {
+    set corner slow
+    set block [ord::get_db_block]
+    set large [[ord::get_db] findMaster $::env(ECO_SKEW_LARGE_BUFFER)]
+    set tap_delay $::env(ECO_SKEW_TAP_PS)
+    lassign [skew_measure $leaves $corner] arrivals mean
+    set high [expr {$mean + $::env(ECO_SKEW_ABOVE)}]
+    set low [expr {$high - $::env(ECO_SKEW_WINDOW)}]
+
+    # Gates above late register leaves, with the latest leaf below each
+    set gates {}
+    dict for {name arrival} $arrivals {
+        if {$arrival <= $high} continue
+        lassign [dict get $leaves $name] kind pins insts
+        if {$kind ne "register"} continue
+        set gate [skew_gate_above [skew_driver [$block findNet $name]]]
+        if {$gate eq ""} continue
+        set key [$gate getName]
+        if {![dict exists $gates $key] || [lindex [dict get $gates $key] 1] < $arrival} {
+            dict set gates $key [list $gate $arrival]
+        }
+    }
+    set lifted 0
+    dict for {key entry} $gates {
+        lassign $entry gate latest
+        if {![skew_all_late $gate $arrivals $high]} {
+            puts $report [format "late gate %s at %.1f ps left: leaves below it lie in the window" $key $latest]
+            continue
+        }
+        # Nets above the gate's clock pin through buffers, nearest first
+        set clock_pin [$gate findITerm CLK]
+        set current_net [$clock_pin getNet]
+        set current_driver [skew_driver $current_net]
+        if {$current_driver eq "" || ![skew_is_buffer [$current_driver getInst]]} {
+            puts $report "late gate $key left: no buffer drives its clock pin"
+            continue
+        }
+        set current_arrival [skew_arrival [skew_pin_name $current_driver] $corner]
+        set uppers [skew_upper_nets $current_driver $corner 4]
+        set best ""
+        foreach upper $uppers {
+            lassign $upper upper_net upper_arrival fed
+            if {[dict exists $::skew_lifted [$upper_net getName]]
+                && [dict get $::skew_lifted [$upper_net getName]] >= $::env(ECO_SKEW_TAPS_PER_NET)} continue
+            set estimate [expr {$latest - ($current_arrival - $upper_arrival) + $tap_delay}]
+            if {$estimate < $low} continue
+            if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list $upper_net $estimate $fed]
+            }
+        }
+        if {$best eq "" || [lindex $best 1] >= $latest} {
+            puts $report [format "late gate %s at %.1f ps left: no net above brings it nearer the mean" $key $latest]
+            continue
+        }
+        lassign $best upper_net estimate fed
+        set lift [expr {$latest - $estimate}]
+        set enable_slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+        set flops [gate_flops $gate]
+        set in 1e9
+        foreach flop $flops {
+            lassign [flop_slacks $flop] flop_out flop_in
+            set in [expr {min($in, $flop_in)}]
+        }
+        if {$enable_slack eq "INF"} {
+            set enable_slack 1e9
+        }
+        if {min($enable_slack, $in) - $lift < $::env(ECO_SETUP_MARGIN)} {
+            puts $report [format "late gate %s at %.1f ps left: a lift of %.1f ps would leave its enable %.1f ps and its flops' inputs %.1f ps" \
+                $key $latest $lift [expr {$enable_slack - $lift}] [expr {$in - $lift}]]
+            continue
+        }
+        lassign [$fed getLocation] x y
+        set tap [odb::dbInst_create $block $large "skew_tap_buffer_$::skew_tap_index"]
+        set tap_net [odb::dbNet_create $block "skew_tap_$::skew_tap_index"]
+        incr ::skew_tap_index
+        $tap_net setSigType CLOCK
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        [$tap findITerm A] connect $upper_net
+        [$tap findITerm Y] connect $tap_net
+        $clock_pin disconnect
+        $clock_pin connect $tap_net
+        dict incr ::skew_lifted [$upper_net getName]
+        lappend ::skew_moved_nets $current_net
+        incr lifted
+        puts $report [format "late gate %s at %.1f ps: clocked from %s through a new buffer, about %.1f ps" \
+            $key $latest [$upper_net getName] $estimate]
+    }
+    return $lifted
+}
+
 # Rounds of edits, each legalized, routed and extracted, until none is
 # left or a round widens the spread
 proc balance_clock_sinks {report} {
@@ -419,6 +545,25 @@ proc balance_clock_sinks {report} {
     set judged [skew_summary $report skew_before $leaves slow $::env(SRAM_CLOCK_EARLY)]
     skew_summary $report skew_before $leaves fast $::env(SRAM_CLOCK_EARLY)
     set total 0
+
+    # Late gates first, since they move whole branches (designed tree only)
+    if {$::env(ECO_SKEW_LIFT_GATES)} {
+        set snapshot [layout_snapshot]
+        set ::skew_moved_nets {}
+        global_route -start_incremental
+        set lifted [skew_lift_gates $report $leaves]
+        puts $report "skew gates lifted $lifted"
+        if {$lifted} {
+            legalize_changed $snapshot
+            incr total [reroute_touched $snapshot $::env(REPORTS_DIR)/eco_skew_route_drc.rpt $::skew_moved_nets]
+            extract_or_estimate $report
+            set leaves [skew_leaves]
+            set judged [skew_summary $report skew_lifted $leaves slow $::env(SRAM_CLOCK_EARLY)]
+            skew_summary $report skew_lifted $leaves fast $::env(SRAM_CLOCK_EARLY)
+        } else {
+            global_route -end_incremental
+        }
+    }
     for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS)} {incr round} {
         set snapshot [layout_snapshot]
         set ::skew_moved_nets {}

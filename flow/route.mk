@@ -1,13 +1,22 @@
 # Layout settings of aln_engine from the clock tree on
 
 # Clock tree
-# The tree is bounded to 45 ps of skew, which leaves 15 ps of the 60 ps
-# target for routing. Timing repair after the tree runs in our own hook, once
+# The tree's skew is bounded to CLOCK_TREE_MAX_SKEW (ps), which leaves 15 ps
+# of the 60 ps target for routing; the tools' make include turns the bound
+# into the tree builder's option. Timing repair after the tree runs in our own hook, once
 # the constraints have been read again against the tree's mean arrival.
+export CLOCK_TREE_MAX_SKEW = 45
 export CTS_ARGS = -max_skew 45
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Designed tree only (CLOCK_TREE in config.mk): the trunk from the clk pin
+# to the root switch (see the clocking plan of the specification), the
+# buffer beside the pin and the size of the root switch's OR, which drives
+# the gates.
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export CLOCK_ROOT_OR = OR2x6_ASAP7_75t_R
 export FLOW_TIMING_SDC = $(FLOW_SDC)
 
 # SRAM clocks about 50 ps ahead of the registers, each through a buffer fed
