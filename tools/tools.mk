@@ -51,9 +51,12 @@ endef
 
 # Place and route through OpenROAD-flow-scripts, with laypnr as its OpenROAD
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQN* DFFLQN* ICG* DHL*
+# laypnr's tree builder takes the skew bound of flow/route.mk as its own
+# -max_skew option, which the flow's make expands.
+LAYOUT_CTS_ARGS = -max_skew $$(CLOCK_TREE_MAX_SKEW)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) \
-  OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+  OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CTS_ARGS='$(LAYOUT_CTS_ARGS)'
 ORFS_KEEP = -o $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v \
   -o $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.sdc
 
