@@ -3,10 +3,10 @@
 # Clock tree
 # The tree's skew is bounded to CLOCK_TREE_MAX_SKEW (ps), which leaves 15 ps
 # of the 60 ps target for routing; the tools' make include turns the bound
-# into the tree builder's option. Timing repair after the tree runs in our own hook, once
-# the constraints have been read again against the tree's mean arrival.
+# into the tree builder's option. Timing repair after the tree runs in our
+# own hook, once the constraints have been read again against the tree's
+# mean arrival.
 export CLOCK_TREE_MAX_SKEW = 45
-export CTS_ARGS = -max_skew 45
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
