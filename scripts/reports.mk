@@ -89,6 +89,46 @@ skew_fails:
 	@$(call expect_failure,skew,REPORT_LAYOUT=$(PROJECT_DIR)/tests/cases/skew/bad.def \
 	  SKEW_SDC_DIR=$(PROJECT_DIR)/tests/cases/skew SKEW_MODES=func SKEW_CORNERS=slow SKEW_CLOCKS=clk)
 
+# Worst setup slack inside the block at SS, port paths left out, in each
+# mode on the given parasitics (sign-off's by default). A figure for the
+# README, with no bar of its own, so it stays out of the reports target.
+SLACK_MODES ?= func capture mbist
+SLACK_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/$(DESIGN).slow.spef
+
+.PHONY: register_slack
+register_slack:
+	@$(call start_report,register_slack); status=0; \
+	for mode in $(SLACK_MODES); do \
+	  REPORT_NAME=register_slack REPORT_FILE=$(abspath $(REPORTS_DIR))/register_slack.txt REPORT_APPEND=1 \
+	  REPORT_COMMIT=$(REPORT_COMMIT) REPORT_LAYOUT=$(abspath $(REPORT_LAYOUT)) REPORT_LEFS="$(REPORT_LEFS)" \
+	  SLACK_MODE=$$mode SLACK_LIBS="$(call report_libs,SS)" SLACK_SDC=$(SKEW_SDC_DIR)/$$mode.sdc \
+	  SLACK_SPEF=$(abspath $(SLACK_SPEF)) \
+	    $(call layout_batch,$(REPORT_THREADS)) $(PROJECT_DIR)/scripts/register_slack.tcl \
+	    >> $(REPORTS_DIR)/logs/register_slack.log 2>&1 || status=1; \
+	done; cat $(REPORTS_DIR)/register_slack.txt; exit $$status
+
+# Register clock arrivals of a saved stage at SS in the functional mode, on
+# the placement's or the global route's estimate or on an extraction: a
+# figure for judging a tree before routing, e.g.
+#   make clock_arrivals REPORT_LAYOUT=$(ORFS_RESULTS)/5_1_grt.odb ARRIVALS_PARASITICS=global_route
+ARRIVALS_PARASITICS ?= placement
+ARRIVALS_GUIDES ?= $(ORFS_RESULTS)/route.guide
+ARRIVALS_SPEF ?=
+ARRIVALS_LABEL ?= $(notdir $(REPORT_LAYOUT))
+
+.PHONY: clock_arrivals
+clock_arrivals:
+	@$(call start_report,clock_arrivals); \
+	REPORT_NAME=clock_arrivals REPORT_FILE=$(abspath $(REPORTS_DIR))/clock_arrivals.txt \
+	REPORT_COMMIT=$(REPORT_COMMIT) REPORT_LAYOUT=$(abspath $(REPORT_LAYOUT)) REPORT_LEFS="$(REPORT_LEFS)" \
+	ARRIVALS_LIBS="$(call report_libs,SS)" ARRIVALS_SDC=$(SKEW_SDC_DIR)/func.sdc \
+	ARRIVALS_RC_TCL=$(ASAP7_DIR)/setRC.tcl ARRIVALS_PARASITICS=$(ARRIVALS_PARASITICS) \
+	ARRIVALS_GUIDES=$(abspath $(ARRIVALS_GUIDES)) ARRIVALS_SPEF=$(ARRIVALS_SPEF) \
+	ARRIVALS_ROOT_FLOPS="$(SKEW_ROOT_FLOPS)" ARRIVALS_LABEL=$(ARRIVALS_LABEL) \
+	  $(call layout_batch,$(REPORT_THREADS)) $(PROJECT_DIR)/scripts/clock_arrivals.tcl \
+	  > $(REPORTS_DIR)/logs/clock_arrivals.log 2>&1 || { tail -5 $(REPORTS_DIR)/logs/clock_arrivals.log; exit 1; }; \
+	cat $(REPORTS_DIR)/clock_arrivals.txt
+
 # Utilization and outline
 # The starting utilization is judged on the floorplan, the outline on both.
 UTILIZATION_TARGET ?= 60
