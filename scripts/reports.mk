@@ -129,6 +129,21 @@ clock_arrivals:
 	  > $(REPORTS_DIR)/logs/clock_arrivals.log 2>&1 || { tail -5 $(REPORTS_DIR)/logs/clock_arrivals.log; exit 1; }; \
 	cat $(REPORTS_DIR)/clock_arrivals.txt
 
+# Routed length of the clock nets against their spans' Steiner estimates,
+# on a routed database: a figure of how far the router sent the tree round
+LENGTHS_RATIO ?= 1.3
+LENGTHS_MIN_SPAN ?= 40
+
+.PHONY: clock_net_lengths
+clock_net_lengths:
+	@$(call start_report,clock_net_lengths); \
+	REPORT_NAME=clock_net_lengths REPORT_FILE=$(abspath $(REPORTS_DIR))/clock_net_lengths.txt \
+	REPORT_COMMIT=$(REPORT_COMMIT) REPORT_LAYOUT=$(abspath $(REPORT_LAYOUT)) REPORT_LEFS="$(REPORT_LEFS)" \
+	LENGTHS_RATIO=$(LENGTHS_RATIO) LENGTHS_MIN_SPAN=$(LENGTHS_MIN_SPAN) \
+	  $(call layout_batch,$(REPORT_THREADS)) $(PROJECT_DIR)/scripts/clock_net_lengths.tcl \
+	  > $(REPORTS_DIR)/logs/clock_net_lengths.log 2>&1 || { tail -5 $(REPORTS_DIR)/logs/clock_net_lengths.log; exit 1; }; \
+	head -n 2 $(REPORTS_DIR)/clock_net_lengths.txt
+
 # Utilization and outline
 # The starting utilization is judged on the floorplan, the outline on both.
 UTILIZATION_TARGET ?= 60
