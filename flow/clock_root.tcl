@@ -48,6 +48,18 @@ if {$lower_top eq "" || $upper_bottom eq "" || $upper_bottom <= $lower_top} {
 }
 set root_y [expr {($lower_top + $upper_bottom) / 2}]
 
+# CLOCK_ROOT_PLACE south puts the root in the middle of the strip between
+# the core's south edge and the lower row of data macros instead, beside
+# the clk pin, clear of the crossbar channel.
+if {[info exists ::env(CLOCK_ROOT_PLACE)] && $::env(CLOCK_ROOT_PLACE) eq "south"} {
+    set lower_bottom ""
+    foreach inst $datas {
+        set box [$inst getBBox]
+        if {$lower_bottom eq "" || [$box yMin] < $lower_bottom} { set lower_bottom [$box yMin] }
+    }
+    set root_y [expr {([$core yMin] + $lower_bottom) / 2}]
+}
+
 # Rows near the root, to set each cell on a row with the row's orientation
 proc clock_root_row_at {y} {
     foreach row [[ord::get_db_block] getRows] {

@@ -45,6 +45,10 @@ export CLOCK_TREE = builder
 ifeq ($(CLOCK_TREE),designed)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_root.tcl
 endif
+# Where the designed tree's root stands: channel (the middle of the crossbar
+# channel, as the plan has it) or south (the strip between the core's south
+# edge and the lower data macros, beside the clk pin; trial H of run 013)
+export CLOCK_ROOT_PLACE = channel
 
 # Scan
 # Flops left off the chains, as instance name patterns: synchronizers,
