@@ -93,7 +93,7 @@ skew_fails:
 # mode on the given parasitics (sign-off's by default). A figure for the
 # README, with no bar of its own, so it stays out of the reports target.
 SLACK_MODES ?= func capture mbist
-SLACK_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/$(DESIGN).slow.spef
+SLACK_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 
 .PHONY: register_slack
 register_slack:
