@@ -245,6 +245,27 @@ proc skew_upper_nets {driver corner levels} {
 
 # Whether every leaf below a buffer is later than the limit, so that a
 # larger buffer there moves no leaf that is in the window already
+# A new buffer of the given master beside the buffer that an upper net
+# feeds, driven from that net, and the given input pin moved onto its
+# output. The upper net gains one input and no wire; the net that the pin
+# left is listed for rerouting.
+proc skew_tap {master upper_net fed input current_net} {
+    set block [ord::get_db_block]
+    lassign [$fed getLocation] x y
+    set tap [odb::dbInst_create $block $master "skew_tap_buffer_$::skew_tap_index"]
+    set tap_net [odb::dbNet_create $block "skew_tap_$::skew_tap_index"]
+    incr ::skew_tap_index
+    $tap_net setSigType CLOCK
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $upper_net
+    [$tap findITerm Y] connect $tap_net
+    $input disconnect
+    $input connect $tap_net
+    dict incr ::skew_lifted [$upper_net getName]
+    lappend ::skew_moved_nets $current_net
+}
+
 proc skew_all_late {inst arrivals limit} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -372,20 +393,7 @@ proc skew_round {report leaves index_name round} {
                 continue
             }
             lassign $best upper_net estimate fed
-            lassign [$fed getLocation] x y
-            set tap [odb::dbInst_create $block $large "skew_tap_buffer_$::skew_tap_index"]
-            set tap_net [odb::dbNet_create $block "skew_tap_$::skew_tap_index"]
-            incr ::skew_tap_index
-            $tap_net setSigType CLOCK
-            $tap setLocation $x $y
-            $tap setPlacementStatus PLACED
-            [$tap findITerm A] connect $upper_net
-            [$tap findITerm Y] connect $tap_net
-            set input [skew_input [$driver getInst]]
-            $input disconnect
-            $input connect $tap_net
-            dict incr ::skew_lifted [$upper_net getName]
-            lappend ::skew_moved_nets $current_net
+            skew_tap $large $upper_net $fed [skew_input [$driver getInst]] $current_net
             incr sized
             puts $report [format "late SRAM leaf %s at %.1f ps: clocked from %s through a new buffer, about %.1f ps" \
                 $name $arrival [$upper_net getName] $estimate]
@@ -512,19 +520,7 @@ proc skew_lift_gates {report leaves} {
                 $key $latest $lift [expr {$enable_slack - $lift}] [expr {$in - $lift}]]
             continue
         }
-        lassign [$fed getLocation] x y
-        set tap [odb::dbInst_create $block $large "skew_tap_buffer_$::skew_tap_index"]
-        set tap_net [odb::dbNet_create $block "skew_tap_$::skew_tap_index"]
-        incr ::skew_tap_index
-        $tap_net setSigType CLOCK
-        $tap setLocation $x $y
-        $tap setPlacementStatus PLACED
-        [$tap findITerm A] connect $upper_net
-        [$tap findITerm Y] connect $tap_net
-        $clock_pin disconnect
-        $clock_pin connect $tap_net
-        dict incr ::skew_lifted [$upper_net getName]
-        lappend ::skew_moved_nets $current_net
+        skew_tap $large $upper_net $fed $clock_pin $current_net
         incr lifted
         puts $report [format "late gate %s at %.1f ps: clocked from %s through a new buffer, about %.1f ps" \
             $key $latest [$upper_net getName] $estimate]
