@@ -114,10 +114,12 @@ JOB
 }
 
 # Refusal of a netlist with a known fault
-# EQUIVALENCE_EXPECT_DIFFERENCE names the flop behind the fault. The step
-# must end NOT EQUIVALENT (exit 1), or without an answer (exit 2) where the
-# report names that flop's data as differing, as eqcheck does when a paired
-# register's data differs. Any other end, a pass included, fails the job.
+# EQUIVALENCE_EXPECT_DIFFERENCE names the flop or the output port behind the
+# fault. The step must end NOT EQUIVALENT (exit 1), or without an answer
+# (exit 2) where the report names that flop's data, or that port, as
+# differing, as eqcheck does when a paired register's data or an output
+# differs while some registers find no partner. Any other end, a pass
+# included, fails the job.
 expect_difference() {
   case $2 in
     1|2) ;;
@@ -129,7 +131,8 @@ import sys
 
 report, flop, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
 data = json.load(open(report))
-named = [reason["detail"] for reason in data.get("reasons", []) if flop + ":data differs" in reason["detail"]]
+named = [reason["detail"] for reason in data.get("reasons", [])
+         if flop + ":data differs" in reason["detail"] or reason["detail"].startswith(flop + " differs")]
 if status == 1 or named:
     print("%s: refused, %s" % (data["verdict"], named[0] if named else "a difference was proved"))
     sys.exit(0)
