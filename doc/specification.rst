@@ -647,10 +647,11 @@ The trunk:
   drives one wire of about 118 um up the seam between the data macros of
   banks 5 and 6, where no row lies, to the root switch's clk gate. The wire
   has twice the width and spacing of the layer, as the upper levels of the
-  tree have, and the router lays it on the clock layers (M4 to M7). Its
-  delay is that of the buffer into about 20 fF, 45 to 50 ps at SS.
+  tree have, on the clock layers (M4 to M7); in trial A the router laid it
+  as one run of M7 up the seam. Its delay is that of the buffer into about
+  20 fF, 45 to 50 ps at SS.
 * The OR of the root switch, an OR2x6, drives the nine gates' clock pins,
-  which lie within about 6 um of it on one net of about 19 fF. Every gate
+  which lie within about 6 um of it on one net of 13 to 19 fF. Every gate
   therefore sees the same clock edge by construction and not by balance, at
   either corner; a gate's output then differs from the others only by its
   own load, the first buffer of its tree. A gate's arrival is set by the
@@ -710,6 +711,25 @@ nearest 50 ps before the register mean, through a buffer beside its pin.
 The builder takes no latency on a pin, so the early offset is built at that
 step, on the standing tree, and the ECO stage corrects it on the routed
 wires as before.
+
+What the trials found (run 013): at the tree the plan gave a register mean
+of 519 ps at SS, met setup after the tree's repair and took 10% fewer hold
+buffers than release 1.1's tree. Routed, it did not close. With the root
+switch and its gates fixed at the middle of the channel, the upper levels
+of all nine trees start where the crossbar's wires cross it, and the router
+sent 25 of the tree's nets round over the lower data macros, up to twice
+their span. The registers then
+spread over 112 ps at SS before the ECO stage, against 61 ps on release
+1.1's tree, and the ECO stage's routed setup repairs did not converge. A
+tighter slew aim, a length bound for the router and buffers every 100 um in
+the tree did not change that. With the root in the strip beside the clk pin
+instead (``CLOCK_ROOT_PLACE = south``) the tree was as tight as release
+1.1's at 540 ps of mean, but all nine trees then climbed through the
+columns between the lower data macros, and the registers spread over 300
+ps at global route. The released tree is therefore still the builder's from
+the clk pin (``CLOCK_TREE = builder``). A designed tree needs its upper
+levels kept clear of the crowded routing, by routing room or by the
+crossbar's wires kept off their way, before it can be tried again.
 
 SRAM clocks
 ~~~~~~~~~~~
