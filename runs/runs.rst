@@ -227,3 +227,57 @@ edge was short of real tracks.
      - 8,230 (0 edges short of tracks)
      - 0
      - 18,384 (sign-off)
+   * - 013a
+     - b9af24d with the designed tree (trial A), empty build folder
+     - ECO stage, stopped in its third setup pass
+     - -41.4 (global route); -307.4 (ECO, third pass)
+     - -0.3 (global route)
+     - +1.0 (global route)
+     - 8,274 (0 edges short of tracks)
+     - n/a
+     - n/a
+   * - 013c
+     - trial C (slew aim 55 ps), from trial A's placement
+     - ECO stage; the final extraction refused the layout (shorts)
+     - -42.2 (global route); -230.0 (ECO)
+     - -0.3 (global route)
+     - +6.3 (global route)
+     - n/a
+     - n/a
+     - n/a
+   * - 013e
+     - trial E (length bound for the router), from trial A's tree
+     - detailed routing
+     - -41.4 (global route, as 013a)
+     - -0.3 (global route)
+     - +1.0 (global route)
+     - as 013a
+     - n/a
+     - n/a
+   * - 013f
+     - trial F (100 um between tree cells), from trial A's placement
+     - global route, stopped
+     - -112.0 (global route)
+     - -6.4 (global route)
+     - -71.2 (global route, after 26,608 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+   * - 013h
+     - 23fe179 with the designed tree and CLOCK_ROOT_PLACE = south (trial H), from trial A's synthesis
+     - global route, stopped
+     - -268.1 (global route)
+     - -258.5 (global route)
+     - +1.4 (global route, after 23,416 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+   * - 013
+     - 3de52cc (release tree, CLOCK_TREE = builder), the reference build's folder; CI trial of 36aa5b0 on a clean checkout
+     - GDS, whole sign-off run (SIGNOFF PASS), project scripts; CI passed
+     - +5.0 (sign-off, every mode)
+     - 0
+     - +11.3
+     - 8,230 (0 edges short of tracks), the layout of run 012
+     - 0
+     - 18,384 (sign-off)
