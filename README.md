@@ -54,6 +54,33 @@ root-switch flops. Release 1.1 adds the larger root inverters (26689be), the
 ECO stage's skew balance at the tree's leaves (ec6ce11) and a decided last
 step of the equivalence chain (10dd56f).
 
+## After release 1.1: the designed clock tree (run 013)
+
+A release 1.2 was to take setup margin, hold area and clock power from a
+designed clock tree: the root switch and the nine gates fixed at the middle
+of the crossbar channel, a trunk from the clk pin, and the tree builder
+below the gates only (the clock tree section of the specification). The
+flow builds it with `CLOCK_TREE = designed` in flow/config.mk. It did not
+give a layout that closes, so **release 1.1 stays the release**, and
+`CLOCK_TREE = builder`, the default, builds release 1.1's layout unchanged:
+four builds of run 013, the last the CI trial of 36aa5b0, gave the same
+final DEF and netlist (sha256 c59ad4dd778e00da... and 1a3f0288a21bd520...).
+
+At the tree the plan cut the register clock mean at SS from 663 to 519 ps,
+met setup after the tree's repair (+19.5 ps, against -114.5 ps for release
+1.1's tree) and took 10% fewer hold buffers. Routed, the router sent 25 of
+its nets round over the data macros, where the root and the upper levels of
+all nine trees share the crowded middle of the channel with the crossbar's
+wires. The registers spread over 112 ps at SS before the ECO stage (61 ps
+on release 1.1's tree), the skew report read 144.0 / 90.4 ps there, and the
+ECO stage's routed setup repairs diverged to -307 ps, where it was stopped.
+Four variants (a tighter slew aim, a length bound for the router, buffers
+every 100 um in the tree, and the root in the south strip beside the clk
+pin, which was tight at the tree and spread over 300 ps at global route)
+did not change that. The targets of that work stay open in
+signoff/pending with their best figures; runs record 013 has the trials,
+their figures, the pictures and the power table.
+
 ## Status
 
 The design is signed off. The release run ended SIGNOFF PASS with 28 checks
@@ -62,7 +89,9 @@ SLVT, hold buffers, idle power, IR at 1.25 times peak and shift power, scan
 shift, BIST and the four-state reset on the final netlist. The equivalence
 chain from the RTL to the routed netlist ended EQUIVALENT in all four steps
 on the same build, and in the CI trial of the same commit. The pending list
-of the sign-off configuration is empty.
+of the sign-off configuration holds no sign-off item; it lists the five open
+targets of the designed-tree work after release 1.1 (rows of the project's
+own, which sign-off does not judge).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -73,6 +102,7 @@ of the sign-off configuration is empty.
 | 24 macros (at four lanes) | 20 at two lanes | run 002 |
 | Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die (75,835 um2, the freeze outline, within the goal of 75,836), 60.11% at the floorplan, 1.4000 to 1 | utilization script and sign-off goals, run 012 |
 | Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in every mode and corner, worst +5.0 ps (func, capture and mbist at SS; shift +122.6 ps) | sign-off slack, run 012 |
+| Worst setup inside the block at SS, port paths left out (bounds a faster grade) | +12.8 ps in mbist (u_mbist.bist_data to lane 1's stack SRAM), +14.0 ps in func and capture (u_mbist.bist_expect to bank 2's bist_fail flop); the port paths' worst is the +5.0 ps above | `make register_slack` on sign-off's SS parasitics, run 013 (same layout as run 012) |
 | Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner, worst +11.3 ps (FF) | sign-off slack, run 012 |
 | Slew at most 0.2 ns | met in every mode and corner | sign-off electrical, run 012 |
 | Clock slew at most 60 ps | met at every clock pin, worst 41.1 ps (run 011: 77.3 ps at two root-switch flops) | sign-off clocks, run 012 |
@@ -90,8 +120,11 @@ of the sign-off configuration is empty.
 | No control output unknown after reset (four-state) | known from core cycle 6 on the final netlist, with traffic through 111 index read responses (limit 12) | reset script, run 012 |
 | Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists, the routed netlist with the group balance undone, and the equal enables of the four shared gates between which the balance moved 50 units, all EQUIVALENT in functional and self-test modes (test_mode and scan_en held at 0); sign-off's equiv and rtl checks pass | equivalence chain on run 012's build and in the CI trial of 0c1742f, sign-off, run 012 |
 
-The pending list in signoff/ is empty. An open item, of sign-off or of a
-project script, would stand there with its figure and cause. The design is flat (one level, no hardened
+The pending list in signoff/ holds the open targets of run 013 (setup of
++20 ps at sign-off, hold buffers at 5.0%, register clock mean at 550 ps,
+clock power at 14.9 mW, skew at 50 ps), each with its best figure and
+cause. An open item of sign-off or of a project script would stand there
+too. The design is flat (one level, no hardened
 partition), so flat timing across a hierarchy does not apply.
 
 Known weaknesses, found by the checks or by reasoning and not yet mended:
@@ -129,6 +162,12 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   simulation and capture to sign-off's checks of that mode.
 - On the netlist with one gate changed the proof ends without an answer
   that names the flop behind the gate, not with a proved difference.
+- On the machine of run 013 the balance step's failing case (a lane gate's
+  enable on a shared gate's port) ends without an answer that names the
+  port, where run 012 proved the difference on the same netlist with the
+  same checker version; the job takes the named port as the refusal, and
+  why the clock-control flops no longer pair in that case is not known
+  (tools/README.rst).
 - The balance step proves the four shared gates' enables equal and checks
   that their clocks share one source. That a moved unit then passes the
   same pulses, from the first low phase of the clock on, is argued in the
@@ -136,7 +175,9 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - The clock tree's insertion delay follows the placement of the group
   gates, which the placer chooses: 541 to 724 ps at the slow corner over the
   builds of run 011, with little change in the RTL. Fixing the gates in
-  place, at the die's middle or at their loads, made timing worse.
+  place, at the die's middle or at their loads, made timing worse, and so
+  did the designed tree of run 013 once routed, with the root at the middle
+  of the crossbar channel.
 - The skew balance's window and SRAM aim are settings fitted to this
   layout's tree (runs record 012). It leaves 3.1 ps of the 60 ps at the slow
   corner and 5.1 ps at the fast one, and a placement that moves the tree may
@@ -178,7 +219,8 @@ routed netlist, which passes only with exit 0 or when the pending list
 carries it, with its failing case (one gate changed in the routed netlist).
 The three parts (function checks, checkers on the RTL, layout) run side by
 side. A CI trial of 0c1742f on a clean checkout passed in 27 minutes, with
-the release run's sign-off running beside it (run 012).
+the release run's sign-off running beside it (run 012), and one of 36aa5b0
+in 42 minutes, with run 013's sign-off run beside it.
 
 `make` alone builds the placed design from the committed files, `make final`
 takes it to the final DEF, netlist and GDS in build/flow/final, and
@@ -189,6 +231,12 @@ writes the views for chip integration from the final layout into
 build/handoff and checks each of them (see the integration notes), and
 `make views_pictures` draws the pictures above. `make sleep_cases` runs the
 bench's idle cases of the shared clock gates (test=sleep) with the checkers.
+`make clock_arrivals REPORT_LAYOUT=DB ARRIVALS_PARASITICS=placement` (or
+`global_route`, or `spef` with `ARRIVALS_SPEF`) prints the spread of the
+register clock arrivals of a saved stage, for judging a tree before
+routing, `make clock_net_lengths REPORT_LAYOUT=DB` the clock nets that the
+router sent round, and `make register_slack` the worst setup slack at SS
+inside the block, port paths left out, on the sign-off parasitics.
 `make fails` runs every project check once on its bad input. Results go to
 build/, which should be a link to a folder outside the checkout.
 
