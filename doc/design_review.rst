@@ -9,7 +9,11 @@ built and verified. Row I8 is the idle power miss of run 009, and rows I9 to
 I13 are the cases worked through its fix before the RTL changed, and rows R1
 to R9 are the findings of a review of the changed plan against the
 requirements, which worked those cases and others through it. Row I14 was
-found in the netlist runs from an unknown start. The specification describes the design with every fix in
+found in the netlist runs from an unknown start. Rows T1 to T3 are the test
+mode faults of release 1.1 that release 1.2 mends, and rows T4 to T11 are the
+findings of a review of the changed plan, which worked shift exit and entry,
+the first capture pulse, self-test, resets in shift and the tag sweep through
+it. The specification describes the design with every fix in
 place. A result stays open until its test or run has passed on the design. The
 testbench results are from its twelve runs on the current RTL, which all pass
 in both simulators that the project uses.
@@ -484,3 +488,101 @@ in both simulators that the project uses.
      - Group 3 also holds the flops under ``control_clk``.
      - specification
      - closed
+   * - T1
+     - The bench changes ``scan_en`` 0.3 ns after a ``test_clk`` edge. It
+       reaches the SE pins of the group that takes that edge before the
+       group's clock, missing hold by up to 341 ps at SS, so the last shift
+       bit is lost. No mode times it, since each holds ``scan_en``.
+     - major
+     - The interface gives the window 0.7 ns to 2.0 ns after the edge, and a
+       timing run with ``scan_en`` free times it at SS and FF.
+     - scan enable timing run
+     - open
+   * - T2
+     - Every macro is read and written at random addresses on each shift
+       pulse of its group (54,178 accesses in release 1.1's scan shift
+       simulation), so a scan load destroys the cache, stacks and read
+       stores.
+     - major
+     - ``memory_hold`` from a falling-edge flop of the shift sequencer holds
+       ``ce`` and ``we`` low in each SRAM wrapper, from half a cycle before
+       the first shift pulse to half a cycle after the first edge without one.
+     - scan shift simulation, memory retention run, memory hold tests
+     - open
+   * - T3
+     - The scan shift report's count of macro accesses counted a message that
+       the bench's macro models never print, so it read 0 on any netlist.
+     - minor
+     - A monitor bound to every macro counts its enabled edges while
+       ``scan_en`` is high, and the report fails above a given bar.
+     - scan shift simulation and its failing case
+     - open
+   * - T4
+     - The hold's bound in capture gave no figure, so nothing showed that it
+       settles before the first capture pulse at every phase of ``clk``.
+     - medium
+     - The specification derives it: the first capture pulse leaves the root
+       at least 2.08 ns after the hold flop's edge, and capture timing bounds
+       the hold's paths to one core period.
+     - capture timing at SS and FF, memory hold tests
+     - open
+   * - T5
+     - No run tested the change: a netlist without the AND gates passed every
+       bench run and every project script, and the proof holds
+       ``test_mode`` low.
+     - medium
+     - The scan shift simulation fails on any macro access, the memory
+       retention run compares every word before and after a load and
+       unload, and the RTL tests check the hold against the gate pulses.
+     - scan shift simulation, memory retention run, memory hold tests
+     - open
+   * - T6
+     - Only the integration notes asked for 16 ``test_clk`` cycles before
+       ``scan_en`` rises again, so under the interface alone it could rise
+       while the capture pulses were running and cut them short.
+     - medium
+     - The interface states the 16 cycles after ``scan_en`` falls and after
+       ``test_mode`` rises.
+     - interface description
+     - closed
+   * - T7
+     - ``test_mode`` rising while the engine writes a macro switches the gate
+       enables inside the cycle and can cut that write short.
+     - medium
+     - None in the design, as in release 1.1. The interface says that the
+       contents are kept for a stopped engine, and that a word written in the
+       cycle in which ``test_mode`` rises may be lost.
+     - interface description
+     - closed
+   * - T8
+     - The hold flop has no reset, so with ``test_clk`` stopped from power-up
+       it is unknown when ``test_mode`` rises, and a capture during self-test
+       could drop BIST accesses.
+     - medium
+     - ``test_clk`` must run for two cycles with ``scan_en`` low before
+       ``test_mode`` rises, and the benches run it from time zero.
+     - interface description, ``test=bist``
+     - open
+   * - T9
+     - The mode table said the hold is low from the first falling edge after
+       ``scan_en`` falls, half a cycle too early.
+     - minor
+     - The table names the falling edge after the first rising edge.
+     - specification
+     - closed
+   * - T10
+     - The interface said the ``scan_en`` window keeps the macro enables
+       settled, but ``scan_en`` no longer reaches them, and the run left out
+       the sequencer's flops.
+     - minor
+     - The interface names the SE pins, gate enables and sequencer, and the
+       timing run covers the sequencer's flops.
+     - scan enable timing run
+     - open
+   * - T11
+     - The specification claimed no functional margin lost from the extra AND
+       gate on release 1.1's slacks alone.
+     - minor
+     - The ECO's routed slack at the enables is read and given.
+     - macro pin slack report
+     - open

@@ -921,6 +921,45 @@ select it:
 Chains ``scan_in[4g+3:4g]`` to ``scan_out[4g+3:4g]`` form group g. The
 integration notes give the shift and capture sequence.
 
+``scan_en`` may change only between 0.7 ns and 2.0 ns after a rising edge of
+``test_clk`` at the block's pins, at shift entry and at shift exit alike. Its
+buffer tree is fast against the group clocks, so a change earlier in the
+cycle reaches the SE pins of the group that takes that edge before its clock
+does, and that group's last shift bit is lost. The window keeps every SE pin,
+the group clock gates' enables and the shift sequencer settled around the
+group pulses at SS and FF. After ``scan_en`` falls, and after ``test_mode``
+rises, ``scan_en`` stays low for at least 16 ``test_clk`` cycles.
+``test_clk`` must run for at least two cycles with ``scan_en`` low before
+``test_mode`` rises, and on after ``scan_en`` falls until the capture pulses
+have ended. After ``scan_en`` falls, no flop and no macro takes a pulse until
+the first capture pulse.
+
+From release 1.2 the macros keep their contents through shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Macros
+   * - functional
+     - read and written by the engine
+   * - shift
+     - neither read nor written from the first shift pulse to the last, so
+       every word is kept, and a scan dump of a stopped engine leaves the
+       cache, stacks and read stores as they were. If ``test_mode`` rises
+       while the engine runs, a word that a macro writes in that core cycle
+       may be lost.
+   * - capture
+     - read and written by the capture pulses as in functional mode, from
+       the loaded pattern's enables, addresses and data
+   * - self-test
+     - read and written by the self-test, which overwrites every word
+
+A macro's read data is unknown after shift, as after any cycle in which it
+was not read. In release 1.1 every macro was read and written at random
+addresses on each shift pulse of its group.
+
 In self-test mode a rising ``mbist_start`` runs March C- on every macro in
 parallel: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0),
 with solid backgrounds of all zeros and all ones. ``mbist_done`` rises at the

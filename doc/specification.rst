@@ -109,7 +109,10 @@ SRAMs, clock gates, the clock mux, the divider and the synchronizers sit behind
 wrappers (``sram_256x256``, ``sram_256x32``, ``sram_256x128``,
 ``sram_256x64``, ``clock_gate``, ``clock_mux``, ``clock_divider``,
 ``reset_sync``, ``sync_2ff``). Each SRAM wrapper names its macro ``u_ram`` and
-carries a BIST port with its own comparator.
+carries a BIST port with its own comparator. From release 1.2 each wrapper
+also takes ``memory_hold`` from the clocking unit and holds the macro's
+``ce`` and ``we`` low while it is high, behind the BIST select (see `Memories
+in shift`_).
 
 The step loop
 -------------
@@ -958,6 +961,108 @@ fallen and the root mux has handed over to ``clk``, then opens every gate for
 exactly CONTROL[9:8] + 1 pulses, and keeps them closed until the next capture.
 The pulse count (two after reset) comes from the shifted pattern, since
 CONTROL is on a chain. Both mux hand-overs happen with all gates closed.
+
+Each group's gate enable takes ``scan_en`` itself through its select cell,
+and not only the sequencer's count. When ``scan_en`` falls after the last
+shift edge, the enables of all nine gates fall with it, so no group takes the
+next ``test_clk`` edge, although the sequencer's ``active`` flop only falls
+on that edge. The flops then see no pulse until the first capture pulse, and
+the memories none either. What the block cannot ensure is the timing of
+``scan_en`` itself. Its buffer tree reaches about 20,000 SE pins, the group
+gates' enables and the root mux, and no sign-off mode times its transitions,
+since each mode holds it by case analysis. The interface description
+therefore gives the window after a rising ``test_clk`` edge in which the
+tester may change ``scan_en``, 0.7 ns to 2.0 ns at the pins. A timing run of
+the project, with ``scan_en`` launched on ``test_clk`` at both edges of that
+window and the shift mode's group clocks, times it against the SE pins, the
+gate enables and the sequencer at SS and FF (see `Verification`_).
+
+The top-level testbench changes ``scan_en`` 0.3 ns after the edge. On release
+1.1's layout that misses hold at the SE pins of the group that takes the
+edge by up to 341 ps at SS and 55 ps at FF, since the group clocks arrive
+575 to 778 ps after the edge at SS and ``scan_en`` reaches its nearest SE pins
+in about 150 ps. The last shift bit of those flops would then be lost, and
+the synthesized clock gates' SE pins miss in the same way. The zero-delay
+simulations cannot show this. The lower edge of the window is set by hold at
+the SE pins of group 3, and the upper edge by the setup of the group gates'
+enables before the next edge, each with at least 50 ps to spare at both
+corners.
+
+Memories in shift
+~~~~~~~~~~~~~~~~~
+
+The macros' clocks come from their group's gates, and their ``ce``, ``we``,
+address and write data come from chain flops. In release 1.1 every macro was
+therefore read and written at random addresses on each of its group's shift
+pulses, so that a scan load destroyed the cache, the stacks and the read
+stores, and a pattern generator had to take every macro output as unknown in
+capture.
+
+From release 1.2 each SRAM wrapper ANDs the macro's ``ce`` and ``we`` with the
+inverse of ``memory_hold``, after the BIST select. ``memory_hold`` is
+``test_mode`` AND the shift sequencer's ``hold`` flop, which takes ``active``
+on each falling edge of ``test_clk``. The flop rises half a ``test_clk``
+period after ``active``, that is half a period before group 0's first pulse on
+edge 10, and falls half a period after the first rising edge after
+``scan_en`` falls, on which no group pulses. It therefore changes only while
+every gate is closed, and no macro is accessed from the first shift pulse to
+the last. Address and write data still toggle, but with ``ce`` low the macro
+neither reads nor writes, and its read data is unknown afterwards as after
+any cycle with ``ce`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Mode
+     - ``memory_hold``
+     - Macros
+   * - functional
+     - 0 (``test_mode`` low)
+     - read and written by the engine
+   * - self-test
+     - 0 (``test_mode`` low)
+     - read and written by the BIST controller
+   * - shift
+     - 1 from edge 9.5 to the falling edge after the last shift
+     - not accessed, contents kept
+   * - capture
+     - 0 from the falling edge after the first rising edge after ``scan_en``
+       fell
+     - read and written by the capture pulses as in functional mode
+
+The hold flop has no reset, since it follows ``active`` on every falling edge
+of ``test_clk``. With ``test_clk`` stopped from power-up, its value is
+unknown when ``test_mode`` rises, so ``test_clk`` must run for two cycles with
+``scan_en`` low before ``test_mode`` rises. Take the last shift edge as N,
+with ``scan_en`` falling inside its window. The hold falls on the falling
+edge N + 1.5 (3.75 ns after edge N). The root mux's test side samples
+``scan_en`` on two falling ``test_clk`` edges, N + 0.5 and N + 1.5, so its
+gate closes on N + 1.5 at the earliest. The clock side then needs two
+falling ``clk`` edges, the first of which can come at once. The capture
+controller, on ``clk`` itself, leaves its wait state on the next rising edge,
+and the group gates pass the rising edge after that, so the first capture
+pulse leaves the root at least 2.5 ``clk`` periods, about 2.08 ns, after the
+hold flop's edge. The capture constraints bound the hold's paths to the
+macro pins to one ``clk`` period (833 ps) without clock latency and drop
+their hold check, which leaves about 1.25 ns as margin before the macros'
+own clock insertion. The hold then stays still through capture, and ``scan_en`` stays
+low for 16 ``test_clk`` cycles after it falls. In functional and self-test
+mode ``test_mode`` is held low, the hold is a constant 0, and the macro
+enables see one more AND gate.
+
+The hold gates the enables rather than the macro clocks. A clock gate at each
+SRAM's clock pin would delay the SRAM clocks, which are hung early on the
+register tree for their input hold (see `SRAM clocks`_), and would spend the
+3.1 ps of skew margin of release 1.1. On release 1.1's layout the enables
+had at least 94.6 ps of setup slack at SS (``ce``; 146.9 ps at ``we``) in
+functional and capture mode and 123.8 ps in self-test, against +5.0 ps for
+the block's worst path, and their hold slack at FF was 35.0 ps. An AND gate
+of about 15 to 20 ps at SS therefore costs no block margin and adds hold
+slack. The kit's
+macro Liberty charges every clock edge and input transition whatever ``ce``
+is, so the hold does not lower the computed shift power, although a real
+macro would draw less with ``ce`` low.
 
 Self-test
 ~~~~~~~~~
