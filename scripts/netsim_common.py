@@ -54,9 +54,59 @@ def prepare_models(work, platform):
     return files
 
 
+def macro_instances(netlist):
+    """Macro instances of a flat netlist in their order there, as (name, master)."""
+    masters = "|".join(MACROS)
+    found = re.findall(rf"^\s*({masters})\s+(\\\S+|[A-Za-z_]\w*)\s*\(",
+                       Path(netlist).read_text(), re.M)
+    if not found:
+        raise SimulationError(f"no macro instances in {netlist}")
+    return [(name.lstrip("\\"), master) for master, name in found]
+
+
+def macro_lines(log, tag, instance, pattern, macros):
+    """Figures of the lines that a bound checker prints for each macro.
+
+    Each line begins with tag, and its hierarchical name ends with the bound
+    instance inside the macro under the testbench's dut. Every macro of the
+    netlist must have exactly one line that parses.
+    """
+    shape = re.compile(rf"^{re.escape(tag)} {pattern} at \w+\.dut\.(\S+)\.{re.escape(instance)}$")
+    figures = {}
+    for line in log.splitlines():
+        if not line.startswith(tag + " "):
+            continue
+        match = shape.match(line.strip())
+        if not match:
+            raise SimulationError(f"unreadable line: {line.strip()}")
+        name = match.groups()[-1]
+        if name in figures:
+            raise SimulationError(f"two lines for {name}: {line.strip()}")
+        figures[name] = [int(value) for value in match.groups()[:-1]]
+    names = [name for name, master in macros]
+    missing = [name for name in names if name not in figures]
+    extra = sorted(set(figures) - set(names))
+    if missing:
+        raise SimulationError(f"no '{tag}' line for {len(missing)} of {len(names)} macros "
+                              f"(first {missing[0]})")
+    if extra:
+        raise SimulationError(f"'{tag}' line for {extra[0]}, not a macro of the netlist")
+    return figures
+
+
+SHIFT_ACCESS = r"reads (\d+) writes (\d+) unknown_we (\d+) unknown_ce (\d+)"
+
+
+def shift_accesses(log, macros):
+    """Per macro: reads, writes, unknown write enable and unknown ce_in edges while scan_en is high."""
+    return macro_lines(log, "MACRO SHIFT ACCESS", "u_shift_monitor", SHIFT_ACCESS, macros)
+
+
 def rtl_files():
+    """RTL of design.json, or of the design description that NETSIM_DESIGN names."""
     import json
-    design = json.loads((PROJECT / "design.json").read_text())
+    import os
+    design = json.loads((PROJECT / os.environ.get("NETSIM_DESIGN", "design.json")).read_text())
     return [PROJECT / name for name in design["files"]]
 
 

@@ -76,6 +76,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--saif", required=True)
+    parser.add_argument("--monitor", required=True,
+                        help="bench file that binds the macro access monitor")
+    parser.add_argument("--max-macro-accesses", type=int, default=None,
+                        help="fail above this many macro accesses while shifting")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--warm-shifts", type=int, default=64)
     arguments = parser.parse_args()
@@ -83,6 +87,7 @@ def main():
     title = "scan_shift: staggered scan shift of the final netlist"
     try:
         lengths, lockups = read_chains(arguments.chains)
+        macros = common.macro_instances(arguments.netlist)
         longest = max(lengths.values())
         shifts = 3 * longest
         streams = chain_streams(lengths, shifts, arguments.seed)
@@ -104,7 +109,7 @@ def main():
         Path(arguments.saif).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.saif).unlink(missing_ok=True)
         files = common.prepare_models(work, arguments.platform)
-        files += [arguments.netlist, common.PROJECT / "tb" / "scan_shift_tb.sv"]
+        files += [arguments.monitor, arguments.netlist, common.PROJECT / "tb" / "scan_shift_tb.sv"]
         plusargs = [f"+pattern={pattern_path}", f"+seen={seen_path}", f"+shifts={shifts}",
                     f"+start_edge={START_EDGE}"]
         nets = work / "shift_nets.saif"
@@ -163,8 +168,39 @@ def main():
             problems.append(f"chain {chain}: first wrong output after shift {first + 1}")
     table.append(table[0])
 
+    # macro accesses, from the monitor's line for each macro
+    try:
+        accesses = common.shift_accesses(log, macros)
+    except common.SimulationError as error:
+        accesses = None
+        problems.append(f"macro access monitor: {error}")
+    if accesses is None:
+        access_line = "not counted, the monitor's lines are missing or unreadable"
+        access_table = []
+    else:
+        reads, writes, unknown_we, unknown_ce = (sum(figures[column] for figures in accesses.values())
+                                                 for column in range(4))
+        touched = sum(1 for figures in accesses.values() if any(figures[:3]))
+        access_line = (f"{reads + writes + unknown_we} at {touched} of {len(macros)} macros "
+                       f"({reads} reads, {writes} writes, {unknown_we} with we_in unknown) and "
+                       f"{unknown_ce} clock edges with ce_in unknown, counted at each macro clock "
+                       "edge with ce_in high while scan_en is high")
+        access_table = ["=================================  ================  ========  ========  "
+                        "==========  ==========",
+                        "macro                              type              reads     writes    "
+                        "we unknown  ce unknown",
+                        "=================================  ================  ========  ========  "
+                        "==========  =========="]
+        for name, master in macros:
+            figures = accesses[name]
+            access_table.append(f"{name:<33}  {master:<16}  {figures[0]:<8}  {figures[1]:<8}  "
+                                f"{figures[2]:<10}  {figures[3]}")
+        access_table.append(access_table[0])
+        limit = arguments.max_macro_accesses
+        if limit is not None and reads + writes + unknown_we > limit:
+            problems.append(f"{reads + writes + unknown_we} macro accesses while shifting, {limit} allowed")
+
     saif = Path(arguments.saif)
-    macro_accesses = log.count("warning: ce_in=1")
     if not saif.exists() or saif.stat().st_size == 0:
         problems.append(f"no activity written to {saif}")
     window_ns = (edge_time_ps(START_EDGE + FIRST_PULSE_EDGE + GROUPS * shifts) - window_start_ps) / 1000
@@ -178,11 +214,11 @@ def main():
         f"Start: four-state from unknown, resets applied for 30 core cycles",
         f"Activity: {saif}, from {window_start_ps / 1000:.1f} ns (group 0 pulse after "
         f"{arguments.warm_shifts} shifts) to the end of shifting, about {window_ns:.0f} ns",
-        f"Macro accesses with an unknown address or write enable while shifting: {macro_accesses} "
-        "(the macros' enables come from chain data in shift)",
+        f"Macro accesses while shifting: {access_line}",
         f"Simulation time: {seconds:.0f} s",
         "",
-    ] + table + [""] + (problems or ["every chain returned the flush and the random pattern"])
+    ] + table + [""] + access_table + ([""] if access_table else []) + (
+        problems or ["every chain returned the flush and the random pattern"])
     common.finish(arguments.report, "scan_shift", title, not problems and total_errors == 0, report)
 
 
