@@ -107,6 +107,67 @@ register_slack:
 	    >> $(REPORTS_DIR)/logs/register_slack.log 2>&1 || status=1; \
 	done; cat $(REPORTS_DIR)/register_slack.txt; exit $$status
 
+# Worst setup and hold slack at the macros' input pins in the modes that
+# access them, at SS and FF on the given parasitics (sign-off's by default),
+# so that a change in front of the macro enables can be held against the
+# release. A figure with a verdict at the margin, out of the reports target.
+MACRO_SLACK_MODES ?= func capture mbist
+MACRO_SLACK_CORNERS ?= SS FF
+MACRO_SLACK_SDC_DIR ?= $(SKEW_SDC_DIR)
+MACRO_SLACK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+MACRO_SLACK_MARGIN ?= 0
+
+.PHONY: macro_pin_slack macro_pin_slack_fails
+macro_pin_slack:
+	@$(call start_report,macro_pin_slack); status=0; \
+	$(foreach mode,$(MACRO_SLACK_MODES),$(foreach corner,$(MACRO_SLACK_CORNERS), \
+	  $(call run_report,macro_pin_slack,macro_pin_slack,MACRO_SLACK_MODE=$(mode) MACRO_SLACK_CORNER=$(corner) \
+	    MACRO_SLACK_LIBS="$(call report_libs,$(corner))" MACRO_SLACK_SDC=$(MACRO_SLACK_SDC_DIR)/$(mode).sdc \
+	    MACRO_SLACK_SPEF=$(abspath $(MACRO_SLACK_SPEF_DIR))/$(corner).spef MACRO_SLACK_MARGIN=$(MACRO_SLACK_MARGIN)); )) \
+	exit $$status
+
+# A core clock whose setup uncertainty exceeds its period
+macro_pin_slack_fails:
+	@$(call expect_failure,macro_pin_slack,MACRO_SLACK_SDC_DIR=$(PROJECT_DIR)/tests/cases/macro_pin_slack \
+	  MACRO_SLACK_MODES=func MACRO_SLACK_CORNERS=SS)
+
+# Transitions of scan_en in shift
+# Every sign-off mode holds scan_en by case analysis, so this run leaves it
+# free and launches it on test_clk between SCAN_EN_MIN_PS and SCAN_EN_MAX_PS
+# after a rising edge. The edge is counted from the test_clk registers like
+# that of the other shift ports, or from the test_clk pin with
+# SCAN_EN_REFERENCE=port. The root switch's flops take scan_en through the
+# hand-over synchronizers, where a late change moves the hand-over by one
+# test_clk cycle within the sequencer's wait, and the capture controller on
+# clk holds its wait state until that hand-over, so their checks are listed
+# but not judged.
+# The interface description gives the window at the pins.
+SCAN_EN_MIN_PS ?= 700
+SCAN_EN_MAX_PS ?= 2000
+SCAN_EN_REFERENCE ?= port
+SCAN_EN_MARGIN_PS ?= 50
+SCAN_EN_CORNERS ?= SS FF
+SCAN_EN_SDC ?= $(PROJECT_DIR)/scripts/scan_en_transition.sdc
+SCAN_EN_BASE_SDC ?= $(SKEW_SDC_DIR)/aln_engine.sdc
+SCAN_EN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+SCAN_EN_ASYNCHRONOUS ?= u_clocks.u_root_mux.* u_clocks.u_capture.*
+
+.PHONY: scan_en_timing scan_en_timing_fails
+scan_en_timing:
+	@$(call start_report,scan_en_timing); status=0; \
+	$(foreach corner,$(SCAN_EN_CORNERS), \
+	  $(call run_report,scan_en_timing,scan_en_timing,SCAN_EN_CORNER=$(corner) \
+	    SCAN_EN_LIBS="$(call report_libs,$(corner))" SCAN_EN_SPEF=$(abspath $(SCAN_EN_SPEF_DIR))/$(corner).spef \
+	    SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_BASE_SDC=$(abspath $(SCAN_EN_BASE_SDC)) \
+	    SCAN_EN_MIN=$(SCAN_EN_MIN_PS) SCAN_EN_MAX=$(SCAN_EN_MAX_PS) SCAN_EN_REFERENCE=$(SCAN_EN_REFERENCE) \
+	    SCAN_EN_MARGIN=$(SCAN_EN_MARGIN_PS) SCAN_EN_ASYNCHRONOUS="$(SCAN_EN_ASYNCHRONOUS)"); ) \
+	exit $$status
+
+# scan_en changed 0.3 ns after the edge, as the top-level bench drives it,
+# misses hold at the SE pins of the last shift pulse
+scan_en_timing_fails:
+	@$(call expect_failure,scan_en_timing,SCAN_EN_MIN_PS=300 SCAN_EN_MAX_PS=300 SCAN_EN_CORNERS=SS)
+
 # Register clock arrivals of a saved stage at SS in the functional mode, on
 # the placement's or the global route's estimate or on an extraction: a
 # figure for judging a tree before routing, e.g.
