@@ -318,12 +318,13 @@ signoff: final power_sources
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k netsim || status=1; \
 	$(MAKE) -k reports || status=1; \
+	$(MAKE) -k eco_signoff || status=1; \
 	exit $$status
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
   reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails \
-  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails
+  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails eco_fails
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)
@@ -392,3 +393,7 @@ include scripts/sleep_check.mk
 
 # Views for chip integration, with their checks
 include scripts/handoff.mk
+
+# Release 1.2 as an ECO on release 1.1's layout
+include eco/eco.mk
+include eco/signoff.mk

@@ -1,0 +1,25 @@
+# Picture of the memory hold ECO: its cells and the memory_hold_n tree over the macros
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, with the new cells and the tree's nets highlighted
+set view {
+    gui::fit
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name {eco_memory_hold_*} -highlight 0
+    select -type Inst -name {u_clocks.u_sequencer.hold*} -highlight 0
+    select -type Net -name {eco_memory_hold_n*} -highlight 1
+}
+append view "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)\n"
+append view "save_image -area {$::env(PICTURE_ZOOM)} -resolution $::env(PICTURE_ZOOM_RESOLUTION) $::env(PICTURE_ZOOM_OUT)"
+gui::show $view false
