@@ -1047,7 +1047,11 @@ hold flop's edge. The capture constraints bound the hold's paths to the
 macro pins to one ``clk`` period (833 ps) without clock latency and drop
 their hold check, which leaves about 1.25 ns as margin before the macros'
 own clock insertion. The hold then stays still through capture, and ``scan_en`` stays
-low for 16 ``test_clk`` cycles after it falls. In functional and self-test
+low for 16 ``test_clk`` cycles after it falls. ``test_mode`` itself must
+fall no earlier than two ``test_clk`` cycles after ``scan_en``, because the
+hold's AND with ``test_mode`` would otherwise release the macros 0.7 to 2 ns
+after the last shift edge, while that edge's pulse can still be on its way
+through about 600 ps of tree. In functional and self-test
 mode ``test_mode`` is held low, the hold is a constant 0, and the macro
 enables see one more AND gate.
 
@@ -1481,6 +1485,35 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        that their clocks come from one source through buffers. Shift is
        left to the scan shift simulation and capture to sign-off's checks of
        that mode, since the held pins cut both out of the proof
+
+Release 1.2 adds these, on the patched RTL and the ECO's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Covers
+   * - macro accesses in shift
+     - The scan shift simulation with a monitor bound to every macro, which
+       counts each clock edge with ``ce`` high while ``scan_en`` is high. It
+       fails above a bar of none on the ECO's netlist, and on release 1.1's
+       netlist as its failing case
+   * - memory retention
+     - Every word of the 20 macros filled, a full load and unload of the
+       staggered shift, and every word compared, on the final netlist
+   * - memory hold tests
+     - Random ``ce``, ``we``, address and data on every wrapper through a scan
+       load and unload, with and without traffic in flight at entry, every
+       word checked after, and every group pulse and hold edge checked around
+       shift entry, exit and capture, on the RTL
+   * - scan enable timing
+     - ``scan_en`` free in shift and launched at both edges of the
+       interface's window, against the SE pins, the group gate enables and
+       the sequencer at SS and FF, with 50 ps of margin
+   * - macro pin slack
+     - Worst setup and hold at each kind of macro input in the functional,
+       capture and self-test modes at SS and FF
 
 The flow runs decide the physical figures, and the run records keep them. The
 first synthesis gave the cell count that fixed ``LANES``. The floorplan and

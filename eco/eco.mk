@@ -180,3 +180,6 @@ eco_slack: $(ECO_FINAL)/$(DESIGN).gds
 	python3 eco/slack_table.py $(ECO_SLACK) release_signoff release_extracted eco > $(ECO_SLACK)/slack.txt
 	cp $(ECO_SLACK)/slack.txt $(ECO_FINAL)/slack.txt
 	cat $(ECO_SLACK)/slack.txt
+
+# The patched constraints come with the patched copy
+$(ECO_SOURCES)/constraints/%.sdc: $(ECO_SOURCES)/design.json ;

@@ -1,7 +1,14 @@
 # Views of the final layout for chip integration, each with its check and failing case
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FINAL ?= $(FINAL_DIR)
+
+# Release 1.2: release 1.1's layout with the memory hold ECO, its patched
+# constraints, and the reports and sign-off run of that layout
+HANDOFF_FINAL ?= build/eco/final
+HANDOFF_SDC_DIR ?= build/eco/src/constraints
+HANDOFF_REPORTS_DIR ?= build/eco/reports
+HANDOFF_NETSIM_WORK ?= build/eco/netsim
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco
 HANDOFF_LAYOUT ?= $(HANDOFF_FINAL)/$(DESIGN).odb
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
@@ -61,7 +68,8 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_WORK)/layout.done scripts/handoff_lef.py
 # write_timing_model counts an input's driving cell into every arc, which
 # the chip's own driver would then add again, so the models read a copy of
 # the constraints without set_driving_cell.
-$(HANDOFF_WORK)/constraints/done: $(MODE_CONSTRAINT_FILES) constraints/aln_engine.sdc
+$(HANDOFF_WORK)/constraints/done: $(patsubst constraints/%,$(HANDOFF_SDC_DIR)/%,$(MODE_CONSTRAINT_FILES)) \
+  $(HANDOFF_SDC_DIR)/aln_engine.sdc
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $^ $(dir $@)
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(dir $@)*.sdc
@@ -89,21 +97,22 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/%_func.lib $(HANDOFF_WORK)/%_shi
 	  --port-clocks $(HANDOFF_WORK)/$*_func.clocks --library $(DESIGN)_$* --out $@
 
 # Each mode's constraints as read on the final netlist at the slow corner
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc constraints/aln_engine.sdc $(HANDOFF_WORK)/layout.done scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_SDC_DIR)/aln_engine.sdc $(HANDOFF_WORK)/layout.done \
+  scripts/handoff_timing.tcl
 	mkdir -p $(dir $@)
-	$(call handoff_timing,sdc,$@,slow,constraints/$*.sdc)
+	$(call handoff_timing,sdc,$@,slow,$(HANDOFF_SDC_DIR)/$*.sdc)
 
 # Power and IR reports with the runs and activity that made them
 # Each entry: copied name, source, target that makes it, workload.
 HANDOFF_REPORTS = \
-  "ir.txt|$(REPORTS_DIR)/ir.txt|make ir|peak: sign-off's power of the bench run test=workload seed 1 on the final netlist, macros at full access and logic lifted to peak (scripts/reports.mk); shift: the staggered scan shift activity" \
-  "signoff_instances.tsv|$(IR_FUNC_POWER)|signoff run (power)|bench run test=workload seed 1 on the final netlist, activity recorded by sign-off" \
-  "signoff_report.json|build/signoff/$(DESIGN)/report.json|signoff run|sign-off's power and IR figures at that power" \
-  "idle_power.txt|$(NETSIM_REPORTS)/idle_power.txt|make idle_power|bench runs test=idle and test=workload seed $(NETSIM_SEED) on the final netlist" \
-  "idle.saif|$(NETSIM_WORK)/idle_power/idle.saif|make idle_power|activity of the idle run's window" \
-  "workload.saif|$(NETSIM_WORK)/idle_power/workload.saif|make idle_power|activity of the workload run's window" \
-  "scan_shift.txt|$(NETSIM_REPORTS)/scan_shift.txt|make scan_shift|staggered shift through every chain, seed $(NETSIM_SEED)" \
-  "scan_shift.saif|$(NETSIM_REPORTS)/scan_shift.saif|make scan_shift|activity of the staggered shift, input of the IR shift condition"
+  "ir.txt|$(HANDOFF_REPORTS_DIR)/ir.txt|make ir|peak: sign-off's power of the bench run test=workload seed 1 on the final netlist, macros at full access and logic lifted to peak (scripts/reports.mk); shift: the staggered scan shift activity" \
+  "signoff_instances.tsv|$(HANDOFF_SIGNOFF)/power/instances.tsv|signoff run (power)|bench run test=workload seed 1 on the final netlist, activity recorded by sign-off" \
+  "signoff_report.json|$(HANDOFF_SIGNOFF)/report.json|signoff run|sign-off's power and IR figures at that power" \
+  "idle_power.txt|$(HANDOFF_REPORTS_DIR)/idle_power.txt|make idle_power|bench runs test=idle and test=workload seed $(NETSIM_SEED) on the final netlist" \
+  "idle.saif|$(HANDOFF_NETSIM_WORK)/idle_power/idle.saif|make idle_power|activity of the idle run's window" \
+  "workload.saif|$(HANDOFF_NETSIM_WORK)/idle_power/workload.saif|make idle_power|activity of the workload run's window" \
+  "scan_shift.txt|$(HANDOFF_REPORTS_DIR)/scan_shift.txt|make scan_shift|staggered shift through every chain, seed $(NETSIM_SEED)" \
+  "scan_shift.saif|$(HANDOFF_REPORTS_DIR)/scan_shift.saif|make scan_shift|activity of the staggered shift, input of the IR shift condition"
 
 $(HANDOFF_DIR)/index.txt: $(HANDOFF_VIEWS) scripts/handoff_index.py FORCE
 	python3 scripts/handoff_index.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --commit "$(HANDOFF_COMMIT)" \
