@@ -97,6 +97,7 @@ puts $report "test_mode taken from net [$test_mode getName], a load [microns $ne
 # Cells of the change
 set flop_master [master DFFLQNx1_ASAP7_75t_R]
 set nand_master [master NAND2x2_ASAP7_75t_R]
+set inverter_master [master INVx1_ASAP7_75t_R]
 set gate_master [master AND2x2_ASAP7_75t_R]
 set root_master [master BUFx8_ASAP7_75t_R]
 set branch_master [master BUFx6f_ASAP7_75t_R]
@@ -132,13 +133,25 @@ proc add_net {name} {
 }
 
 # Hold register and the hold's NAND beside the sequencer
-# The flop samples !active on the falling test_clk edge, so its QN is
-# active half a test_clk period late.
+# The flop stores active itself, as the register of the patched RTL's
+# synthesis does, so that the proofs pair the two register for register.
+# The kit's falling-edge flop has only QN, so an inverter on each side
+# restores the polarities.
+set active_inverter [add_cell $inverter_master eco_memory_hold_active $sequencer_x $sequencer_y]
+set active_net [add_net eco_memory_hold_active]
+[$active_inverter findITerm A] connect $active_n
+[$active_inverter findITerm Y] connect $active_net
+
 set flop [add_cell $flop_master {u_clocks.u_sequencer.hold$_DFF_N_} $sequencer_x $sequencer_y]
-set hold [add_net u_clocks.u_sequencer.hold]
+set hold_n [add_net eco_memory_hold_flop_n]
 [$flop findITerm CLK] connect $test_clock
-[$flop findITerm D] connect $active_n
-[$flop findITerm QN] connect $hold
+[$flop findITerm D] connect $active_net
+[$flop findITerm QN] connect $hold_n
+
+set hold_inverter [add_cell $inverter_master eco_memory_hold_flop $sequencer_x $sequencer_y]
+set hold [add_net u_clocks.u_sequencer.hold]
+[$hold_inverter findITerm A] connect $hold_n
+[$hold_inverter findITerm Y] connect $hold
 
 set nand [add_cell $nand_master eco_memory_hold_nand $sequencer_x $sequencer_y]
 set memory_hold_n [add_net eco_memory_hold_n]
