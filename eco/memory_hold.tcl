@@ -138,7 +138,7 @@ proc add_net {name} {
 # The kit's falling-edge flop has only QN, so an inverter on each side
 # restores the polarities.
 set active_inverter [add_cell $inverter_master eco_memory_hold_active $sequencer_x $sequencer_y]
-set active_net [add_net eco_memory_hold_active]
+set active_net [add_net eco_memory_hold_active_d]
 [$active_inverter findITerm A] connect $active_n
 [$active_inverter findITerm Y] connect $active_net
 
