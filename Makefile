@@ -32,7 +32,7 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed views_pictures views_units views_clock views_congestion check_floorplan_fails check_placed_slack \
-  check_routed check_routed_fails power_sources equivalence_fails fails signoff signoff_early ci ci_layout \
+  check_routed check_routed_fails power_sources equivalence_fails fails signoff signoff_early ci ci_layout ci_release_1_2 \
   ci_equivalence clean FORCE
 all: place views check_floorplan
 
@@ -353,8 +353,10 @@ ci:
 	    capture_checks_reset_fails sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
 	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
+	{ $(MAKE) --no-print-directory ci_release_1_2 > $(CI_DIR)/release_1_2.log 2>&1; \
+	    echo $$? > $(CI_DIR)/release_1_2.status; } & \
 	wait; \
-	for part in function capture layout; do \
+	for part in function capture layout release_1_2; do \
 	  echo "==== $$part"; cat $(CI_DIR)/$$part.log; \
 	  part_status=$$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo missing); \
 	  if [ "$$part_status" = 0 ]; then echo "PASS ci part $$part"; else echo "FAIL ci part $$part (status $$part_status)"; status=1; fi; \
@@ -367,6 +369,13 @@ ci_layout:
 	$(MAKE) final views_routed views_pictures power_sources
 	$(MAKE) check_routed check_routed_fails
 	$(MAKE) ci_equivalence equivalence_fails
+	$(MAKE) eco_layout eco_equivalence
+
+# Release 1.2's sign-off function checks and the hold's RTL tests, on the patched copy
+ci_release_1_2:
+	$(MAKE) eco_sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function_eco
+	$(MAKE) memory_hold_tests memory_hold_tests_fails eco_router_check_fails
 
 # An equivalence proof that ends without a pass fails CI unless the pending
 # list carries it under the key 'equivalence' with its figure.

@@ -113,6 +113,7 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_LAYOUT)/inputs.sha256
 	mkdir -p $(ECO_LAYOUT)/start $(ECO_RESULTS)
 	cp $(ECO_START_DIR)/$(DESIGN).odb $(ECO_START_ODB)
 	$(call run_layout_script,$(PROJECT_DIR)/eco/memory_hold.tcl,eco_memory_hold)
+	$(call eco_router_check,$(wildcard $(ECO_REPORTS)/eco_memory_hold*_drc.rpt))
 	$(call run_layout,eco_finish,do-6_report do-gds)
 	mkdir -p $(ECO_FINAL)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/$(DESIGN).odb
@@ -138,7 +139,27 @@ $(ECO_FINAL)/layout_changes.txt: $(ECO_FINAL)/$(DESIGN).gds eco/layout_changes.p
 	mv $@.new $@
 	grep -v '^  ' $@
 
+# The ECO's routes must end with no router violation: $(1) the router's reports
+define eco_router_check
+	@test -n "$(1)" || { echo "FAIL no router report of the ECO stage"; exit 1; }
+	@violations=$$(cat $(1) | grep -c '^[[:space:]]*violation type'); \
+	if [ "$$violations" -ne 0 ]; then echo "FAIL the ECO's routes have $$violations router violations"; exit 1; fi; \
+	echo "PASS the ECO's routes have no router violation ($(words $(1)) reports)"
+endef
+
 eco_layout: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/eco_cells.png $(ECO_FINAL)/layout_changes.txt
+
+# The router check must refuse a report with violations
+.PHONY: eco_router_check_fails eco_router_check_run
+eco_router_check_fails:
+	@if $(MAKE) --no-print-directory eco_router_check_run ECO_ROUTER_REPORTS=tests/cases/routed/bad_drc.rpt; then \
+	  echo "FAIL $@: the router check passed a report with violations"; exit 1; \
+	else \
+	  echo "PASS $@: the router check refused the report with violations, as it should"; \
+	fi
+
+eco_router_check_run:
+	$(call eco_router_check,$(ECO_ROUTER_REPORTS))
 
 # Slack of every mode and corner, one session each: release 1.1 on the
 # sign-off parasitics and on our own extraction with the release's

@@ -32,7 +32,7 @@ eco_checks:
 
 # The checks of release 1.2, each on its bad input
 eco_fails: scan_shift_access_fails memory_retention_fails scan_en_timing_fails macro_pin_slack_fails \
-  memory_hold_tests_fails
+  memory_hold_tests_fails eco_start_fails eco_router_check_fails
 
 # RTL checks of release 1.2 on the patched copy
 # The hold's own benches, then the capture and group pulse checkers and the
