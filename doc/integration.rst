@@ -249,6 +249,26 @@ chain runs at 100 MHz and only one group switches at a time. The tester holds
 each group's ``scan_in`` stable around that group's edge and samples its
 ``scan_out`` before the group's next edge.
 
+The tester changes ``scan_en`` only between 0.7 ns and 2.0 ns after a rising
+edge of ``test_clk`` at the block's pins, at entry and at exit. A change
+earlier in the cycle reaches the SE pins of the group that takes that edge
+before its clock does, and a change later misses the group gates' enables
+before the next edge. The top-level testbench's 0.3 ns is outside the window
+and works only in zero-delay simulation. ``test_mode`` falls no earlier than
+two ``test_clk`` cycles after ``scan_en``, and ``test_clk`` runs for two
+cycles with ``scan_en`` low before ``test_mode`` rises.
+
+From release 1.2 the memories are neither read nor written from the first
+shift pulse to the last, so a pattern generator may take every word of the
+cache, stacks and read stores as kept through shift, and a scan dump of a
+stopped engine leaves them as they were. Their read data is unknown after
+shift, as after any cycle without a read, and in capture they are read and
+written by the capture pulses from the loaded pattern's enables, addresses
+and data. A word that a macro writes in the core cycle in which ``test_mode``
+rises may be lost, so enter test mode from a stopped engine when the
+contents matter. In release 1.1 every macro was read and written at random
+addresses on each shift pulse of its group.
+
 For capture the tester drops ``scan_en``. Once the root clock has handed over to
 ``clk``, the block gives every flop exactly CONTROL[9:8] + 1 pulses of ``clk``
 at speed. CONTROL is on a chain, so each pattern loads its own count, and two

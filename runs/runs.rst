@@ -281,3 +281,12 @@ edge was short of real tracks.
      - 8,230 (0 edges short of tracks), the layout of run 012
      - 0
      - 18,384 (sign-off)
+   * - 014
+     - cec8b24 (ECO layout), 1e4c453 (configuration), release 1.1's final layout as start
+     - ECO on the routed layout to GDS, project checks passed, whole sign-off run of release 1.2 without a verdict yet (24 checks passed)
+     - +13.7 inside the block (func), sign-off slack passed in every mode
+     - 0
+     - passed (sign-off slack)
+     - n/a (ECO reroute)
+     - 0
+     - release 1.1 + 53 cells

@@ -54,6 +54,49 @@ root-switch flops. Release 1.1 adds the larger root inverters (26689be), the
 ECO stage's skew balance at the tree's leaves (ec6ce11) and a decided last
 step of the equivalence chain (10dd56f).
 
+## Release 1.2: the memory hold in shift, an ECO on release 1.1 (run 014)
+
+Release 1.1 read and wrote every macro at random addresses on each shift
+pulse of its group (54,178 accesses in its scan shift simulation, 4,661 of
+5,120 words lost over one scan load and unload), so a scan dump destroyed
+the cache, stacks and read stores. Its scan shift report counted those
+accesses as 0, and no mode timed the transitions of ``scan_en``, which the
+top-level bench changes 0.3 ns after a ``test_clk`` edge, 341 ps too early
+for hold at the SE pins of the group that takes that edge.
+
+Release 1.2 mends this as an ECO on release 1.1's routed layout. The
+shift sequencer gets a falling-edge flop that holds every macro's ``ce``
+and ``we`` low from half a cycle before the first shift pulse to half a
+cycle after the last, in the SRAM wrappers (three patches in eco/patches,
+which make applies to a copy in build/eco/src), and the interface gives the
+window in which the tester may change ``scan_en`` (0.7 to 2.0 ns after the
+edge) and that ``test_mode`` falls two cycles after it. Release 1.1's
+rtl/, tb/, constraints/ and flow are unchanged, and `make final` still
+builds its layout. `make eco_layout` checks that layout's DEF (sha256
+c59ad4dd...) and runs eco/memory_hold.tcl on it: 53 cells added (40 AND
+gates at the macro enables, the flop, two inverters, a NAND and nine
+buffers), none moved or resized, no router violation. Release 1.2 has its
+own sign-off configuration, signoff/aln_engine_eco.toml, with the same
+locked limits, the patched synthesis as reference and a frozen table whose
+start is release 1.1's final DEF.
+
+**Release 1.1 stays the release**: release 1.2 is not declared yet. A whole
+sign-off run of release 1.2's configuration on the ECO layout of commit
+cec8b24 had passed 24 checks (among them frozen, equiv, rtl, crossings,
+slack with 72 of 72 items, gatesim, routing, drc, lvs, ir and mutants) and
+had not ended its clocks, sdc, constrained, exceptions, goals, faults and
+record checks when this README was written, so it has no verdict. `make
+signoff` on a clean checkout, which runs both configurations, has not been
+run. On the ECO's layout every project check that ran passed: 0 macro
+accesses in shift, every word kept through a load and unload, the scan
+enable window with at least 59 ps to spare at SS and FF, skew 57.6 / 54.9 ps,
+hold buffers 6.20%, idle 2.2%, IR 2.02% at peak and 0.60% in shift, BIST,
+the four-state reset and the equivalence chain from the patched RTL
+(EQUIVALENT in all four steps). Runs record 014 has the figures before and
+after, and the integration notes give the scan enable timing and what the
+memories do in each mode. The hand-off views are still release 1.1's until
+`make handoff` runs on the ECO's layout.
+
 ## After release 1.1: the designed clock tree (run 013)
 
 A release 1.2 was to take setup margin, hold area and clock power from a
@@ -137,8 +180,9 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - The engine sleeps about 51 cycles after the last end record in the bench's
   runs, where the quiet cycles alone would give 16; the cause is not traced.
   It costs idle power only, and the idle ratio includes it.
-- The macros are enabled during shift by chain data, which is in the shift
-  power figure.
+- In release 1.1 the macros are read and written during shift by chain
+  data; release 1.2 holds them (section above), and its shift power is the
+  same, since the macro Liberty charges every clock edge.
 - The project's IR script takes the M8 and M9 resistance of the extraction
   rules, while sign-off's IR check reads 0.4 ohm a square, so the script's
   figures at sign-off's power sit below sign-off's.
