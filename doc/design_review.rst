@@ -10,10 +10,10 @@ I13 are the cases worked through its fix before the RTL changed, and rows R1
 to R9 are the findings of a review of the changed plan against the
 requirements, which worked those cases and others through it. Row I14 was
 found in the netlist runs from an unknown start. Rows T1 to T3 are the test
-mode faults of release 1.1 that release 1.2 mends, and rows T4 to T11 are the
+mode faults of release 1.1 that release 1.2 mends. Rows T4 to T11 are the
 findings of a review of the changed plan, which worked shift exit and entry,
 the first capture pulse, self-test, resets in shift and the tag sweep through
-it. The specification describes the design with every fix in
+it, and row T12 was found by the hold's tests. The specification describes the design with every fix in
 place. A result stays open until its test or run has passed on the design. The
 testbench results are from its twelve runs on the current RTL, which all pass
 in both simulators that the project uses.
@@ -497,7 +497,7 @@ in both simulators that the project uses.
      - The interface gives the window 0.7 ns to 2.0 ns after the edge, and a
        timing run with ``scan_en`` free times it at SS and FF.
      - scan enable timing run
-     - open
+     - closed
    * - T2
      - Every macro is read and written at random addresses on each shift
        pulse of its group (54,178 accesses in release 1.1's scan shift
@@ -508,7 +508,7 @@ in both simulators that the project uses.
        ``ce`` and ``we`` low in each SRAM wrapper, from half a cycle before
        the first shift pulse to half a cycle after the first edge without one.
      - scan shift simulation, memory retention run, memory hold tests
-     - open
+     - closed
    * - T3
      - The scan shift report's count of macro accesses counted a message that
        the bench's macro models never print, so it read 0 on any netlist.
@@ -516,7 +516,7 @@ in both simulators that the project uses.
      - A monitor bound to every macro counts its enabled edges while
        ``scan_en`` is high, and the report fails above a given bar.
      - scan shift simulation and its failing case
-     - open
+     - closed
    * - T4
      - The hold's bound in capture gave no figure, so nothing showed that it
        settles before the first capture pulse at every phase of ``clk``.
@@ -525,7 +525,7 @@ in both simulators that the project uses.
        at least 2.08 ns after the hold flop's edge, and capture timing bounds
        the hold's paths to one core period.
      - capture timing at SS and FF, memory hold tests
-     - open
+     - closed
    * - T5
      - No run tested the change: a netlist without the AND gates passed every
        bench run and every project script, and the proof holds
@@ -535,7 +535,7 @@ in both simulators that the project uses.
        retention run compares every word before and after a load and
        unload, and the RTL tests check the hold against the gate pulses.
      - scan shift simulation, memory retention run, memory hold tests
-     - open
+     - closed
    * - T6
      - Only the integration notes asked for 16 ``test_clk`` cycles before
        ``scan_en`` rises again, so under the interface alone it could rise
@@ -562,7 +562,7 @@ in both simulators that the project uses.
      - ``test_clk`` must run for two cycles with ``scan_en`` low before
        ``test_mode`` rises, and the benches run it from time zero.
      - interface description, ``test=bist``
-     - open
+     - closed
    * - T9
      - The mode table said the hold is low from the first falling edge after
        ``scan_en`` falls, half a cycle too early.
@@ -578,11 +578,22 @@ in both simulators that the project uses.
      - The interface names the SE pins, gate enables and sequencer, and the
        timing run covers the sequencer's flops.
      - scan enable timing run
-     - open
+     - closed
    * - T11
      - The specification claimed no functional margin lost from the extra AND
        gate on release 1.1's slacks alone.
      - minor
-     - The ECO's routed slack at the enables is read and given.
+     - The ECO's routed slack at the enables is read and given: 72.5 ps
+       of setup at SS at ``ce`` and 113.8 ps at ``we`` (run 014).
      - macro pin slack report
-     - open
+     - closed
+   * - T12
+     - Leaving shift straight for functional mode, with ``test_mode`` and
+       ``scan_en`` falling together as the top-level bench does, releases the
+       hold through its AND with ``test_mode`` while the last shift pulse is
+       still high at the gates, so a macro can take one random access.
+     - medium
+     - The interface asks for ``test_mode`` to fall no earlier than two
+       ``test_clk`` cycles after ``scan_en``.
+     - memory hold tests (a scratch case showed the failure)
+     - closed
