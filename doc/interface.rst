@@ -928,7 +928,10 @@ cycle reaches the SE pins of the group that takes that edge before its clock
 does, and that group's last shift bit is lost. The window keeps every SE pin,
 the group clock gates' enables and the shift sequencer settled around the
 group pulses at SS and FF. After ``scan_en`` falls, and after ``test_mode``
-rises, ``scan_en`` stays low for at least 16 ``test_clk`` cycles.
+rises, ``scan_en`` stays low for at least 16 ``test_clk`` cycles, and
+``test_mode`` falls no earlier than two ``test_clk`` cycles after
+``scan_en``. Leaving shift straight for functional mode would release the
+memories while the last shift pulse is still on its way to them.
 ``test_clk`` must run for at least two cycles with ``scan_en`` low before
 ``test_mode`` rises, and on after ``scan_en`` falls until the capture pulses
 have ended. After ``scan_en`` falls, no flop and no macro takes a pulse until
