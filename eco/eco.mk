@@ -113,7 +113,7 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_LAYOUT)/inputs.sha256
 	mkdir -p $(ECO_LAYOUT)/start $(ECO_RESULTS)
 	cp $(ECO_START_DIR)/$(DESIGN).odb $(ECO_START_ODB)
 	$(call run_layout_script,$(PROJECT_DIR)/eco/memory_hold.tcl,eco_memory_hold)
-	$(call eco_router_check,$(wildcard $(ECO_REPORTS)/eco_memory_hold*_drc.rpt))
+	$(call eco_router_check,$(ECO_REPORTS)/eco_memory_hold*_drc.rpt)
 	$(call run_layout,eco_finish,do-6_report do-gds)
 	mkdir -p $(ECO_FINAL)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/$(DESIGN).odb
@@ -139,23 +139,33 @@ $(ECO_FINAL)/layout_changes.txt: $(ECO_FINAL)/$(DESIGN).gds eco/layout_changes.p
 	mv $@.new $@
 	grep -v '^  ' $@
 
-# The ECO's routes must end with no router violation: $(1) the router's reports
+# The ECO's routes must end with no router violation: $(1) a shell pattern
+# of the router's reports. The shell expands it when the line runs, since
+# make expands a whole recipe before its first line, when the stage has not
+# yet written them.
 define eco_router_check
-	@test -n "$(1)" || { echo "FAIL no router report of the ECO stage"; exit 1; }
-	@violations=$$(cat $(1) | grep -c '^[[:space:]]*violation type'); \
+	@reports=$$(ls $(1) 2>/dev/null); \
+	test -n "$$reports" || { echo "FAIL no router report of the ECO stage matches $(1)"; exit 1; }; \
+	violations=$$(cat $$reports | grep -c '^[[:space:]]*violation type'); \
 	if [ "$$violations" -ne 0 ]; then echo "FAIL the ECO's routes have $$violations router violations"; exit 1; fi; \
-	echo "PASS the ECO's routes have no router violation ($(words $(1)) reports)"
+	echo "PASS the ECO's routes have no router violation ($$(echo $$reports | wc -w) reports)"
 endef
 
 eco_layout: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/eco_cells.png $(ECO_FINAL)/layout_changes.txt
 
-# The router check must refuse a report with violations
+# The router check must refuse a report with violations, and a pattern
+# that matches no report
 .PHONY: eco_router_check_fails eco_router_check_run
 eco_router_check_fails:
 	@if $(MAKE) --no-print-directory eco_router_check_run ECO_ROUTER_REPORTS=tests/cases/routed/bad_drc.rpt; then \
 	  echo "FAIL $@: the router check passed a report with violations"; exit 1; \
 	else \
 	  echo "PASS $@: the router check refused the report with violations, as it should"; \
+	fi
+	@if $(MAKE) --no-print-directory eco_router_check_run ECO_ROUTER_REPORTS='tests/cases/routed/no_such_report*_drc.rpt'; then \
+	  echo "FAIL $@: the router check passed without a report"; exit 1; \
+	else \
+	  echo "PASS $@: the router check refused a pattern that matches no report, as it should"; \
 	fi
 
 eco_router_check_run:
