@@ -40,8 +40,8 @@ all: place views check_floorplan
 # when those change, so a stage reruns on new content and not on a new date.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ \
+	  && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@ changed"; fi
 endef
 
 # Synthesis
@@ -314,11 +314,38 @@ signoff_early: $(PLACED_DEF)
 
 SIGNOFF_ARGS ?=
 
+# Release 1.1's configuration on its layout, then release 1.2's on the
+# ECO's, each a whole run, one after the other. The project's checks run
+# beside them where they read nothing that the run in progress writes:
+# beside the first, release 1.1's netlist simulations and the ECO's layout,
+# synthesis, RTL checks, netlist simulations and equivalence; beside the
+# second, release 1.1's reports, which read the first run's power. The
+# ECO's reports read the second run's parasitics and power, and come last.
+# Each part's log is printed at the end, and any failure fails the target.
+SIGNOFF_PARTS_DIR = $(BUILD)/signoff_parts
+SIGNOFF_PARTS = release netsim eco_prepare reports release_1_2 eco_reports
+
+# One part: $(1) its name, $(2) its command
+signoff_part = { $(2) > $(SIGNOFF_PARTS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_PARTS_DIR)/$(1).status; }
+
 signoff: final power_sources
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k netsim || status=1; \
-	$(MAKE) -k reports || status=1; \
-	$(MAKE) -k eco_signoff || status=1; \
+	rm -rf $(SIGNOFF_PARTS_DIR); mkdir -p $(SIGNOFF_PARTS_DIR)
+	$(MAKE) --no-print-directory eco_sources
+	$(call signoff_part,netsim,$(MAKE) --no-print-directory -k netsim) & \
+	$(call signoff_part,eco_prepare,$(MAKE) --no-print-directory -k eco_prepare) & \
+	$(call signoff_part,release,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); \
+	wait
+	$(call signoff_part,reports,$(MAKE) --no-print-directory -k reports) & \
+	$(call signoff_part,release_1_2,$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); \
+	wait
+	$(call signoff_part,eco_reports,$(MAKE) --no-print-directory -k eco_reports)
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  echo "==== $$part"; cat $(SIGNOFF_PARTS_DIR)/$$part.log; \
+	  part_status=$$(cat $(SIGNOFF_PARTS_DIR)/$$part.status 2>/dev/null || echo missing); \
+	  if [ "$$part_status" = 0 ]; then echo "PASS signoff part $$part"; \
+	  else echo "FAIL signoff part $$part (status $$part_status)"; status=1; fi; \
+	done; \
+	for part in $(SIGNOFF_PARTS); do echo "$$part $$(cat $(SIGNOFF_PARTS_DIR)/$$part.status 2>/dev/null || echo missing)"; done; \
 	exit $$status
 
 # Each project check once on its bad input

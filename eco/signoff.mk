@@ -15,8 +15,9 @@ ECO_REPORT_SETTINGS = REPORT_LAYOUT=$(ECO_FINAL)/$(DESIGN).odb REPORTS_DIR=$(ECO
   MACRO_SLACK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics SCAN_EN_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   SCAN_EN_BASE_SDC=$(ECO_SDC_DIR)/aln_engine.sdc SLACK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef
 
-.PHONY: eco_signoff eco_checks eco_fails
+.PHONY: eco_signoff eco_checks eco_prepare eco_function_checks eco_reports eco_fails
 
+# Release 1.2's sign-off alone; make signoff runs it after release 1.1's
 eco_signoff: eco_layout eco_synth power_sources
 	status=0; $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
@@ -24,11 +25,26 @@ eco_signoff: eco_layout eco_synth power_sources
 
 eco_checks:
 	status=0; \
+	$(MAKE) -k eco_function_checks || status=1; \
+	$(MAKE) -k eco_reports || status=1; \
+	exit $$status
+
+# The ECO's layout and synthesis, then the checks that read no output of
+# release 1.2's sign-off run
+eco_prepare:
+	$(MAKE) eco_layout eco_synth
+	$(MAKE) -k eco_function_checks
+
+eco_function_checks:
+	status=0; \
 	$(MAKE) -k eco_rtl_checks || status=1; \
 	$(MAKE) -k netsim memory_retention $(ECO_NETSIM_SETTINGS) || status=1; \
-	$(MAKE) -k reports macro_pin_slack scan_en_timing register_slack $(ECO_NETSIM_SETTINGS) $(ECO_REPORT_SETTINGS) || status=1; \
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
+
+# Reports on the ECO's layout, which read its sign-off parasitics and power
+eco_reports:
+	$(MAKE) -k reports macro_pin_slack scan_en_timing register_slack $(ECO_NETSIM_SETTINGS) $(ECO_REPORT_SETTINGS)
 
 # The checks of release 1.2, each on its bad input
 eco_fails: scan_shift_access_fails memory_retention_fails scan_en_timing_fails macro_pin_slack_fails \
