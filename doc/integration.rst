@@ -367,7 +367,12 @@ and fast corners, the netlist, SPEF and the SDC of each mode, together with the
 IR and power reports and the workloads they used. ``make handoff`` writes them
 from the final layout into build/handoff and then runs the check of each view.
 ``index.txt`` there lists every file with its size and hash, the layout it came
-from and the commit of the scripts.
+from and the commit of the scripts. It reads release 1.2's layout, which is
+release 1.1's with the memory hold ECO (build/eco/final), with the patched
+constraints, the ECO's reports and release 1.2's sign-off run. ``make handoff
+HANDOFF_FINAL=build/flow/final HANDOFF_SDC_DIR=constraints
+HANDOFF_REPORTS_DIR=build/flow/reports HANDOFF_NETSIM_WORK=build/flow/netsim
+HANDOFF_SIGNOFF=build/signoff/aln_engine`` writes release 1.1's views.
 
 .. list-table::
    :header-rows: 1

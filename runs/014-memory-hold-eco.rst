@@ -160,8 +160,9 @@ same database on a second run.
    * - router violations
      - 0
    * - sign-off frozen check
-     - passed, 5 of 5 items, with the hold flop as the one listed change of
-       the clock tree (its figures come with the run's report once it ends)
+     - passed, 5 of 5 items: 53 cells added, none removed, resized or moved,
+       and the hold flop, the one except entry, the one change of the clock
+       tree
 
 .. image:: images/014-eco-cells.png
    :alt: The AND gates at the enable pins of banks 0 and 1 and the leaf buffers of the hold net, over the faded placement
@@ -172,16 +173,66 @@ The picture shows the ECO's cells at the data and tag macros of banks 0 and
 Checks of release 1.2
 ---------------------
 
-A whole sign-off run of release 1.2's configuration
-(``signoff run signoff/aln_engine_eco.toml -j 8 --record``, the layout of commit cec8b24 and the configuration of 1e4c453
-layout and configuration) was still running when this record was written.
-These checks had passed, in the order they ended: lock, size, placement,
-structure, bench, grid, design, coverage, frozen, lvs, crossings, macros,
-power, equiv, rtl, electrical, parasitics, slack (72 of 72 items), corners,
-ir, gatesim (24 of 24), routing, drc and mutants. Clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not ended, so the run has
-no verdict yet, and release 1.1's configuration was not run again on the
-start layout in this session.
+Release 1.2's whole sign-off run (``signoff run
+signoff/aln_engine_eco.toml -j 6 --record``, configuration of commit
+1e4c453 on the ECO layout of cec8b24, DEF sha256 8a512441...) ended SIGNOFF
+PASS in 12,481 s, with the machine shared for part of the time (a CI trial,
+the hand-off views and netlist runs beside it). Its longest part was the
+exceptions audit at SS, one session a mode, 63 to 104 minutes each and two
+at a time. An earlier whole run on the same layout (-j 8) had passed 24
+checks when it was stopped before its end. Sign-off::
+
+   PASS  frozen       5 of 5 items passed, 869 s
+   PASS  slack        72 of 72 items passed, 2750 s
+   PASS  mutants      2 of 2 items passed, 7798 s
+   PASS  clocks       38 of 38 items passed, 12480 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aln_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against release 1.1's final DEF counts 53 cells added and
+none removed, resized or moved, no change of placement, clock tree, pins or
+outline, and the hold flop as the one except entry (goals: cells_added 53
+of at most 300, cells_moved 0 of at most 0). The record step wrote the
+run's 24 figures under aln_engine_eco in runs/signoff.csv.
+
+Worst slack of each mode and corner, release 1.1's whole run of run 013 on
+the same start layout against this run (ps; func, capture and mbist give
+the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - setup, func / capture / mbist, SS, TT, FF
+     - +5.03, +135.0, +200.6
+     - +4.98, +135.7, +201.3
+   * - hold, func / capture / mbist, SS, TT, FF
+     - +32.6, +19.2, +11.3
+     - +32.6, +19.2, +11.3
+   * - setup, shift, SS, TT, FF
+     - +122.6, +244.2, +275.5
+     - +122.8, +244.1, +275.5
+   * - hold, shift, SS, TT, FF
+     - +32.6, +19.2, +11.3
+     - +32.6, +19.2, +11.3
+   * - output setup at ``cfg_phase``, SS, TT, FF
+     - +80.6, +176.6, +230.3
+     - +77.8, +173.7, +227.3
+   * - output hold at ``m_axis_tdata``, FF
+     - +63.9
+     - +63.6
+
+The target that each mode's worst setup and hold stay at or above release
+1.1's is missed by 0.05 ps at SS (+4.98 against +5.03 ps, on the same path
+from ``s_axis_tvalid`` to ``u_loader.beat_data[27]``) and by 0.01 ps in
+shift at TT and FF. The path's cells are unchanged; its input budget's
+reference pin takes its clock 0.1 ps later, since the extracted load of
+the tree net ``clkbuf_0__026281_`` rose from 21.23 to 21.32 fF beside the
+ECO's new wires. The output setup at ``cfg_phase`` is 2.8 to 3.1 ps lower,
+cause not traced. Hold is unchanged in every mode and corner.
 
 The project's checks on the ECO's layout and the patched RTL, each run once:
 
@@ -285,29 +336,47 @@ Failed attempts
 * The hold's own benches reach into the design, which sign-off's mutant
   builds do not allow, so they are not listed as extra benches of the
   configuration and run as the project's memory hold tests instead.
+* CI of 13bc456 failed after 45 minutes: the ECO stage's router check took
+  its reports from a pattern that make expanded before the stage had
+  written them, so on a clean build it found none and stopped the ECO
+  layout. The shell now expands it after the stage (d25c8da), and the
+  failing cases gained a pattern that matches no report. The CI trial of
+  e6edef3 then passed in 48 minutes.
 * A build of the flow in the build folder by a wrong make call replaced the
   release's stage results under build/flow/orfs (not its final files, whose
   DEF still matches), so release 1.1's own netlist runs and reports were not
-  repeated in this session.
+  repeated in run 014.
 
 Not run
 -------
 
-* The whole sign-off run of release 1.2 had no verdict when the session
-  ended its work (see above), and release 1.1's configuration was not run
-  again. `make signoff` on a clean checkout, which builds both, was not run,
-  so release 1.2 is not declared.
-* The hand-off views were not written from the ECO's layout (``make
-  handoff``), and CI was not run on the commits of release 1.2.
-* The ECO's netlist runs and reports ran from this build folder, not from a
-  clean checkout, and the failing cases of release 1.2 ran once each here
+* `make signoff` on a clean checkout, which runs both configurations and
+  every project check, was not run, so release 1.2 is not declared. Its two
+  whole sign-off runs come one after the other: release 1.1's took 87
+  minutes in run 012 and 3 hours 46 minutes with the project checks in run
+  013 (machine shared), and release 1.2's 3 hours 28 minutes here (machine
+  shared), so the whole target takes about five hours or more. It now runs
+  the project checks beside the sign-off runs (e6edef3); that form has been
+  run only in parts, on the CI trial's clean checkout of e6edef3: release
+  1.1's netlist simulations passed in 583 s (54,178 macro accesses in
+  shift, as above) and the ECO's layout, RTL checks, netlist simulations
+  and equivalence (``make eco_prepare``) in 626 s.
+* Release 1.1's configuration was not run again on the start layout: its
+  last whole run is run 013's, on the same DEF.
+* The ECO's netlist runs and reports that feed the table above ran from
+  this build folder; the failing cases of release 1.2 ran once each here
   (the scan shift access bar, memory retention, the scan enable window at
   the bench's 0.3 ns, the macro pin report, the hold tests, the start check
   and the router check).
+* ``make handoff`` wrote the views from the ECO's layout (DEF 8a512441...)
+  with the scripts of e6edef3, and its four checks passed (GDS, LEF, 1,412
+  Liberty port arcs against the port timing report, BIST on the hand-off
+  netlist).
 * Weaknesses: the zero-delay runs cannot see the hold's own timing, which
   rests on the shift and capture timing; the scan enable run cuts the
   capture window term by case analysis and lists the root switch's flops
   without judging them; the AND gates near bank 6 pulled 8 clock nets'
   wires aside, which costs 0.3 to 0.7 ps (skew 57.6 against 56.9 ps at SS);
   the hold flop has no reset, so the interface asks for ``test_clk`` to run
-  before ``test_mode`` rises.
+  before ``test_mode`` rises; the worst setup at SS is 0.05 ps below
+  release 1.1's (above).

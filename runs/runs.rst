@@ -283,10 +283,10 @@ edge was short of real tracks.
      - 18,384 (sign-off)
    * - 014
      - cec8b24 (ECO layout), 1e4c453 (configuration), release 1.1's final layout as start
-     - ECO on the routed layout to GDS, project checks passed, whole sign-off run of release 1.2 without a verdict yet (24 checks passed)
-     - +13.7 inside the block (func), sign-off slack passed in every mode
+     - ECO on the routed layout to GDS, project checks passed, whole sign-off run of release 1.2 (SIGNOFF PASS, 29 checks); CI passed on e6edef3
+     - +4.98 (sign-off, func, capture and mbist at SS; 0.05 below release 1.1's)
      - 0
-     - passed (sign-off slack)
+     - +11.3 (unchanged)
      - n/a (ECO reroute)
      - 0
-     - release 1.1 + 53 cells
+     - 18,389 (sign-off; release 1.1 + 53 cells)

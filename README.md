@@ -80,26 +80,35 @@ own sign-off configuration, signoff/aln_engine_eco.toml, with the same
 locked limits, the patched synthesis as reference and a frozen table whose
 start is release 1.1's final DEF.
 
-**Release 1.1 stays the release**: release 1.2 is not declared yet. A whole
-sign-off run of release 1.2's configuration on the ECO layout of commit
-cec8b24 had passed 24 checks (among them frozen, equiv, rtl, crossings,
-slack with 72 of 72 items, gatesim, routing, drc, lvs, ir and mutants) and
-had not ended its clocks, sdc, constrained, exceptions, goals, faults and
-record checks when this README was written, so it has no verdict. `make
-signoff` on a clean checkout, which runs both configurations, has not been
-run. On the ECO's layout every project check that ran passed: 0 macro
-accesses in shift, every word kept through a load and unload, the scan
-enable window with at least 59 ps to spare at SS and FF, skew 57.6 / 54.9 ps,
-hold buffers 6.20%, idle 2.2%, IR 2.02% at peak and 0.60% in shift, BIST,
-the four-state reset and the equivalence chain from the patched RTL
-(EQUIVALENT in all four steps). Runs record 014 has the figures before and
-after, and the integration notes give the scan enable timing and what the
-memories do in each mode. The hand-off views are still release 1.1's until
-`make handoff` runs on the ECO's layout.
+**Release 1.1 stays the release**: release 1.2 is not declared yet. Its
+whole sign-off run on the ECO layout of commit cec8b24 (DEF sha256
+8a512441..., configuration of 1e4c453) ended **SIGNOFF PASS** with 29 checks
+passed (run 014), among them frozen (53 cells added, none removed, resized
+or moved), equiv, rtl, crossings, clocks, slack with 72 of 72 items,
+gatesim, drc, lvs, ir and goals, and its figures are recorded under
+aln_engine_eco in runs/signoff.csv. The CI trial of e6edef3 on a clean
+checkout built both layouts again with the same DEFs. On the ECO's layout
+every project check that ran passed: 0 macro accesses in shift, every word
+kept through a load and unload, the scan enable window with at least 59 ps
+to spare at SS and FF, skew 57.6 / 54.9 ps, hold buffers 6.20%, idle 2.2%,
+IR 2.02% at peak and 0.60% in shift, BIST, the four-state reset and the
+equivalence chain from the patched RTL (EQUIVALENT in all four steps).
+`make handoff` writes the hand-off views from the ECO's layout, and its
+four checks passed there.
+
+What is still open for the release: `make signoff` on a clean checkout,
+which runs both configurations and every project check, has not been run
+(its two whole sign-off runs alone took 3 hours 46 minutes and 3 hours 28
+minutes in runs 013 and 014), and the worst setup at SS, +4.98 ps, is
+0.05 ps below release 1.1's +5.03 ps on the same path (the target is not
+below release 1.1's), since the path's reference clock arrives 0.1 ps later
+beside the ECO's new wires. Hold is unchanged in every mode and corner.
+Runs record 014 has the figures before and after, and the integration
+notes give the scan enable timing and what the memories do in each mode.
 
 ## After release 1.1: the designed clock tree (run 013)
 
-A release 1.2 was to take setup margin, hold area and clock power from a
+A later release was to take setup margin, hold area and clock power from a
 designed clock tree: the root switch and the nine gates fixed at the middle
 of the crossbar channel, a trunk from the clk pin, and the tree builder
 below the gates only (the clock tree section of the specification). The
@@ -126,8 +135,11 @@ their figures, the pictures and the power table.
 
 ## Status
 
-The design is signed off. The release run ended SIGNOFF PASS with 28 checks
-passed and none failed, and every project script passed: skew, utilization,
+Release 1.1 is signed off, and it is the release. Release 1.2's
+configuration passed its own whole sign-off run (run 014), but release 1.2
+is not declared: `make signoff` on a clean checkout has not run, and its
+worst setup at SS is 0.05 ps below release 1.1's (section above). Release
+1.1's release run ended SIGNOFF PASS with 28 checks passed and none failed, and every project script passed: skew, utilization,
 SLVT, hold buffers, idle power, IR at 1.25 times peak and shift power, scan
 shift, BIST and the four-state reset on the final netlist. The equivalence
 chain from the RTL to the routed netlist ended EQUIVALENT in all four steps
@@ -183,6 +195,10 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - In release 1.1 the macros are read and written during shift by chain
   data; release 1.2 holds them (section above), and its shift power is the
   same, since the macro Liberty charges every clock edge.
+- Release 1.2's worst setup at SS is 0.05 ps below release 1.1's (+4.98
+  against +5.03 ps), and its output setup at ``cfg_phase`` 2.8 to 3.1 ps
+  lower, from loads beside the ECO's new wires (runs record 014); the
+  latter's cause is not traced.
 - The project's IR script takes the M8 and M9 resistance of the extraction
   rules, while sign-off's IR check reads 0.4 ohm a square, so the script's
   figures at sign-off's power sit below sign-off's.
@@ -260,18 +276,37 @@ the routed pictures, the check of the sign-off feed points against the
 floorplan, the routed check (router violations, unrouted nets, slack against
 the pending list) and its failing case, and the equivalence proof of the
 routed netlist, which passes only with exit 0 or when the pending list
-carries it, with its failing case (one gate changed in the routed netlist).
-The three parts (function checks, checkers on the RTL, layout) run side by
-side. A CI trial of 0c1742f on a clean checkout passed in 27 minutes, with
-the release run's sign-off running beside it (run 012), and one of 36aa5b0
-in 42 minutes, with run 013's sign-off run beside it.
+carries it, with its failing case (one gate changed in the routed netlist),
+and then release 1.2's ECO on that layout with its start check and router
+check, and the equivalence chain from the patched RTL to the ECO's routed
+netlist. A fourth part checks release 1.2's function: it applies the
+patches to a copy of the sources, runs sign-off's lock, design and bench
+checks of release 1.2's configuration, the memory hold tests on the patched
+RTL and their failing case on release 1.1's RTL, and the router check's
+failing cases. The four parts (function checks, checkers on the RTL,
+layout, release 1.2) run side by side. A CI trial of 0c1742f on a clean
+checkout passed in 27 minutes, with the release run's sign-off running
+beside it (run 012), one of 36aa5b0 in 42 minutes, with run 013's sign-off
+run beside it, and one of e6edef3 in 48 minutes, with release 1.2's whole
+sign-off run beside it (run 014); that trial gave release 1.1's final DEF
+(sha256 c59ad4dd...) and the ECO's final DEF and netlist of run 014
+(8a512441... and 9d423a3c...).
 
 `make` alone builds the placed design from the committed files, `make final`
 takes it to the final DEF, netlist and GDS in build/flow/final, and
-`make signoff` builds the final layout, runs the whole sign-off on it and
-then the project's netlist simulations (`make netsim`) and target reports
-(`make reports`), whose reports land in build/flow/reports. `make handoff`
-writes the views for chip integration from the final layout into
+`make signoff` builds the final layout, runs the whole sign-off of release
+1.1's configuration on it and then that of release 1.2's on the ECO's
+layout, one after the other. Beside the first run go release 1.1's netlist
+simulations (`make netsim`) and the ECO's layout, synthesis, RTL checks,
+netlist simulations and equivalence (`make eco_prepare`); beside the second,
+release 1.1's target reports (`make reports`); the ECO's reports (`make
+eco_reports`) come last, since they read the second run's parasitics and
+power. Reports land in build/flow/reports and build/eco/reports, and each
+part's log and status in build/flow/signoff_parts. The two whole sign-off
+runs took 3 hours 46 minutes (run 013, with the project checks) and 3 hours
+28 minutes (run 014) on this machine while it was shared, so `make signoff`
+takes five hours or more. `make handoff`
+writes the views for chip integration from release 1.2's layout into
 build/handoff and checks each of them (see the integration notes), and
 `make views_pictures` draws the pictures above. `make sleep_cases` runs the
 bench's idle cases of the shared clock gates (test=sleep) with the checkers.
