@@ -229,10 +229,18 @@ The target that each mode's worst setup and hold stay at or above release
 1.1's is missed by 0.05 ps at SS (+4.98 against +5.03 ps, on the same path
 from ``s_axis_tvalid`` to ``u_loader.beat_data[27]``) and by 0.01 ps in
 shift at TT and FF. The path's cells are unchanged; its input budget's
-reference pin takes its clock 0.1 ps later, since the extracted load of
-the tree net ``clkbuf_0__026281_`` rose from 21.23 to 21.32 fF beside the
-ECO's new wires. The output setup at ``cfg_phase`` is 2.8 to 3.1 ps lower,
-cause not traced. Hold is unchanged in every mode and corner.
+reference pin takes its clock 0.1 ps later. The ECO's detailed route
+rerouted 285 of release 1.1's nets beside the new wires
+(build/eco/final/layout_changes.txt), among them the clock tree nets
+``clknet_0__026281_`` and ``clknet_0__026272_`` near the sequencer, and the
+first one's extracted load rose from 21.23 to 21.32 fF. The output setup at
+``cfg_phase`` is 2.8 to 3.1 ps lower; that flop's clock passes the same
+net, through the control gate of group 3, and how much of the loss comes
+from the net and how much from other rerouted nets is not traced. Hold is
+unchanged in every mode and corner. Holding the clock nets' wiring while
+the router routes the changed nets (the nets made special in a scratch
+session, their wiring spliced back into the patched DEF) would keep them
+as they were; the ECO stage does not do that.
 
 The project's checks on the ECO's layout and the patched RTL, each run once:
 

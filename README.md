@@ -102,7 +102,7 @@ which runs both configurations and every project check, has not been run
 minutes in runs 013 and 014), and the worst setup at SS, +4.98 ps, is
 0.05 ps below release 1.1's +5.03 ps on the same path (the target is not
 below release 1.1's), since the path's reference clock arrives 0.1 ps later
-beside the ECO's new wires. Hold is unchanged in every mode and corner.
+through a clock net that the ECO's router rerouted beside its new wires. Hold is unchanged in every mode and corner.
 Runs record 014 has the figures before and after, and the integration
 notes give the scan enable timing and what the memories do in each mode.
 
@@ -197,8 +197,9 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   same, since the macro Liberty charges every clock edge.
 - Release 1.2's worst setup at SS is 0.05 ps below release 1.1's (+4.98
   against +5.03 ps), and its output setup at ``cfg_phase`` 2.8 to 3.1 ps
-  lower, from loads beside the ECO's new wires (runs record 014); the
-  latter's cause is not traced.
+  lower. The ECO's router rerouted 285 of release 1.1's nets beside its
+  new wires, two clock tree nets among them, and the first figure follows
+  from one of those (runs record 014); the second's share is not traced.
 - The project's IR script takes the M8 and M9 resistance of the extraction
   rules, while sign-off's IR check reads 0.4 ohm a square, so the script's
   figures at sign-off's power sit below sign-off's.
