@@ -321,37 +321,41 @@ SIGNOFF_ARGS ?=
 # synthesis, RTL checks, netlist simulations and equivalence; beside the
 # second, release 1.1's reports, which read the first run's power. The
 # ECO's reports read the second run's parasitics and power, and come last.
-# Each part's log is printed at the end, and any failure fails the target.
+# Each part's log and status are printed at the end, and any failure fails
+# the target. A part that passed at the same commit, with the same
+# uncommitted changes, is not run again (scripts/signoff_parts.sh), so a
+# make signoff cut short goes on from the first part that had not passed.
 SIGNOFF_PARTS_DIR = $(BUILD)/signoff_parts
-SIGNOFF_PARTS = release netsim eco_prepare reports release_1_2 eco_reports
-
-# One part: $(1) its name, $(2) its command
-signoff_part = { $(2) > $(SIGNOFF_PARTS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_PARTS_DIR)/$(1).status; }
+SIGNOFF_KEY = $(shell { git rev-parse HEAD && git diff HEAD; } 2>/dev/null | sha256sum | cut -c1-16)
 
 signoff: final power_sources
-	rm -rf $(SIGNOFF_PARTS_DIR); mkdir -p $(SIGNOFF_PARTS_DIR)
 	$(MAKE) --no-print-directory eco_sources
-	$(call signoff_part,netsim,$(MAKE) --no-print-directory -k netsim) & \
-	$(call signoff_part,eco_prepare,$(MAKE) --no-print-directory -k eco_prepare) & \
-	$(call signoff_part,release,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); \
-	wait
-	$(call signoff_part,reports,$(MAKE) --no-print-directory -k reports) & \
-	$(call signoff_part,release_1_2,$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); \
-	wait
-	$(call signoff_part,eco_reports,$(MAKE) --no-print-directory -k eco_reports)
-	@status=0; for part in $(SIGNOFF_PARTS); do \
-	  echo "==== $$part"; cat $(SIGNOFF_PARTS_DIR)/$$part.log; \
-	  part_status=$$(cat $(SIGNOFF_PARTS_DIR)/$$part.status 2>/dev/null || echo missing); \
-	  if [ "$$part_status" = 0 ]; then echo "PASS signoff part $$part"; \
-	  else echo "FAIL signoff part $$part (status $$part_status)"; status=1; fi; \
-	done; \
-	for part in $(SIGNOFF_PARTS); do echo "$$part $$(cat $(SIGNOFF_PARTS_DIR)/$$part.status 2>/dev/null || echo missing)"; done; \
-	exit $$status
+	sh scripts/signoff_parts.sh $(SIGNOFF_PARTS_DIR) $(SIGNOFF_KEY) \
+	  'netsim=$(MAKE) --no-print-directory -k netsim' \
+	  'eco_prepare=$(MAKE) --no-print-directory -k eco_prepare' \
+	  'release=$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)' -- \
+	  'reports=$(MAKE) --no-print-directory -k reports' \
+	  'release_1_2=$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)' -- \
+	  'eco_reports=$(MAKE) --no-print-directory -k eco_reports'
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
   reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails \
-  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails eco_fails
+  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails eco_fails signoff_parts_fails
+
+# The part runner must fail when a part fails, and run a later phase again
+# after an earlier part ran
+signoff_parts_fails:
+	@rm -rf $(BUILD)/signoff_parts_bad
+	@if sh scripts/signoff_parts.sh $(BUILD)/signoff_parts_bad key1 'good=true' 'bad=false' -- 'late=true' > /dev/null; then \
+	  echo "FAIL $@: the part runner passed a failing part"; exit 1; fi
+	@sh scripts/signoff_parts.sh $(BUILD)/signoff_parts_bad key1 'good=true' 'bad=true' -- 'late=true' \
+	  > $(BUILD)/signoff_parts_bad/resume.log || { echo "FAIL $@: the resumed run failed"; exit 1; }
+	@grep -q '^part good passed before' $(BUILD)/signoff_parts_bad/resume.log \
+	  && grep -q '^part bad started' $(BUILD)/signoff_parts_bad/resume.log \
+	  && grep -q '^part late started' $(BUILD)/signoff_parts_bad/resume.log \
+	  || { echo "FAIL $@: the resumed run did not run the failed part and the later phase again"; exit 1; }
+	@echo "PASS $@: the part runner refused a failing part and ran it and the later phase again, as it should"
 
 # Placed setup slack must be positive unless the pending list names the miss
 check_placed_slack: $(PLACED_DEF)

@@ -306,7 +306,11 @@ power. Reports land in build/flow/reports and build/eco/reports, and each
 part's log and status in build/flow/signoff_parts. The two whole sign-off
 runs took 3 hours 46 minutes (run 013, with the project checks) and 3 hours
 28 minutes (run 014) on this machine while it was shared, so `make signoff`
-takes five hours or more. `make handoff`
+takes five hours or more. Run again at the same commit with the same
+uncommitted changes, it skips each part that passed and goes on from the
+first that had not (scripts/signoff_parts.sh); any part that runs makes
+every later phase run again. A release proof starts from an empty build
+folder. `make handoff`
 writes the views for chip integration from release 1.2's layout into
 build/handoff and checks each of them (see the integration notes), and
 `make views_pictures` draws the pictures above. `make sleep_cases` runs the
