@@ -349,7 +349,8 @@ Failed attempts
   written them, so on a clean build it found none and stopped the ECO
   layout. The shell now expands it after the stage (d25c8da), and the
   failing cases gained a pattern that matches no report. The CI trial of
-  e6edef3 then passed in 48 minutes.
+  e6edef3 then passed in 48 minutes, and that of 1d34561 in 42 minutes,
+  each with the same final DEFs.
 * A build of the flow in the build folder by a wrong make call replaced the
   release's stage results under build/flow/orfs (not its final files, whose
   DEF still matches), so release 1.1's own netlist runs and reports were not

@@ -289,9 +289,10 @@ layout, release 1.2) run side by side. A CI trial of 0c1742f on a clean
 checkout passed in 27 minutes, with the release run's sign-off running
 beside it (run 012), one of 36aa5b0 in 42 minutes, with run 013's sign-off
 run beside it, and one of e6edef3 in 48 minutes, with release 1.2's whole
-sign-off run beside it (run 014); that trial gave release 1.1's final DEF
-(sha256 c59ad4dd...) and the ECO's final DEF and netlist of run 014
-(8a512441... and 9d423a3c...).
+sign-off run beside it (run 014), and one of 1d34561 in 42 minutes, alone
+on the machine. Both trials gave release 1.1's final DEF (sha256
+c59ad4dd...) and the ECO's final DEF and netlist of run 014 (8a512441...
+and 9d423a3c...).
 
 `make` alone builds the placed design from the committed files, `make final`
 takes it to the final DEF, netlist and GDS in build/flow/final, and
