@@ -81,10 +81,11 @@ then be released in either order.
 Later, either reset may be used alone:
 
 * ``rst_n`` alone, held for at least 8 core cycles, restarts the search
-  engine. Reads in flight are lost without records, and the chip must send
-  them again. The configuration is kept, and if the enable is still set the
-  engine starts again once the index reads issued before the reset have
-  returned.
+  engine. A read in flight gets no end record, and the chip must send it
+  again. The hits that it sent before stand, with at most one more record
+  during the reset, and the chip drops them when it sends the read again.
+  The configuration is kept, and if the enable is still set the engine
+  starts again once the index reads issued before the reset have returned.
 * ``cfg_rst_n`` alone, held for at least 8 cycles of ``cfg_clk``, clears the
   registers and so the enable. The engine finishes its reads in flight. The
   AXI4-Lite master should be reset together with it, because a transaction in
@@ -293,9 +294,10 @@ first synthesis to the value whose cell count comes nearest 83,000. Four lanes
 gave 134,979 cells and two gave 75,778, so the block is built with two lanes.
 Each lane adds 16 contexts, one stack macro and one read-store macro, so the
 block has 16 + 2 x ``LANES`` macros, 20 in all, and the self-test's macro
-numbering follows it. Sustained throughput on hits scales with ``LANES``. The
-block keeps four lane clock gates at every ``LANES``, and with two lanes each
-lane spreads over two shift groups. The ports do not change.
+numbering follows it. Sustained throughput on hits scales with ``LANES``, at
+0.983 extensions per lane per cycle with two lanes and about 0.93 with four.
+The block keeps four lane clock gates at every ``LANES``, and with two lanes
+each lane spreads over two shift groups. The ports do not change.
 
 Power
 -----

@@ -34,7 +34,8 @@ flop beside its pin. The exceptions are the clocks, the resets, ``test_mode``,
      - in
      - 1
      -
-     - Test clock, 2.5 ns, asynchronous to ``clk``
+     - Test clock for shift and capture, 2.5 ns, asynchronous to ``clk``. It
+       may be stopped in the functional and self-test modes.
    * - ``rst_n``
      - in
      - 1
@@ -380,9 +381,12 @@ One step ranks every base a at k - 1 and at l and forms the child interval
 
    k_a = C(a) + O(a, k - 1) + 1,   l_a = C(a) + O(a, l)
 
-in 32-bit arithmetic. Base a is a candidate when all of these hold:
+in 32-bit arithmetic. With n = 2^32, an absent base can give k_a = 2^32,
+which wraps to 0, so the engine tests emptiness as
+C(a) + O(a, k - 1) < C(a) + O(a, l), which cannot overflow. Base a is a
+candidate when all of these hold:
 
-* k_a <= l_a.
+* C(a) + O(a, k - 1) < C(a) + O(a, l), that is k_a <= l_a.
 * If a = base(i), z_a = z. Otherwise qual(i) <= Q and z_a = z + 1.
 * z_a + D(i - 1) <= B, with D(-1) = 0.
 * In a re-rank, a is in M.
@@ -503,11 +507,11 @@ normal path.
 
 The engine sleeps after 16 quiet cycles, and ``s_axis_tready`` is then low.
 The quiet cycles count from the last of these: a handshake on ``s_axis``,
-``m_axis`` or the R channel, a write response to CONTROL or COUNTER_CLEAR,
-and the release of a reset, with no packet in progress and no index read
-outstanding. While the engine is RUNNING, a beat offered to a sleeping engine
-is accepted by the end of the fourth cycle, counting the cycle in which
-``tvalid`` rises.
+``m_axis`` or the R channel, the acceptance of a write to CONTROL or
+COUNTER_CLEAR, and the release of a reset, with no packet in progress and no
+index read outstanding. While the engine is RUNNING, a beat offered to a
+sleeping engine is accepted by the end of the fourth cycle, counting the cycle
+in which ``tvalid`` rises.
 
 Result stream
 -------------
@@ -587,10 +591,11 @@ a core reset.
    * - ID not outstanding
      - Accepted and dropped
 
-``m_axi_rready`` is low during a core reset and while the engine sleeps, and
-may also fall for a cycle when the cache cannot take a fill. The engine issues
-a second read of a block only after the first has returned (see `Where
-requests meet`_).
+While the engine is awake, ``m_axi_rready`` is high at most every other cycle,
+because its register rises only after a cycle in which it was low. It is low
+during a core reset and while the engine sleeps, and may also fall for a cycle
+when the cache cannot take a fill. The engine issues a second read of a block
+only after the first has returned (see `Where requests meet`_).
 
 Configuration registers
 -----------------------
@@ -687,6 +692,7 @@ otherwise.
 
 Access rules:
 
+* Address bits [1:0] are ignored.
 * Bits not listed read as 0 and ignore writes.
 * Writes honour ``wstrb`` byte by byte.
 * A write to an RO register is ignored and answered OKAY. A read of
@@ -778,7 +784,7 @@ of ``cfg_clk``.
      - ``s_axis_tready``, ``m_axi_rready``
      - 4th
 
-After ``cfg_rst_n`` alone rises, the AXI4-Lite readies are high again after 8
+After ``cfg_rst_n`` alone rises, the AXI4-Lite readies are high again within 8
 ``clk`` edges, and after a power-up reset after 7.
 
 .. list-table::
@@ -796,8 +802,12 @@ After ``cfg_rst_n`` alone rises, the AXI4-Lite readies are high again after 8
        taken to its end, and no new packet is accepted.
    * - ``m_axis``
      - A record held in the output register stays valid and stable until
-       accepted. No other record is sent during the reset. Reads in flight are
-       lost and get no record.
+       accepted. One more record can enter the output register at the 4th
+       ``clk`` edge after ``rst_n`` falls, the first at which the core logic
+       is in reset, and it is then offered during the reset. No other record
+       is sent. A read in flight gets no end record. The hits that it sent
+       before stand, with at most that one record, and the chip drops them
+       when it sends the read again.
      - Unchanged. Reads in flight finish and send their records.
    * - ``m_axi`` AR
      - A request held in the output register stays until ``arready``. No new
@@ -810,7 +820,8 @@ After ``cfg_rst_n`` alone rises, the AXI4-Lite readies are high again after 8
      - Unchanged
    * - ``s_axil``
      - Works. Configuration registers keep their values. STATUS, the counters
-       and the BIST results read their reset values during the reset.
+       and the BIST results read their reset values during the reset, except
+       STATUS.busy, which shows index reads still outstanding.
      - All ready and valid outputs are 0 during the reset. A transaction in
        progress is abandoned, and the registers return to their reset values.
    * - ``cfg_phase``
@@ -859,13 +870,16 @@ Where requests meet
        loaded.
    * - New reads and free contexts
      - The loader picks the next lane with a free context, round robin, and its
-       lowest free context. Which lane serves a read is free.
+       lowest free context. Which lane serves a read is free. While every
+       context is busy, the loader takes the header of one more packet and
+       holds it until a context frees.
    * - Contexts of one lane on the stack pool
      - A push that finds the pool empty truncates its own read. Which read that
        is depends on timing.
    * - Records from the lanes
-     - One record a cycle enters the output register, round robin over the
-       lanes. Within a read the order is kept, across reads it is free.
+     - At most one record every two cycles enters the output register, round
+       robin over the lanes. Within a read the order is kept, across reads it
+       is free.
    * - A write and a read of one register in flight together
      - The read returns the new value if the write's address and data were both
        accepted in an earlier cycle than the read address. A read accepted in
@@ -964,9 +978,10 @@ was not read. In release 1.1 every macro was read and written at random
 addresses on each shift pulse of its group.
 
 In self-test mode a rising ``mbist_start`` runs March C- on every macro in
-parallel: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0),
-with solid backgrounds of all zeros and all ones. ``mbist_done`` rises at the
-end and stays high until the next start or a core reset. ``mbist_fail`` is high
+parallel, and the pin is ignored outside self-test mode. The march is up(w0),
+up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with solid
+backgrounds of all zeros and all ones. ``mbist_done`` rises at the end and
+stays high until the next start or a core reset. ``mbist_fail`` is high
 with it if any macro failed. MBIST_RESULT and MBIST_FAIL_MAP give the same
 result per macro, numbered as below.
 

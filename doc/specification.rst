@@ -300,9 +300,9 @@ A lane issues every cycle as long as one of its contexts is ready each cycle.
 With N live contexts and a mean loop of T cycles, it issues min(1, N / T) steps
 a cycle. With 16 contexts the loop may stretch to 16 cycles on average before
 slots are lost, which leaves five cycles for arbitration waits, same-bank pairs
-and replays. While a context reloads a read (about 18 cycles for 150 bases) it
-does not issue, which costs about 1% of the context's time on an exact read of
-150 steps at 12 cycles each.
+and replays. While a context reloads a read (about 27 cycles for 150 bases) it
+does not issue, which costs about 1.5% of the context's time on an exact read
+of 150 steps at 12 cycles each.
 
 Bank load
 ~~~~~~~~~
@@ -344,24 +344,30 @@ show:
    * - Sustained run of the testbench (``test=workload``)
      - 2
      - 0.983
+   * - Sustained run, 320 exact 150-base reads on a warm cache
+     - 4
+     - 0.928 to 0.932
 
 Loader and read store
 ~~~~~~~~~~~~~~~~~~~~~
 
-The loader writes one store word a cycle, so it takes one 128-bit beat every
-two cycles. A 150-base read is 15 words and takes about 18 cycles with its claim
-and start. Two lanes finish an exact 150-base read about every 75 cycles
-together, so the loader is busy about a quarter of the time on exact reads, and
+The loader writes one store word a cycle, and it moves a beat into its write
+buffer only once both words of the previous beat are written. With every
+context free and ``tvalid`` always high, ``s_axis_tready`` is therefore high
+one cycle in three, and the loader takes one 128-bit beat every three cycles.
+A 150-base read is 15 words in nine beats and takes about 27 cycles with its
+claim and start. Two lanes finish an exact 150-base read about every 75 cycles
+together, so the loader is busy about a third of the time on exact reads, and
 less on inexact ones. The lane reads its store about one step in ten, so the
 loader finds the port free in about nine cycles of ten.
 
 Results and misses
 ~~~~~~~~~~~~~~~~~~
 
-Typical reads give a record every few hundred steps, far below the one record a
-cycle that the output register passes. One-base reads can give a record per
-lane every cycle, and then the emit states hold the contexts until the queue
-drains.
+Typical reads give a record every few hundred steps, far below the one record
+every two cycles that the output register passes. One-base reads can give a
+record per lane every cycle, and then the emit states hold the contexts until
+the queue drains.
 
 Misses are bounded by the eight outstanding index reads. With a memory latency
 of T cycles the engine completes at most 8 / T fills a cycle (0.04 at 200
@@ -439,7 +445,8 @@ Clocks
    * - ``test_clk``
      - port, asynchronous to ``clk``
      - 2.5 ns
-     - every mode
+     - shift and capture, and may be stopped in the functional and self-test
+       modes
    * - group clocks
      - ``test_clk`` through the group gates
      - 10 ns
@@ -1285,7 +1292,7 @@ Targets
    * - Context pick with same-cycle wakeup
      - one cycle
    * - Sustained extensions per lane per cycle
-     - at least 0.95
+     - at least 0.95, met at ``LANES`` = 2 and not at 4
    * - Lane slots of an exact 150-base read
      - 150
    * - Idle standard-cell power
@@ -1449,7 +1456,7 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        before sleep to three cycles into it is taken within four cycles,
        and not at once while asleep. A response with no outstanding read
        finds ``m_axi_rready`` low and is taken within four cycles, and an
-       outstanding read of 200 cycles keeps ``m_axi_rready`` high. Register
+       outstanding read of 200 cycles keeps the engine awake. Register
        reads and a SEARCH write while asleep read back right and leave the
        engine asleep, and a start while asleep sweeps the tags. Each reset
        alone while asleep and in the first cycle after a wake leaves the
