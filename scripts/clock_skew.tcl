@@ -73,10 +73,15 @@ foreach inst [$block getInsts] {
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
-# Flops that drive the root gates' enables are clocked from the root, or
-# early on their tree, on purpose, so they are listed apart.
+# The root switch's and the capture controller's flops sit on the raw clock
+# and exchange data with no register of the tree, so they are listed apart.
+# The flops that drive the root gates' enables are registers of the tree
+# that the flow hangs early on purpose: the spread is given with them and
+# without them.
 set root_patterns [expr {[info exists ::env(SKEW_ROOT_FLOPS)] ? $::env(SKEW_ROOT_FLOPS) : ""}]
+set enable_patterns [expr {[info exists ::env(SKEW_ENABLE_FLOPS)] ? $::env(SKEW_ENABLE_FLOPS) : ""}]
 set root_sinks {}
+set enable_sinks {}
 set sinks {}
 dict for {name edge} $edges {
     set pin [get_pins $name]
@@ -86,6 +91,12 @@ dict for {name edge} $edges {
     foreach pattern $root_patterns {
         if {[string match $pattern [get_full_name $inst]]} {
             set root_flop 1
+        }
+    }
+    set enable_flop 0
+    foreach pattern $enable_patterns {
+        if {[string match $pattern [get_full_name $inst]]} {
+            set enable_flop 1
         }
     }
     with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -111,6 +122,10 @@ dict for {name edge} $edges {
     set judged [expr {$is_macro ? $latency - $macro_offset : $latency}]
     if {$root_flop} {
         lappend root_sinks [list $name $found $latency]
+        continue
+    }
+    if {$enable_flop} {
+        lappend enable_sinks [list $name $found 0 $latency $latency]
         continue
     }
     lappend sinks [list $name $found $is_macro $latency $judged]
@@ -150,8 +165,27 @@ foreach macro [lsort -real -index 3 $macros] {
 
 if {[llength $root_sinks]} {
     set latencies [lmap sink $root_sinks {lindex $sink 2}]
-    report_line [format "flops that drive the root gates' enables, clocked apart and left out: %d, at %.1f to %.1f ps" [llength $root_sinks] \
+    report_line [format "flops on the raw clock, left out: %d, at %.1f to %.1f ps" [llength $root_sinks] \
         [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+# Enable flops of the root gates, hung early
+# Their offset is taken from the midpoint of the other registers.
+set register_middle [expr {($register_low + $register_high) / 2.0}]
+if {[llength $enable_patterns] && ![llength $enable_sinks]} {
+    report_refuse "no sink matches the enable flops [join $enable_patterns {, }]"
+}
+foreach sink [lsort -real -index 3 $enable_sinks] {
+    lassign $sink name clock_name is_macro latency
+    report_line [format "  enable flop %-38s %8.1f ps, %+6.1f from the register midpoint" $name $latency \
+        [expr {$latency - $register_middle}]]
+}
+if {[llength $enable_sinks]} {
+    lassign [spread [concat $registers $enable_sinks] 3] counted_low counted_high
+    lassign [spread [concat $sinks $enable_sinks] 4] judged_low judged_high
+    report_line [format "registers with the enable flops counted: %.1f ps" [expr {$counted_high - $counted_low}]]
+    report_line [format "skew with the enable flops counted: %.1f ps over %d sinks" [expr {$judged_high - $judged_low}] \
+        [expr {[llength $sinks] + [llength $enable_sinks]}]]
 }
 
 # Judged spread and its worst pair
@@ -160,7 +194,7 @@ set earliest [lindex $ordered 0]
 set latest [lindex $ordered end]
 set skew [expr {[lindex $latest 4] - [lindex $earliest 4]}]
 report_line ""
-report_line "skew: latest minus earliest latency over every sink of the tree ([join $tree_clocks {, }]),"
+report_line "skew: latest minus earliest latency over every sink of the tree ([join $tree_clocks {, }]) but the enable flops,"
 report_line "whether or not the two exchange data, with macro clock pins counted at their planned offset of $macro_offset ps"
 report_line [format "worst pair: %s at %.1f ps and %s at %.1f ps" [lindex $latest 0] [lindex $latest 4] [lindex $earliest 0] [lindex $earliest 4]]
 

@@ -54,10 +54,11 @@ endef
 # Clock skew
 # Every mode and corner runs in a session of its own. The configuration
 # clock is divided from the core clock by a gate on its tree, so both form
-# one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY,
-# and the flops that drive the root gates' enables sit at the root
-# (ROOT_CLOCK_FLOPS of the flow) or early on their tree (ENABLE_CLOCK_FLOPS),
-# so they are listed apart.
+# one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY.
+# The flops on the raw clock (ROOT_CLOCK_FLOPS of the flow) are listed
+# apart, and the verdict leaves out the flops that drive the root gates'
+# enables, which the flow hangs early on their tree (ENABLE_CLOCK_FLOPS);
+# the report gives the spread with them counted too.
 SKEW_MODES ?= func capture
 SKEW_CORNERS ?= slow fast
 SKEW_SDC_DIR ?= $(PROJECT_DIR)/constraints
@@ -65,7 +66,8 @@ SKEW_CLOCKS ?= clk cfg_clk
 SKEW_LIMIT ?= 60
 SKEW_MACRO_OFFSET ?= -50
 SKEW_OFFENDERS ?= 10
-SKEW_ROOT_FLOPS ?= u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.* u_clocks.lane_func_enable* u_clocks.awake*
+SKEW_ROOT_FLOPS ?= u_clocks.u_root_mux.*_sync_* u_clocks.u_capture.*
+SKEW_ENABLE_FLOPS ?= u_clocks.lane_func_enable* u_clocks.awake*
 SKEW_SPEF ?=
 SKEW_RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 SKEW_LIBS_slow = $(call report_libs,SS)
@@ -79,7 +81,7 @@ skew:
 	    $(call run_report,skew,clock_skew,SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_LIBS="$$libs" \
 	      SKEW_SDC=$(SKEW_SDC_DIR)/$$mode.sdc SKEW_CLOCKS="$(SKEW_CLOCKS)" SKEW_LIMIT=$(SKEW_LIMIT) \
 	      SKEW_MACRO_OFFSET=$(SKEW_MACRO_OFFSET) SKEW_OFFENDERS=$(SKEW_OFFENDERS) SKEW_SPEF=$(SKEW_SPEF) \
-	      SKEW_ROOT_FLOPS="$(SKEW_ROOT_FLOPS)" \
+	      SKEW_ROOT_FLOPS="$(SKEW_ROOT_FLOPS)" SKEW_ENABLE_FLOPS="$(SKEW_ENABLE_FLOPS)" \
 	      SKEW_RCX_RULES=$(SKEW_RCX_RULES)); \
 	  done; \
 	done; exit $$status
@@ -87,7 +89,8 @@ skew:
 # A second flop behind eight buffers of an unrouted clock
 skew_fails:
 	@$(call expect_failure,skew,REPORT_LAYOUT=$(PROJECT_DIR)/tests/cases/skew/bad.def \
-	  SKEW_SDC_DIR=$(PROJECT_DIR)/tests/cases/skew SKEW_MODES=func SKEW_CORNERS=slow SKEW_CLOCKS=clk)
+	  SKEW_SDC_DIR=$(PROJECT_DIR)/tests/cases/skew SKEW_MODES=func SKEW_CORNERS=slow SKEW_CLOCKS=clk \
+	  SKEW_ENABLE_FLOPS=)
 
 # Worst setup slack inside the block at SS, port paths left out, in each
 # mode on the given parasitics (sign-off's by default). A figure for the
@@ -185,7 +188,7 @@ clock_arrivals:
 	ARRIVALS_LIBS="$(call report_libs,SS)" ARRIVALS_SDC=$(SKEW_SDC_DIR)/func.sdc \
 	ARRIVALS_RC_TCL=$(ASAP7_DIR)/setRC.tcl ARRIVALS_PARASITICS=$(ARRIVALS_PARASITICS) \
 	ARRIVALS_GUIDES=$(abspath $(ARRIVALS_GUIDES)) ARRIVALS_SPEF=$(ARRIVALS_SPEF) \
-	ARRIVALS_ROOT_FLOPS="$(SKEW_ROOT_FLOPS)" ARRIVALS_LABEL=$(ARRIVALS_LABEL) \
+	ARRIVALS_ROOT_FLOPS="$(SKEW_ROOT_FLOPS) $(SKEW_ENABLE_FLOPS)" ARRIVALS_LABEL=$(ARRIVALS_LABEL) \
 	  $(call layout_batch,$(REPORT_THREADS)) $(PROJECT_DIR)/scripts/clock_arrivals.tcl \
 	  > $(REPORTS_DIR)/logs/clock_arrivals.log 2>&1 || { tail -5 $(REPORTS_DIR)/logs/clock_arrivals.log; exit 1; }; \
 	cat $(REPORTS_DIR)/clock_arrivals.txt
