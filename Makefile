@@ -32,7 +32,7 @@ VIEWS_DIR = $(BUILD)/views
 
 .PHONY: all synth synth_counts floorplan place cts route eco final views equivalence check_floorplan \
   views_routed views_pictures views_units views_clock views_congestion check_floorplan_fails check_placed_slack \
-  check_routed check_routed_fails power_sources equivalence_fails fails signoff signoff_early ci ci_layout ci_release_1_2 \
+  check_routed check_routed_fails power_sources equivalence_fails fails signoff signoff_early ci ci_layout ci_release \
   ci_equivalence clean FORCE
 all: place views check_floorplan
 
@@ -306,7 +306,10 @@ power_sources: $(BUILD)/floorplan/done
 	echo "PASS signoff/$(DESIGN).power.toml matches the floorplan"
 
 # Sign-off
+# The flow's own configuration judges release 1.1's layout, which CI takes
+# to the early sign-off, and the release's is that of its ECO (eco/eco.mk).
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+RELEASE_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff_early: $(PLACED_DEF)
@@ -314,29 +317,25 @@ signoff_early: $(PLACED_DEF)
 
 SIGNOFF_ARGS ?=
 
-# Release 1.1's configuration on its layout, then release 1.2's on the
-# ECO's, each a whole run, one after the other. The project's checks run
-# beside them where they read nothing that the run in progress writes:
-# beside the first, release 1.1's netlist simulations and the ECO's layout,
-# synthesis, RTL checks, netlist simulations and equivalence; beside the
-# second, release 1.1's reports, which read the first run's power. The
-# ECO's reports read the second run's parasitics and power, and come last.
-# Each part's log and status are printed at the end, and any failure fails
-# the target. A part that passed at the same commit, with the same
-# uncommitted changes, is not run again (scripts/signoff_parts.sh), so a
-# make signoff cut short goes on from the first part that had not passed.
+# Release 1.3's whole sign-off run on its ECO layout, with the project's
+# checks of that layout. The first phase builds the ECO's layout (release
+# 1.1's and release 1.2's on the way) and its synthesis. The sign-off run,
+# the RTL checks, the netlist simulations and the equivalence chain then
+# run side by side, and the reports, which read the run's parasitics and
+# power, come last. Each part's log and status are printed at the end, and
+# any failure fails the target. A part that passed at the same commit, with
+# the same uncommitted changes, is not run again (scripts/signoff_parts.sh),
+# so a make signoff cut short goes on from the first part that had not
+# passed.
 SIGNOFF_PARTS_DIR = $(BUILD)/signoff_parts
 SIGNOFF_KEY = $(shell { git rev-parse HEAD && git diff HEAD; } 2>/dev/null | sha256sum | cut -c1-16)
 
 signoff: final power_sources
-	$(MAKE) --no-print-directory eco_sources
 	sh scripts/signoff_parts.sh $(SIGNOFF_PARTS_DIR) $(SIGNOFF_KEY) \
-	  'netsim=$(MAKE) --no-print-directory -k netsim' \
-	  'eco_prepare=$(MAKE) --no-print-directory -k eco_prepare' \
-	  'release=$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)' -- \
-	  'reports=$(MAKE) --no-print-directory -k reports' \
-	  'release_1_2=$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)' -- \
-	  'eco_reports=$(MAKE) --no-print-directory -k eco_reports'
+	  'layout=$(MAKE) --no-print-directory ECO=1_3 eco_layout eco_synth' -- \
+	  'release=$(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)' \
+	  'function_checks=$(MAKE) --no-print-directory -k ECO=1_3 eco_function_checks' -- \
+	  'reports=$(MAKE) --no-print-directory -k ECO=1_3 eco_reports'
 
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
@@ -370,24 +369,26 @@ check_placed_slack: $(PLACED_DEF)
 	fi
 
 # The test command of the README
-# Three independent parts run side by side: sign-off's function checks, the
-# capture count checker on the RTL, and the layout with its checks. Each
-# part's log is printed when all have ended, and any failure fails the run.
+# Four independent parts run side by side: sign-off's function checks of the
+# release's RTL, the capture count checker on release 1.1's RTL, the layouts
+# with their checks, and the release's own RTL tests. Each part's log is
+# printed when all have ended, and any failure fails the run.
 CI_DIR = $(BUILD)/ci
 CI_SIGNOFF_CORES ?= 6
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); status=0; \
-	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
-	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
+	{ { $(MAKE) --no-print-directory eco_sources && $(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) \
+	    --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/function; } > $(CI_DIR)/function.log 2>&1; \
+	    echo $$? > $(CI_DIR)/function.status; } & \
 	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails capture_checks_groups_fails \
 	    capture_checks_reset_fails sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
 	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
-	{ $(MAKE) --no-print-directory ci_release_1_2 > $(CI_DIR)/release_1_2.log 2>&1; \
-	    echo $$? > $(CI_DIR)/release_1_2.status; } & \
+	{ $(MAKE) --no-print-directory ci_release > $(CI_DIR)/release.log 2>&1; \
+	    echo $$? > $(CI_DIR)/release.status; } & \
 	wait; \
-	for part in function capture layout release_1_2; do \
+	for part in function capture layout release; do \
 	  echo "==== $$part"; cat $(CI_DIR)/$$part.log; \
 	  part_status=$$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo missing); \
 	  if [ "$$part_status" = 0 ]; then echo "PASS ci part $$part"; else echo "FAIL ci part $$part (status $$part_status)"; status=1; fi; \
@@ -400,13 +401,12 @@ ci_layout:
 	$(MAKE) final views_routed views_pictures power_sources
 	$(MAKE) check_routed check_routed_fails
 	$(MAKE) ci_equivalence equivalence_fails
-	$(MAKE) eco_layout eco_equivalence
+	$(MAKE) eco_layout eco_equivalence test_mode_crossing test_mode_crossing_fails
 
-# Release 1.2's sign-off function checks and the hold's RTL tests, on the patched copy
-ci_release_1_2:
+# The release's RTL tests on the patched copy, with their failing cases
+ci_release:
 	$(MAKE) eco_sources
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function_eco
-	$(MAKE) memory_hold_tests memory_hold_tests_fails eco_router_check_fails
+	$(MAKE) memory_hold_tests memory_hold_tests_fails drain_tests drain_tests_fails eco_router_check_fails
 
 # An equivalence proof that ends without a pass fails CI unless the pending
 # list carries it under the key 'equivalence' with its figure.
@@ -431,9 +431,9 @@ include scripts/reports.mk
 include scripts/capture_checks.mk
 include scripts/sleep_check.mk
 
-# Views for chip integration, with their checks
-include scripts/handoff.mk
-
-# Release 1.2 as an ECO on release 1.1's layout
+# Releases 1.2 and 1.3 as ECOs on the routed layout
 include eco/eco.mk
 include eco/signoff.mk
+
+# Views for chip integration from the release's layout, with their checks
+include scripts/handoff.mk

@@ -1,8 +1,44 @@
-# Release 1.2: the memory hold and scan enable timing, as an ECO on release 1.1's layout
-
+# ECOs on the routed layout
+# Release 1.2 (the memory hold and scan enable timing) is an ECO on release
+# 1.1's layout, and release 1.3 (the drain on a falling enable and the
+# capture start on clk) an ECO on release 1.2's. ECO names the one that the
+# targets below build, and release 1.3's layout first builds release 1.2's
+# with ECO=1_2. Each release's patches apply on top of the earlier one's.
+ECO ?= 1_3
+ifeq ($(ECO),1_2)
 ECO_BUILD = build/eco
-ECO_SOURCES = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
+ECO_START_RELEASE = release 1.1
+ECO_START_SHA256 = c59ad4dd778e00da6bf45cce114899c585433edb10f265948fcfe25a7339787d
+ECO_START_DIR := $(FINAL_DIR)
+ECO_START_SIGNOFF = build/signoff/$(DESIGN)
+ECO_STAGE = memory_hold
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
+ECO_START_SDC_DIR = constraints
+ECO_PICTURE_CELLS = eco_memory_hold_* u_clocks.u_sequencer.hold*
+ECO_PICTURE_NETS = eco_memory_hold_n*
+ECO_PICTURE_ZOOM = 90 160 135 220
+ECO_PICTURE_ZOOM_FILE = eco_cells_banks_0_1.png
+else ifeq ($(ECO),1_3)
+ECO_BUILD = build/eco_1_3
+ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard eco/patches_1_3/*.patch))
+ECO_START_RELEASE = release 1.2
+ECO_START_SHA256 = 8a512441e6a1b283d9b38f10c9751ba8b772a899a97b59bd9cff90c05ea3b360
+ECO_START_DIR := build/eco/final
+ECO_START_SIGNOFF = build/signoff/$(DESIGN)_eco
+ECO_STAGE = drain_capture
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_1_3
+ECO_START_SDC_DIR = build/eco/src/constraints
+ECO_PICTURE_CELLS = eco_drain_capture_* u_clocks.u_root_mux.test_mode_sync_* u_clocks.u_gate_test_mode
+ECO_PICTURE_NETS = eco_drain_capture_* u_clocks.test_mode_root u_clocks.gate_test_mode
+ECO_PICTURE_ZOOM = 180 150 225 215
+ECO_PICTURE_ZOOM_FILE = eco_cells_root_switch.png
+else
+$(error ECO must be 1_2 or 1_3, not $(ECO))
+endif
+ECO_SOURCES = $(ECO_BUILD)/src
 ECO_COPIED = rtl tb constraints design.json
 
 .PHONY: eco_sources
@@ -64,13 +100,11 @@ eco_equivalence: $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_SYNTH_DIR)/$(DESIGN).v $(E
 	  $(call run_equivalence,$(ECO_EQUIVALENCE_DIR)/proof)
 	touch $(ECO_EQUIVALENCE_DIR)/pass
 
-# Layout ECO on release 1.1's routed design
-# The stage starts from the release's final files as they stand and never
-# asks make to rebuild them: with the flow's stamps out of date, that would
-# route the design anew over the release. The hash below is release 1.1's
-# final DEF, and the stage stops on any other.
-ECO_START_SHA256 = c59ad4dd778e00da6bf45cce114899c585433edb10f265948fcfe25a7339787d
-ECO_START_DIR := $(FINAL_DIR)
+# Layout ECO on the earlier release's routed design
+# The stage starts from that release's final files as they stand and never
+# asks make to rebuild release 1.1's: with the flow's stamps out of date,
+# that would route the design anew over the release. ECO_START_SHA256 is
+# the start's final DEF, and the stage stops on any other.
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_RESULTS = $(ECO_LAYOUT)/orfs/results/asap7/$(DESIGN)/base
@@ -84,21 +118,28 @@ export ECO_SDC_DIR ECO_START_ODB
 eco_start:
 	@test -r $(ECO_START_DIR)/$(DESIGN).def || { echo "FAIL no start layout $(ECO_START_DIR)/$(DESIGN).def"; exit 1; }
 	@echo "$(ECO_START_SHA256)  $(ECO_START_DIR)/$(DESIGN).def" | sha256sum --check --status \
-	  || { echo "FAIL $(ECO_START_DIR)/$(DESIGN).def is not release 1.1's final DEF"; exit 1; }
-	@echo "PASS $(ECO_START_DIR)/$(DESIGN).def is release 1.1's final DEF"
+	  || { echo "FAIL $(ECO_START_DIR)/$(DESIGN).def is not $(ECO_START_RELEASE)'s final DEF"; exit 1; }
+	@echo "PASS $(ECO_START_DIR)/$(DESIGN).def is $(ECO_START_RELEASE)'s final DEF"
 
 # The start check must refuse a DEF that is not the release's
 eco_start_fails:
 	mkdir -p $(ECO_LAYOUT)/bad_start
 	printf 'VERSION 5.8 ;\nDESIGN $(DESIGN) ;\nEND DESIGN\n' > $(ECO_LAYOUT)/bad_start/$(DESIGN).def
 	if $(MAKE) --no-print-directory eco_start ECO_START_DIR=$(ECO_LAYOUT)/bad_start; then \
-	  echo "FAIL eco_start_fails: the start check passed a DEF that is not the release's"; exit 1; \
+	  echo "FAIL eco_start_fails: the start check passed a DEF that is not $(ECO_START_RELEASE)'s"; exit 1; \
 	else \
-	  echo "PASS eco_start_fails: the start check refused a DEF that is not the release's"; \
+	  echo "PASS eco_start_fails: the start check refused a DEF that is not $(ECO_START_RELEASE)'s"; \
 	fi
 
-$(ECO_LAYOUT)/inputs.sha256: FORCE | $(ECO_SOURCES)/design.json
-	$(call content_stamp,$(ECO_START_DIR)/$(DESIGN).def $(ECO_START_DIR)/$(DESIGN).odb eco/memory_hold.tcl \
+# Release 1.3 starts from release 1.2's layout, which is built first
+.PHONY: eco_start_layout
+eco_start_layout:
+ifeq ($(ECO),1_3)
+	$(MAKE) --no-print-directory ECO=1_2 build/eco/final/$(DESIGN).gds
+endif
+
+$(ECO_LAYOUT)/inputs.sha256: FORCE | $(ECO_SOURCES)/design.json eco_start_layout
+	$(call content_stamp,$(ECO_START_DIR)/$(DESIGN).def $(ECO_START_DIR)/$(DESIGN).odb eco/$(ECO_STAGE).tcl eco/eco_edit.tcl \
 	  flow/eco_common.tcl flow/eco.mk flow/config.mk flow/route.mk flow/final_rc.tcl tools/tools.mk \
 	  $(wildcard $(ECO_SOURCES)/constraints/*.sdc),)
 
@@ -112,25 +153,26 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_LAYOUT)/inputs.sha256
 	rm -rf $(ECO_LAYOUT)/orfs $(ECO_LAYOUT)/start $(ECO_FINAL)
 	mkdir -p $(ECO_LAYOUT)/start $(ECO_RESULTS)
 	cp $(ECO_START_DIR)/$(DESIGN).odb $(ECO_START_ODB)
-	$(call run_layout_script,$(PROJECT_DIR)/eco/memory_hold.tcl,eco_memory_hold)
-	$(call eco_router_check,$(ECO_REPORTS)/eco_memory_hold*_drc.rpt)
+	$(call run_layout_script,$(PROJECT_DIR)/eco/$(ECO_STAGE).tcl,eco_$(ECO_STAGE))
+	$(call eco_router_check,$(ECO_REPORTS)/eco_$(ECO_STAGE)*_drc.rpt)
 	$(call run_layout,eco_finish,do-6_report do-gds)
 	mkdir -p $(ECO_FINAL)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/$(DESIGN).odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_FINAL)/$(DESIGN).sdc
-	cp $(ECO_REPORTS)/eco_memory_hold.txt $(ECO_FINAL)/
+	cp $(ECO_REPORTS)/eco_$(ECO_STAGE).txt $(ECO_FINAL)/
 	cp $(ECO_RESULTS)/6_final.gds $@
 	cd $(ECO_FINAL) && sha256sum $(DESIGN).odb $(DESIGN).def $(DESIGN).v $(DESIGN).sdc $(DESIGN).gds > sha256.txt
 
-# Picture of the new cells, whole and beside the first two banks' memories
-$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/$(DESIGN).gds eco/memory_hold_picture.tcl
+# Picture of the new cells, whole and in a window around them
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/$(DESIGN).gds eco/eco_picture.tcl
 	PICTURE_DEF=$(abspath $(ECO_FINAL)/$(DESIGN).def) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	PICTURE_OUT=$(abspath $@) PICTURE_RESOLUTION=0.15 \
-	PICTURE_ZOOM_OUT=$(abspath $(ECO_FINAL)/eco_cells_banks_0_1.png) PICTURE_ZOOM="90 160 135 220" \
+	PICTURE_ZOOM_OUT=$(abspath $(ECO_FINAL)/$(ECO_PICTURE_ZOOM_FILE)) PICTURE_ZOOM="$(ECO_PICTURE_ZOOM)" \
+	PICTURE_CELLS="$(ECO_PICTURE_CELLS)" PICTURE_NETS="$(ECO_PICTURE_NETS)" \
 	PICTURE_ZOOM_RESOLUTION=0.03 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit eco/memory_hold_picture.tcl > $(ECO_LAYOUT)/logs/eco_picture.log 2>&1
+	  $(OPENROAD) -exit eco/eco_picture.tcl > $(ECO_LAYOUT)/logs/eco_picture.log 2>&1
 	test -s $@
 
 # Cells and nets that differ from the release
@@ -171,13 +213,13 @@ eco_router_check_fails:
 eco_router_check_run:
 	$(call eco_router_check,$(ECO_ROUTER_REPORTS))
 
-# Slack of every mode and corner, one session each: release 1.1 on the
-# sign-off parasitics and on our own extraction with the release's
-# constraints, and the ECO on its extraction with the patched ones
+# Slack of every mode and corner, one session each: the start on its
+# sign-off parasitics and on our own extraction with its constraints, and
+# the ECO on its extraction with the patched ones
 ECO_SLACK = $(ECO_BUILD)/slack
 ECO_MODES = func capture mbist shift
 ECO_CORNERS = SS FF
-ECO_SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
+ECO_SIGNOFF_SPEF = $(ECO_START_SIGNOFF)/parasitics
 ECO_SLACK_THREADS = 4
 
 ECO_SLACK_LIBS_SS = $(call report_libs,SS)
@@ -200,13 +242,13 @@ endef
 
 eco_slack: $(ECO_FINAL)/$(DESIGN).gds
 	rm -rf $(ECO_SLACK)
-	$(call eco_slack_run,release_signoff,$(ECO_START_DIR)/$(DESIGN).odb,constraints,$(ECO_SIGNOFF_SPEF)/CORNER.spef)
+	$(call eco_slack_run,release_signoff,$(ECO_START_DIR)/$(DESIGN).odb,$(ECO_START_SDC_DIR),$(ECO_SIGNOFF_SPEF)/CORNER.spef)
 	mkdir -p $(ECO_SLACK)/release_extracted
 	SLACK_MODE=func SLACK_CORNER=SS SLACK_OUT=$(ECO_SLACK)/release_extracted/extraction.txt \
-	SLACK_LIBS="$(call report_libs,SS)" SLACK_LAYOUT=$(ECO_START_DIR)/$(DESIGN).odb SLACK_SDC=constraints/func.sdc \
+	SLACK_LIBS="$(call report_libs,SS)" SLACK_LAYOUT=$(ECO_START_DIR)/$(DESIGN).odb SLACK_SDC=$(ECO_START_SDC_DIR)/func.sdc \
 	SLACK_SPEF=$(ECO_SLACK)/release_extracted/$(DESIGN).spef SLACK_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(call layout_batch,$(ECO_SLACK_THREADS)) eco/memory_hold_slack.tcl > $(ECO_SLACK)/release_extracted/extraction.log 2>&1
-	$(call eco_slack_run,release_extracted,$(ECO_START_DIR)/$(DESIGN).odb,constraints,$(ECO_SLACK)/release_extracted/$(DESIGN).spef)
+	$(call eco_slack_run,release_extracted,$(ECO_START_DIR)/$(DESIGN).odb,$(ECO_START_SDC_DIR),$(ECO_SLACK)/release_extracted/$(DESIGN).spef)
 	$(call eco_slack_run,eco,$(ECO_FINAL)/$(DESIGN).odb,$(ECO_SDC_DIR),$(ECO_RESULTS)/6_final.spef)
 	python3 eco/slack_table.py $(ECO_SLACK) release_signoff release_extracted eco > $(ECO_SLACK)/slack.txt
 	cp $(ECO_SLACK)/slack.txt $(ECO_FINAL)/slack.txt

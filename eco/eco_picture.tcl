@@ -1,4 +1,4 @@
-# Picture of the memory hold ECO: its cells and the memory_hold_n tree over the macros
+# Picture of an ECO: its cells and its nets over the macros
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -16,9 +16,12 @@ set view {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    select -type Inst -name {eco_memory_hold_*} -highlight 0
-    select -type Inst -name {u_clocks.u_sequencer.hold*} -highlight 0
-    select -type Net -name {eco_memory_hold_n*} -highlight 1
+}
+foreach pattern $::env(PICTURE_CELLS) {
+    append view "select -type Inst -name {$pattern} -highlight 0\n"
+}
+foreach pattern $::env(PICTURE_NETS) {
+    append view "select -type Net -name {$pattern} -highlight 1\n"
 }
 append view "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)\n"
 append view "save_image -area {$::env(PICTURE_ZOOM)} -resolution $::env(PICTURE_ZOOM_RESOLUTION) $::env(PICTURE_ZOOM_OUT)"

@@ -1,45 +1,9 @@
 # Memory hold in shift, as an ECO on release 1.1's routed layout
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] .. flow eco_common.tcl]
-set_thread_count 4
-read_db $::env(ECO_START_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-set ::clock_tree_built 1
-
-set report [open $::env(REPORTS_DIR)/eco_memory_hold.txt w]
-set block [ord::get_db_block]
-set db [ord::get_db]
-set started [clock seconds]
-
-proc stop {message} {
-    puts $::report "FAIL $message"
-    close $::report
-    error $message
-}
-
-proc master {name} {
-    set master [$::db findMaster $name]
-    if {$master eq "NULL"} {
-        stop "no cell $name in the libraries"
-    }
-    return $master
-}
-
-proc microns {value} {
-    expr {double($value) / [$::block getDbUnitsPerMicron]}
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] eco_edit.tcl]
+eco_start memory_hold
+set report $::report
+set block $::block
 
 # Memories and their enables
 set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64}
@@ -107,30 +71,6 @@ set snapshot [layout_snapshot]
 set started_cells [llength [$block getInsts]]
 remove_fillers
 global_route -start_incremental
-
-proc place_at {inst x y} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-}
-
-set added {}
-proc add_cell {master name x y} {
-    set inst [odb::dbInst_create $::block $master $name]
-    if {$inst eq "NULL"} {
-        stop "cell $name could not be made"
-    }
-    place_at $inst $x $y
-    dict set ::added $name [list $x $y]
-    return $inst
-}
-
-proc add_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    if {$net eq "NULL"} {
-        stop "net $name could not be made"
-    }
-    return $net
-}
 
 # Hold register and the hold's NAND beside the sequencer
 # The flop stores active itself, as the register of the patched RTL's
@@ -245,85 +185,4 @@ set root [add_cell $root_master eco_memory_hold_buffer_root $x $y]
 [$root findITerm A] connect $memory_hold_n
 [$root findITerm Y] connect $root_net
 
-# Legal places, every existing cell locked
-legalize_changed $snapshot
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $added $name]} {
-        lassign [dict get $added $name] x y
-        lassign [$inst getLocation] legal_x legal_y
-        puts $report [format "placed %s %s at %.2f %.2f, %.2f um from its aim" $name [[$inst getMaster] getName] \
-            [microns $legal_x] [microns $legal_y] [microns [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]]
-    } elseif {![unchanged $snapshot $inst]} {
-        incr moved
-        puts $report "changed $name"
-    }
-}
-if {$moved} {
-    stop "$moved existing cells moved or changed in legalization"
-}
-
-# Route the touched nets
-# An ECO route can stop on a pin without an access point (DRT-1231) on a
-# net it did not touch. Those nets' wires are taken out too, and the route
-# runs once more.
-set_thread_count 8
-set drc_report $::env(REPORTS_DIR)/eco_memory_hold_route_drc.rpt
-if {[catch {set rerouted [reroute_touched $snapshot $drc_report]} message]} {
-    puts $report "detailed route stopped: $message"
-    flush $report
-    set blocked {}
-    foreach name [regexp -all -inline {net [^ ,]+} $message] {
-        set net [$block findNet [lindex $name 1]]
-        if {$net ne "NULL"} {
-            lappend blocked $net
-        }
-    }
-    if {![llength $blocked]} {
-        stop "detailed route stopped without a net to reroute"
-    }
-    global_route -start_incremental
-    set rerouted [reroute_touched $snapshot $drc_report $blocked]
-}
-set_thread_count 4
-puts $report "rerouted_nets $rerouted"
-
-# Shift hold on the new paths
-# The fillers are still out, so hold buffers find room.
-read_mode $::env(ECO_SDC_DIR)/shift.sdc
-extract_or_estimate $report
-report_figures $report edited_shift_mode
-set_thread_count 8
-set count [hold_pass $report $::env(ECO_HOLD_MARGIN) [list $::env(ECO_SDC_DIR)/shift.sdc] \
-    $::env(REPORTS_DIR)/eco_memory_hold_hold_route_drc.rpt]
-set_thread_count 4
-puts $report "shift hold rerouted_nets $count"
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Figures on the final routing
-extract_or_estimate $report
-report_figures $report after_shift_mode
-with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
-puts $report $slews
-report_worst_paths $report min 10
-foreach drc_report [glob $::env(REPORTS_DIR)/eco_memory_hold*_drc.rpt] {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-    puts $report "router_violations [file tail $drc_report] $violations"
-}
-puts $report "cells [llength [$block getInsts]] against $started_cells with fillers"
-puts $report "run_time_s [expr {[clock seconds] - $started}]"
-close $report
-
-# Flow constraints of the patched copy, as the final report reads them
-set_mode flow
-read_sdc $::env(ECO_SDC_DIR)/flow.sdc
-set_propagated_clock [all_clocks]
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_finish $snapshot $started_cells

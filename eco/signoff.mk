@@ -1,7 +1,5 @@
-# Sign-off of release 1.2, and the project's checks on the ECO's layout
+# Sign-off of an ECO release, and the project's checks on its layout
 
-ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
 ECO_CHECKS = $(ECO_BUILD)/reports
 
 # Netlist simulations and reports read the ECO's layout, its patched
@@ -39,6 +37,7 @@ eco_function_checks:
 	status=0; \
 	$(MAKE) -k eco_rtl_checks || status=1; \
 	$(MAKE) -k netsim memory_retention $(ECO_NETSIM_SETTINGS) || status=1; \
+	$(MAKE) test_mode_crossing || status=1; \
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
 
@@ -46,9 +45,9 @@ eco_function_checks:
 eco_reports:
 	$(MAKE) -k reports macro_pin_slack scan_en_timing register_slack $(ECO_NETSIM_SETTINGS) $(ECO_REPORT_SETTINGS)
 
-# The checks of release 1.2, each on its bad input
+# The checks of the ECO releases, each on its bad input
 eco_fails: scan_shift_access_fails memory_retention_fails scan_en_timing_fails macro_pin_slack_fails \
-  memory_hold_tests_fails eco_start_fails eco_router_check_fails
+  memory_hold_tests_fails enable_drain_tests_fails test_mode_crossing_fails eco_start_fails eco_router_check_fails
 
 # RTL checks of release 1.2 on the patched copy
 # The hold's own benches, then the capture and group pulse checkers and the
@@ -101,7 +100,87 @@ memory_hold_tests_fails: eco_sources
 memory_hold_release_run:
 	@$(call memory_hold_run,$(RTL_FILES),memory_hold_tb,shift,$(ECO_RTL_WORK)/release_shift)
 
-eco_rtl_checks: memory_hold_tests
+# Release 1.3's drain bench
+# Each case must refuse release 1.2's RTL with a failing trial of its own,
+# where a header taken as the enable falls is never served.
+ENABLE_DRAIN_TESTS = disable sweep cfg_reset
+UNMENDED_SOURCES = build/eco/src
+UNMENDED_RTL_FILES = $(shell python3 -c "import json, sys; \
+  print(' '.join(sys.argv[1] + '/' + name for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" \
+  $(UNMENDED_SOURCES) 2>/dev/null)
+
+.PHONY: enable_drain_tests enable_drain_tests_fails enable_drain_run enable_drain_unmended_run unmended_sources
+
+enable_drain_tests: eco_sources
+	@status=0; \
+	for test in $(ENABLE_DRAIN_TESTS); do \
+	  $(MAKE) --no-print-directory enable_drain_run DRAIN_TEST=$$test || status=1; \
+	done; exit $$status
+
+enable_drain_run:
+	@$(call memory_hold_run,$(ECO_RTL_FILES) $(ECO_SOURCES)/tb/axi_index_memory.sv,enable_drain_tb,$(DRAIN_TEST),$(ECO_RTL_WORK)/enable_drain_$(DRAIN_TEST))
+
+unmended_sources:
+	$(MAKE) --no-print-directory ECO=1_2 eco_sources
+
+enable_drain_tests_fails: eco_sources unmended_sources
+	@status=0; \
+	for test in $(ENABLE_DRAIN_TESTS); do \
+	  log=$(ECO_RTL_WORK)/unmended_$$test/sim.log; \
+	  if $(MAKE) --no-print-directory enable_drain_unmended_run DRAIN_TEST=$$test; then \
+	    echo "FAIL $@: +test=$$test passed release 1.2's RTL"; status=1; \
+	  elif grep -q '^BENCH FAIL' $$log && grep -q '^TRIAL .*: FAIL' $$log; then \
+	    echo "PASS $@: +test=$$test refused release 1.2's RTL, as it should"; \
+	  else \
+	    echo "FAIL $@: +test=$$test failed without the bench's verdict, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+enable_drain_unmended_run:
+	@test -n "$(UNMENDED_RTL_FILES)" || { echo "FAIL no design.json in $(UNMENDED_SOURCES)"; exit 1; }
+	@$(call memory_hold_run,$(UNMENDED_RTL_FILES) $(ECO_SOURCES)/tb/axi_index_memory.sv,enable_drain_tb,$(DRAIN_TEST),$(ECO_RTL_WORK)/unmended_$(DRAIN_TEST))
+
+# Readers of test_mode in the ECO's routed netlist
+# Release 1.2's routed netlist reads the raw pin at the capture controller
+# and the gate enables, so the check must refuse it, as it must refuse the
+# hand-written bad netlist and pass its twin with a synchronizer.
+TEST_MODE_NETLIST ?= $(ECO_FINAL)/$(DESIGN).v
+TEST_MODE_UNMENDED_NETLIST = build/eco/final/$(DESIGN).v
+TEST_MODE_WORK = $(ECO_BUILD)/test_mode_crossing
+TEST_MODE_CASES = tests/cases/test_mode_crossing
+TEST_MODE_CHECK = python3 scripts/test_mode_crossing.py --liberty $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+.PHONY: test_mode_crossing test_mode_crossing_fails
+
+test_mode_crossing: $(TEST_MODE_NETLIST)
+	@mkdir -p $(TEST_MODE_WORK) $(ECO_CHECKS)
+	@$(TEST_MODE_CHECK) --netlist $(TEST_MODE_NETLIST) --report $(ECO_CHECKS)/test_mode_crossing.txt
+
+test_mode_crossing_fails: $(TEST_MODE_UNMENDED_NETLIST)
+	@mkdir -p $(TEST_MODE_WORK)
+	@status=0; \
+	if $(TEST_MODE_CHECK) --netlist $(TEST_MODE_CASES)/bad.v > $(TEST_MODE_WORK)/bad.txt; then \
+	  echo "FAIL $@: the check passed the bad netlist"; status=1; \
+	elif grep -q '^FAIL capture controller' $(TEST_MODE_WORK)/bad.txt && grep -q '^FAIL clock gate' $(TEST_MODE_WORK)/bad.txt \
+	    && grep -q 'no rule allows it$$' $(TEST_MODE_WORK)/bad.txt; then \
+	  echo "PASS $@: the check refused the bad netlist's three readers, as it should"; \
+	else \
+	  echo "FAIL $@: the check failed the bad netlist without its three findings, see $(TEST_MODE_WORK)/bad.txt"; status=1; \
+	fi; \
+	if $(TEST_MODE_CHECK) --netlist $(TEST_MODE_CASES)/good.v > $(TEST_MODE_WORK)/good.txt; then \
+	  echo "PASS $@: the check passed the good netlist, whose readers sit behind a synchronizer"; \
+	else \
+	  echo "FAIL $@: the check refused the good netlist, see $(TEST_MODE_WORK)/good.txt"; status=1; \
+	fi; \
+	if $(TEST_MODE_CHECK) --netlist $(TEST_MODE_UNMENDED_NETLIST) > $(TEST_MODE_WORK)/unmended.txt; then \
+	  echo "FAIL $@: the check passed release 1.2's routed netlist"; status=1; \
+	elif grep -q -E '^FAIL (capture controller|clock gate)' $(TEST_MODE_WORK)/unmended.txt; then \
+	  echo "PASS $@: the check refused release 1.2's routed netlist: $$(tail -1 $(TEST_MODE_WORK)/unmended.txt)"; \
+	else \
+	  echo "FAIL $@: the check failed release 1.2's routed netlist without a raw reader, see $(TEST_MODE_WORK)/unmended.txt"; status=1; \
+	fi; exit $$status
+
+eco_rtl_checks: memory_hold_tests enable_drain_tests
 	status=0; \
 	$(MAKE) -k capture_checks $(ECO_CAPTURE_SETTINGS) CAPTURE_CHECKS_WORK=$(ECO_RTL_WORK)/capture_checks \
 	  CAPTURE_CHECKS_REPORT=$(ECO_CHECKS)/capture_checks.txt || status=1; \

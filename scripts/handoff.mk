@@ -2,13 +2,13 @@
 
 HANDOFF_DIR ?= build/handoff
 
-# Release 1.2: release 1.1's layout with the memory hold ECO, its patched
-# constraints, and the reports and sign-off run of that layout
-HANDOFF_FINAL ?= build/eco/final
-HANDOFF_SDC_DIR ?= build/eco/src/constraints
-HANDOFF_REPORTS_DIR ?= build/eco/reports
-HANDOFF_NETSIM_WORK ?= build/eco/netsim
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco
+# The release's ECO layout, its patched constraints, and the reports and
+# sign-off run of that layout
+HANDOFF_FINAL ?= $(ECO_FINAL)
+HANDOFF_SDC_DIR ?= $(ECO_SOURCES)/constraints
+HANDOFF_REPORTS_DIR ?= $(ECO_CHECKS)
+HANDOFF_NETSIM_WORK ?= $(ECO_BUILD)/netsim
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
 HANDOFF_LAYOUT ?= $(HANDOFF_FINAL)/$(DESIGN).odb
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
