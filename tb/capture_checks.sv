@@ -157,27 +157,18 @@ module group_pulse_checks (
   end
 
   // Capture, checked when the window ends. The bench leaves test mode by
-  // dropping scan_en and test_mode in one time step, which opens a window
-  // that no tester makes, with test_mode already low, until the stages that
-  // bring test_mode onto clk follow it. A window opens only on a clean rise,
-  // since those stages start unknown.
+  // dropping scan_en and test_mode in one time step, which opens and closes
+  // a window of no length that no tester makes.
   realtime capture_start = 0;
-  bit      capture_open = 0;
-  logic    capture_before = 1'b0;
 
-  always @(capture_mode) begin
-    if (capture_before === 1'b0 && capture_mode === 1'b1 && test_mode === 1'b1) begin
-      clear_counts(1);
-      capture_start = $realtime;
-      capture_open = 1;
-    end
-    capture_before = capture_mode;
+  always @(posedge capture_mode) begin
+    clear_counts(1);
+    capture_start = $realtime;
   end
 
   always @(negedge capture_mode) begin
     int unsigned expected [4];
-    if (capture_open && $realtime > capture_start) begin
-      capture_open = 0;
+    if ($realtime > capture_start) begin
       for (int g = 0; g < 4; g++)
         expected[g] = int'(pulses_minus_one) + 1;
       compare(1, expected);

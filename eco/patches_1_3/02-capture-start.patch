@@ -84,10 +84,10 @@ index 61bc696..841bf7e 100644
  
  endmodule
 diff --git a/rtl/clock_control.sv b/rtl/clock_control.sv
-index 0abbc85..082c388 100644
+index 0abbc85..a36ae6b 100644
 --- a/rtl/clock_control.sv
 +++ b/rtl/clock_control.sv
-@@ -4,10 +4,12 @@
+@@ -4,10 +4,13 @@
  // of the common logic, and group 3 has the control gate for what must run
  // while the engine sleeps. The lane gates open by lane activity and the shared
  // gates by the wake logic in functional mode, every gate by the shift sequencer
@@ -97,14 +97,19 @@ index 0abbc85..082c388 100644
 -// keeps every macro from reading or writing while the chains shift.
 +// in shift and by the capture window in capture. The gate selects and the
 +// capture controller read test_mode through two stages in the root switch,
-+// so a capture entered from functional mode starts on a clk edge. The configuration clock is a gate below the control gate that passes
-+// every other pulse, and every pulse in shift and during a power-up reset.
-+// The memory hold from the sequencer keeps every macro from reading or
-+// writing while the chains shift.
++// so a capture entered from functional mode starts on a clk edge. The
++// configuration clock is a gate below the control gate that passes every
++// other pulse, and every pulse in shift and during a power-up reset. The
++// memory hold from the sequencer keeps every macro from reading or writing
++// while the chains shift.
  
  module clock_control #(
    parameter int LANES = 4
-@@ -51,8 +53,11 @@ module clock_control #(
+@@ -48,11 +51,15 @@ module clock_control #(
+ 
+   logic              select_test;
+   logic              capture_mode;
++  logic              capture_start;
    logic              root_clk;
    logic              clk_active;
    logic              test_active;
@@ -116,12 +121,14 @@ index 0abbc85..082c388 100644
    logic [GROUPS-1:0] shared_enable;
    logic [GROUPS-1:0] lane_enable;
    logic [GROUPS-1:0] control_enable;
-@@ -71,17 +76,33 @@ module clock_control #(
+@@ -71,17 +78,36 @@ module clock_control #(
    logic              sequencer_hold;
  
    assign select_test = test_mode && scan_en;
--  assign capture_mode = test_mode && !scan_en;
-+  assign capture_mode = test_mode_root && !scan_en;
++  // The capture controller starts on test_mode's copy on clk. The raw mode
++  // stays for the capture checkers bound to this module.
+   assign capture_mode = test_mode && !scan_en;
++  assign capture_start = test_mode_root && !scan_en;
  
    // Root switch
    clock_mux u_root_mux (
@@ -158,8 +165,12 @@ index 0abbc85..082c388 100644
    );
  
    // Test enables
-@@ -103,7 +124,8 @@ module clock_control #(
-     .capture_mode     (capture_mode),
+@@ -100,10 +126,11 @@ module clock_control #(
+ 
+   capture_control u_capture (
+     .clk              (clk),
+-    .capture_mode     (capture_mode),
++    .capture_mode     (capture_start),
      .handed_over      (clk_active),
      .pulses_minus_one (capture_pulses_minus_one),
 -    .window           (capture_window)
@@ -168,7 +179,7 @@ index 0abbc85..082c388 100644
    );
  
    // Lane activity
-@@ -143,7 +165,7 @@ module clock_control #(
+@@ -143,7 +170,7 @@ module clock_control #(
      clock_enable_select #(
        .CONTROL (g == CONTROL_GROUP)
      ) u_select (
