@@ -403,10 +403,12 @@ ci_layout:
 	$(MAKE) ci_equivalence equivalence_fails
 	$(MAKE) eco_layout eco_equivalence test_mode_crossing test_mode_crossing_fails
 
-# The release's RTL tests on the patched copy, with their failing cases
+# The release's RTL tests on the patched copy (the hold and drain benches,
+# the capture and group pulse checkers and the sleep cases), with their
+# failing cases
 ci_release:
 	$(MAKE) eco_sources
-	$(MAKE) memory_hold_tests memory_hold_tests_fails drain_tests drain_tests_fails eco_router_check_fails
+	$(MAKE) -k eco_rtl_checks memory_hold_tests_fails enable_drain_tests_fails eco_router_check_fails
 
 # An equivalence proof that ends without a pass fails CI unless the pending
 # list carries it under the key 'equivalence' with its figure.

@@ -76,8 +76,8 @@ foreach inst [$block getInsts] {
 # The root switch's and the capture controller's flops sit on the raw clock
 # and exchange data with no register of the tree, so they are listed apart.
 # The flops that drive the root gates' enables are registers of the tree
-# that the flow hangs early on purpose: the spread is given with them and
-# without them.
+# that the flow hangs early, so each one's offset is given, and the spread
+# is judged with them and given without them too.
 set root_patterns [expr {[info exists ::env(SKEW_ROOT_FLOPS)] ? $::env(SKEW_ROOT_FLOPS) : ""}]
 set enable_patterns [expr {[info exists ::env(SKEW_ENABLE_FLOPS)] ? $::env(SKEW_ENABLE_FLOPS) : ""}]
 set root_sinks {}
@@ -155,7 +155,7 @@ set macros [lsearch -all -inline -index 2 $sinks 1]
 lassign [spread $sinks 3] raw_low raw_high
 lassign [spread $registers 3] register_low register_high
 report_line ""
-report_line [format "registers only: %.1f ps" [expr {$register_high - $register_low}]]
+report_line [format "registers only, the enable flops apart: %.1f ps" [expr {$register_high - $register_low}]]
 report_line [format "registers and macros as placed: %.1f ps" [expr {$raw_high - $raw_low}]]
 foreach macro [lsort -real -index 3 $macros] {
     lassign $macro name clock_name is_macro latency
@@ -181,20 +181,18 @@ foreach sink [lsort -real -index 3 $enable_sinks] {
         [expr {$latency - $register_middle}]]
 }
 if {[llength $enable_sinks]} {
-    lassign [spread [concat $registers $enable_sinks] 3] counted_low counted_high
-    lassign [spread [concat $sinks $enable_sinks] 4] judged_low judged_high
-    report_line [format "registers with the enable flops counted: %.1f ps" [expr {$counted_high - $counted_low}]]
-    report_line [format "skew with the enable flops counted: %.1f ps over %d sinks" [expr {$judged_high - $judged_low}] \
-        [expr {[llength $sinks] + [llength $enable_sinks]}]]
+    lassign [spread $sinks 4] apart_low apart_high
+    report_line [format "skew without the enable flops: %.1f ps over %d sinks" [expr {$apart_high - $apart_low}] [llength $sinks]]
 }
 
-# Judged spread and its worst pair
+# Judged spread and its worst pair, the enable flops counted
+set sinks [concat $sinks $enable_sinks]
 set ordered [lsort -real -index 4 $sinks]
 set earliest [lindex $ordered 0]
 set latest [lindex $ordered end]
 set skew [expr {[lindex $latest 4] - [lindex $earliest 4]}]
 report_line ""
-report_line "skew: latest minus earliest latency over every sink of the tree ([join $tree_clocks {, }]) but the enable flops,"
+report_line "skew: latest minus earliest latency over every sink of the tree ([join $tree_clocks {, }]),"
 report_line "whether or not the two exchange data, with macro clock pins counted at their planned offset of $macro_offset ps"
 report_line [format "worst pair: %s at %.1f ps and %s at %.1f ps" [lindex $latest 0] [lindex $latest 4] [lindex $earliest 0] [lindex $earliest 4]]
 

@@ -56,9 +56,9 @@ endef
 # clock is divided from the core clock by a gate on its tree, so both form
 # one tree. Macro clock pins are hung early by the flow's SRAM_CLOCK_EARLY.
 # The flops on the raw clock (ROOT_CLOCK_FLOPS of the flow) are listed
-# apart, and the verdict leaves out the flops that drive the root gates'
-# enables, which the flow hangs early on their tree (ENABLE_CLOCK_FLOPS);
-# the report gives the spread with them counted too.
+# apart. The flops that drive the root gates' enables, which the flow hangs
+# early on their tree (ENABLE_CLOCK_FLOPS), count in the verdict, and the
+# report gives each one's offset and the spread without them.
 SKEW_MODES ?= func capture
 SKEW_CORNERS ?= slow fast
 SKEW_SDC_DIR ?= $(PROJECT_DIR)/constraints
