@@ -86,11 +86,23 @@ skew:
 	  done; \
 	done; exit $$status
 
-# A second flop behind eight buffers of an unrouted clock
+# A second flop behind eight buffers of an unrouted clock, and release
+# 1.1's layout, whose enable flops hang 72 ps early at SS. The extraction
+# refuses the first, so the second shows the verdict itself failing.
+SKEW_EARLY_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).odb
+
 skew_fails:
 	@$(call expect_failure,skew,REPORT_LAYOUT=$(PROJECT_DIR)/tests/cases/skew/bad.def \
 	  SKEW_SDC_DIR=$(PROJECT_DIR)/tests/cases/skew SKEW_MODES=func SKEW_CORNERS=slow SKEW_CLOCKS=clk \
 	  SKEW_ENABLE_FLOPS=)
+	@if $(REPORT_MAKE) skew REPORTS_DIR=$(REPORTS_DIR)/bad_early REPORT_LAYOUT=$(SKEW_EARLY_LAYOUT) \
+	    SKEW_SDC_DIR=$(PROJECT_DIR)/constraints SKEW_MODES=func SKEW_CORNERS=slow; then \
+	  echo "FAIL skew_fails: the report passed release 1.1's early enable flops"; exit 1; \
+	elif grep -q '^FAIL skew: func slow: ' $(REPORTS_DIR)/bad_early/skew.txt; then \
+	  echo "PASS skew_fails: the verdict refused release 1.1's early enable flops: $$(tail -1 $(REPORTS_DIR)/bad_early/skew.txt)"; \
+	else \
+	  echo "FAIL skew_fails: the report failed release 1.1's layout without its verdict, see $(REPORTS_DIR)/bad_early/skew.txt"; exit 1; \
+	fi
 
 # Worst setup slack inside the block at SS, port paths left out, in each
 # mode on the given parasitics (sign-off's by default). A figure for the
