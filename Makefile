@@ -371,16 +371,18 @@ check_placed_slack: $(PLACED_DEF)
 # The test command of the README
 # Four independent parts run side by side: sign-off's function checks of the
 # release's RTL, the capture count checker on release 1.1's RTL, the layouts
-# with their checks, and the release's own RTL tests. Each part's log is
-# printed when all have ended, and any failure fails the run.
+# with their checks, and the release's own RTL tests. The patched copies of
+# releases 1.2 and 1.3 are made first, since several parts read them. Each
+# part's log is printed when all have ended, and any failure fails the run.
 CI_DIR = $(BUILD)/ci
 CI_SIGNOFF_CORES ?= 6
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); status=0; \
-	{ { $(MAKE) --no-print-directory eco_sources && $(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) \
-	    --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/function; } > $(CI_DIR)/function.log 2>&1; \
-	    echo $$? > $(CI_DIR)/function.status; } & \
+	$(MAKE) --no-print-directory eco_sources unmended_sources > $(CI_DIR)/sources.log 2>&1 \
+	  || { cat $(CI_DIR)/sources.log; echo "FAIL ci: the patched copies could not be made"; exit 1; }; \
+	{ $(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
+	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
 	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails capture_checks_groups_fails \
 	    capture_checks_reset_fails sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
