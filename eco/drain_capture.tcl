@@ -126,26 +126,21 @@ foreach pin {A1 A2 A3 B1 B2} {
 [$sweep_end findITerm Y] connect $sweep_end_net
 move_pin $toggle B $sweep_end_net
 
-# Idle
-# net38563 is a share of idle, which the moves out of STOPPED and DRAINING
-# and the sweep start read, and of STATUS.busy, which _128117_ reads. The
-# loader's registered ready joins it for the first two, so that DRAINING
-# ends only in a cycle in which no header can be taken, and busy stays as
-# it is.
+# End of the drain
+# _108906_ gives the moves out of STOPPED (with the enable set) and out of
+# DRAINING, and _128082_ joins it with idle. A copy with the loader's
+# registered ready low in its DRAINING term takes its place there, so that
+# DRAINING ends only in a cycle in which no header can be taken. The start
+# from STOPPED, the shadow load and STATUS.busy keep their terms.
 set ready_flop [cell {u_loader.take_ready$_SDFF_PP0_} SDFH*]
 set ready_low [pin_net $ready_flop QN]
-set idle_part [$block findNet net38563]
-set idle_uses {{_128082_ C} {_128249_ B}}
-set loads {}
-foreach iterm [$idle_part getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-}
-if {[lsort [lmap load $loads {string map {\\ {}} $load}]] ne [lsort [concat $idle_uses {{_128117_ A2}}]]} {
-    stop "net38563 feeds $loads, not $idle_uses and STATUS.busy's _128117_/A2"
-}
+set moves_out [cell _108906_ AO32*]
 set transition [cell _128082_ AND3*]
+expect_net $transition B [[pin_net $moves_out Y] getName]
+set state_low_n [pin_net $state_low QN]
+if {[[pin_net $moves_out A1] getName] ne [$state_low_n getName] || [[pin_net $moves_out A3] getName] ne [$enable_positive getName]} {
+    stop "_108906_ is not STOPPED with the enable set"
+}
 
 # The loader sits in the west strip, about 160 um from the engine control,
 # so the ready takes two buffers on its way.
@@ -162,31 +157,15 @@ foreach step {0 1} {
     set ready_net $buffered
 }
 
-set idle [add_cell $and_master eco_drain_capture_idle $transition_x $transition_y]
-set idle_net [add_net eco_drain_capture_idle_y]
-[$idle findITerm A] connect $idle_part
-[$idle findITerm B] connect $ready_net
-[$idle findITerm Y] connect $idle_net
-foreach use $idle_uses {
-    lassign $use name pin
-    move_pin [$block findInst $name] $pin $idle_net
+set drain_end [add_cell $ao_master eco_drain_capture_drain_end {*}[$moves_out getLocation]]
+set drain_end_net [add_net eco_drain_capture_drain_end_y]
+foreach pin {A1 A2 A3 B1 B2} {
+    [$drain_end findITerm $pin] connect [pin_net $moves_out $pin]
 }
-
-# The shadow registers load on remap51563, STOPPED with the enable set and
-# idle, which synthesis built apart from net38563. The ready joins it too.
-set shadow_load [cell remap51563 AND2*]
-set shadow_net [pin_net $shadow_load Y]
-set shadow_loads [lmap iterm [$shadow_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-if {$shadow_loads ne {rebuffer20439}} {
-    stop "remap51563 feeds $shadow_loads, not the shadow load's buffer rebuffer20439"
-}
-set shadow [add_cell $and_master eco_drain_capture_shadow_load {*}[$shadow_load getLocation]]
-set shadow_idle [add_net eco_drain_capture_shadow_load_y]
-[$shadow findITerm A] connect $shadow_net
-[$shadow findITerm B] connect $ready_net
-[$shadow findITerm Y] connect $shadow_idle
-move_pin [$block findInst rebuffer20439] A $shadow_idle
-puts $report "engine control: sweep end on [$sweep_end_net getName], idle on [$idle_net getName]"
+[$drain_end findITerm B3] connect $ready_net
+[$drain_end findITerm Y] connect $drain_end_net
+move_pin $transition B $drain_end_net
+puts $report "engine control: sweep end on [$sweep_end_net getName], drain end on [$drain_end_net getName]"
 
 # Capture start
 # Two flops beside the root switch bring test_mode onto clk, the first on
@@ -284,13 +263,13 @@ set test_mode_root [add_net u_clocks.test_mode_root]
 
 # End of the window: state DONE (2) of the capture controller
 set done_inverter [add_cell $inverter_master eco_drain_capture_state_low $stage_x $stage_y]
-set state_low [add_net eco_drain_capture_state_low_y]
+set capture_state_low [add_net eco_drain_capture_state_low_y]
 [$done_inverter findITerm A] connect [pin_net $capture_low QN]
-[$done_inverter findITerm Y] connect $state_low
+[$done_inverter findITerm Y] connect $capture_state_low
 set not_done [add_cell $or_master eco_drain_capture_not_done $stage_x $stage_y]
 set not_done_net [add_net eco_drain_capture_not_done_y]
 [$not_done findITerm A] connect [pin_net $capture_high QN]
-[$not_done findITerm B] connect $state_low
+[$not_done findITerm B] connect $capture_state_low
 [$not_done findITerm Y] connect $not_done_net
 
 # Clk-side gate of the root switch
