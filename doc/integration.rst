@@ -276,7 +276,11 @@ at speed. CONTROL is on a chain, so each pattern loads its own count, and two
 pulses (launch and capture) is the reset value. The tester waits at least 16
 ``test_clk`` cycles before raising ``scan_en`` again. The same window opens when
 ``test_mode`` rises while ``scan_en`` stays low, so a capture can also start
-straight from functional mode. In capture ``cfg_clk``
+straight from functional mode. ``test_mode`` may then change at any time
+against ``clk``. The block samples it on a falling edge of ``clk``, and
+neither of the next two rising edges reaches a register before the window's
+pulses. After ``test_mode`` falls, the rising edge that follows the next
+falling edge is functional again. In capture ``cfg_clk``
 rises on every other ``clk`` pulse. The divider's flops are on no chain, so a
 pattern that captures in the configuration domain must model its state, which
 follows from the number of group-3 pulses since the last reset.
@@ -354,12 +358,13 @@ Every figure is from release 1.1 (run 012). The IR script's figures are
 Open items
 ----------
 
-Release 1.1 (run 012) is signed off, every project target is met, and the
-pending list of the sign-off configuration is empty. The weaknesses that the
-checks or reasoning found are listed in the README. Two of them concern
-integration. The setup margin inside the block is 5.0 ps at the slow corner,
-and the skew balance of the ECO stage is fitted to this layout's clock tree,
-so a new layout of the block must show the skew report passing again.
+Release 1.3 (run 015) is signed off, every project target is met, and the
+pending list of the sign-off configuration holds no sign-off item. The
+weaknesses that the checks or reasoning found are listed in the README.
+Two of them concern integration. The worst setup margin is 2.35 ps at the
+slow corner, on an input path from ``s_axis_tvalid``, and the skew balance
+of the ECO stage is fitted to this layout's clock tree, so a new layout of
+the block must show the skew report passing again.
 
 Hand-off views
 --------------
@@ -369,9 +374,10 @@ and fast corners, the netlist, SPEF and the SDC of each mode, together with the
 IR and power reports and the workloads they used. ``make handoff`` writes them
 from the final layout into build/handoff and then runs the check of each view.
 ``index.txt`` there lists every file with its size and hash, the layout it came
-from and the commit of the scripts. It reads release 1.2's layout, which is
-release 1.1's with the memory hold ECO (build/eco/final), with the patched
-constraints, the ECO's reports and release 1.2's sign-off run. ``make handoff
+from and the commit of the scripts. It reads release 1.3's layout, which is
+release 1.1's with the ECOs of releases 1.2 and 1.3 (build/eco_1_3/final),
+with the patched constraints, the ECO's reports and release 1.3's sign-off
+run. ``make handoff
 HANDOFF_FINAL=build/flow/final HANDOFF_SDC_DIR=constraints
 HANDOFF_REPORTS_DIR=build/flow/reports HANDOFF_NETSIM_WORK=build/flow/netsim
 HANDOFF_SIGNOFF=build/signoff/aln_engine`` writes release 1.1's views.

@@ -738,10 +738,13 @@ old index out of the cache.
      - Accepts reads. STATUS.running = 1.
      - enable = 0
    * - DRAINING
-     - Takes no new packet. A packet whose header was accepted is taken to its
-       end and searched, and every read in flight finishes on the shadow copy.
+     - Takes no new packet. ``s_axis_tready`` is registered, so it may still
+       be high in the first cycle, and a header taken then is a read in
+       flight. A packet whose header was accepted is taken to its end and
+       searched, and every read in flight finishes on the shadow copy.
        STATUS.draining = 1.
-     - No context live and no index read outstanding
+     - No context live, no index read outstanding, no packet in progress and
+       ``s_axis_tready`` low
 
 A core reset puts the engine in STOPPED. If the enable is still set, the engine
 starts again by itself once the old index reads have returned, reloading the

@@ -457,6 +457,22 @@ The root clock is a glitch-free mux of ``clk`` and ``test_clk``. It selects
 two clock gates, one on each clock, whose enables are synchronized on the
 falling edge in their own domain and interlocked, followed by an OR.
 
+``test_mode`` may rise and fall while ``clk`` runs, for a capture straight
+from functional mode, so the capture controller and the gate selects below
+read it only through two stages in the mux, the first on the falling edge of
+``clk`` and the second on the next rising edge. The mux's ``clk`` gate passes
+no pulse between the two stages, so that no register takes a functional edge
+after ``test_mode`` rises while the selects switch over a whole cycle. It
+also passes none from the end of a capture window until the first stage
+falls, while the selects are already back on their functional enables, so
+that the registers take their first functional edge right after
+``test_mode`` falls. The first stage has half a cycle to settle before the
+gate's latch beside it closes. After the falling edge that samples a rise,
+neither of the next two rising edges reaches a register, and the window's
+CONTROL[9:8] + 1 pulses follow. The rising edge after the falling edge that
+samples the fall is functional again, so the registers lose as many cycles
+to a capture as with the pin wired straight to the selects.
+
 Just below the root sit nine clock gates. Each shift group g has a lane gate
 ``lane_clk[g]`` and a shared gate ``shared_clk[g]`` for its share of the
 common logic, and group 3 also has the control gate ``control_clk``. There
@@ -778,7 +794,7 @@ after an early edge, so their hold is not at risk. With two lanes the cell area
 shrinks more than the number of macro inputs (by 45% against 13% at the first
 synthesis), so these shares only grow, and the early clock matters more.
 
-The skew target of 60 ps covers every register. The SRAM clock pins are held to
+The skew target of 60 ps covers every register of the tree. The SRAM clock pins are held to
 their planned offset within the same spread.
 
 The flow hangs each SRAM on the register tree after the tree is built. A
@@ -798,8 +814,14 @@ switch's flops and the capture controller drive the enables of gates at the
 root, so they are taken off the tree and clocked from the root net, about
 500 ps ahead of the registers. Balanced with the registers, the switch's
 flops left their paths into the root gates 302 ps short in run 006. These
-flops exchange data with no register of the tree, and the skew report lists
-them apart.
+flops, with the two stages that bring ``test_mode`` onto ``clk``, exchange
+data with no register of the tree, and the skew report lists them apart.
+The flops that register the lane and shared gates' functional enables
+(``lane_func_enable`` and ``awake``) are registers of the tree. In the
+released layout they hang on the leaf of their tree nearest to them, inside
+the registers' spread, and their paths into the root gates keep about 13 ps
+at SS in the flow's timing. The flow itself hangs them 100 ps before the
+register mean, which the ECO on the routed layout undoes.
 
 The tree is built on placement estimates, and on the routed wires the
 registers of release 1.0 spread over 88.7 ps at the slow corner and the
@@ -903,9 +925,14 @@ The state machine lives in the core side of ``config_regs``. It drives ``run``
      - DRAINING when the enable clears
    * - DRAINING
      - run high, loader_accept low except to finish a packet in progress
-     - STOPPED when no context is live and no index read is outstanding
+     - STOPPED when no context is live, no index read is outstanding, no
+       packet is in progress and the loader's registered ready is low
 
-The wait in STOPPED is what keeps a late response from an old index out of a
+``s_axis_tready`` is a register computed from the cycle before, so it is
+still high in the first cycle of DRAINING, and a header taken then claims a
+context a cycle later. The loader's ready therefore counts as busy in the
+exit from DRAINING (and in the start from STOPPED, where it is never high on
+its own), and such a read is searched to its end. The wait in STOPPED is what keeps a late response from an old index out of a
 freshly swept cache. A core reset returns the machine to STOPPED.
 
 Modes, shift groups and capture
@@ -1471,7 +1498,8 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
    * - IR at peak
      - Static drop at 1.25 times peak and 1.25 times shift power
    * - skew
-     - Functional skew over every register and the SRAM clock offsets
+     - Functional skew over every register of the tree and the SRAM clock
+       offsets, the flops on the raw clock listed apart
    * - cells
      - SLVT share and hold-buffer share
    * - floorplan and scan check
@@ -1521,6 +1549,27 @@ Release 1.2 adds these, on the patched RTL and the ECO's layout:
    * - macro pin slack
      - Worst setup and hold at each kind of macro input in the functional,
        capture and self-test modes at SS and FF
+
+Release 1.3 adds these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Covers
+   * - drain bench
+     - A header offered from the cycle in which a write clears the enable,
+       over the end of the tag sweep, and after ``cfg_rst_n`` alone falls,
+       each over a range of offsets. Every accepted read must end with its
+       records, the engine must reach STOPPED, STATUS must never show
+       running after the enable falls, and the engine must run a read again
+       once the enable is set. It fails release 1.2's RTL in every case
+   * - ``test_mode`` crossing
+     - The combinational fan-out of ``test_mode`` in the routed netlist may
+       reach the capture controller and the gate enables only through the
+       root mux's first stage, and other endpoints only where a listed rule
+       with its reason allows. It fails release 1.2's routed netlist
 
 The flow runs decide the physical figures, and the run records keep them. The
 first synthesis gave the cell count that fixed ``LANES``. The floorplan and

@@ -290,3 +290,12 @@ edge was short of real tracks.
      - n/a (ECO reroute)
      - 0
      - 18,389 (sign-off; release 1.1 + 53 cells)
+   * - 015
+     - e1e5de8 (ECO layout and configuration), release 1.2's final layout as start
+     - ECO on the routed layout to GDS, project checks passed, whole sign-off run of release 1.3 (SIGNOFF PASS, 29 checks); CI passed on e1e5de8
+     - +2.35 (sign-off, func, capture and mbist at SS)
+     - 0
+     - +11.3 (unchanged)
+     - n/a (ECO reroute)
+     - 0
+     - 18,391 (sign-off; release 1.2 + 13 cells)

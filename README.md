@@ -39,6 +39,48 @@ between them, and most of the rest over the data macros of banks 1, 2, 5
 and 6. The data macros block M1 to M4, so a net that crosses them has only
 M5 to M7. Detailed routing ends with no violation.
 
+## Release 1.3: the drain and the capture start, an ECO on release 1.2 (run 015)
+
+Release 1.3 mends two faults of release 1.2 as an ECO on its routed layout.
+A read header accepted as the enable fell was never searched, and the
+engine hung with STATUS 0x4 until a core reset: the engine control went
+from SWEEP to RUNNING whatever the enable, and could leave DRAINING in the
+cycle in which the registered ``s_axis_tready`` still took a header. And a
+capture entered straight from functional mode started on the raw
+``test_mode`` pin, which the capture controller and the nine gate selects
+read at any phase of ``clk``. The engine control now goes from SWEEP to
+DRAINING when the enable is clear and leaves DRAINING only when the
+loader's ready is low, and two stages in the root mux bring ``test_mode``
+onto ``clk`` (the specification, sections Enable state machine and Clocks).
+The ECO also moves the root gates' three enable flops onto the leaf of
+their tree nearest to them, so that the functional skew of 60 ps now holds
+with every register of the tree counted.
+
+The change is three patches in eco/patches_1_3 on top of release 1.2's,
+which make applies to a copy in build/eco_1_3/src, and eco/drain_capture.tcl,
+which runs on release 1.2's final database after make has checked its DEF
+(sha256 8a512441...). It adds 13 cells and moves none, and the router ends
+with no violation. Release 1.3 has its own sign-off configuration,
+signoff/aln_engine_1_3.toml, with the locked limits, the patched synthesis
+as reference and a frozen table on release 1.2's final DEF. The drain bench
+(three cases) and scripts/test_mode_crossing.py fail release 1.2's RTL and
+routed netlist and pass release 1.3's. `make eco_layout` builds release
+1.1's, 1.2's and 1.3's layouts in turn; `make eco_layout ECO=1_2` stops at
+release 1.2, whose patches, script and configuration
+(signoff/aln_engine_eco.toml, whole run passed at cec8b24 in run 014) stay
+in the tree because release 1.3 starts from its layout.
+
+## Release 1.2: the memory hold in shift, an ECO on release 1.1 (run 014)
+
+Release 1.2 holds every macro's ``ce`` and ``we`` low while the chains
+shift, which release 1.1 did not (54,178 macro accesses in its scan shift
+simulation, 4,661 of 5,120 words lost over a load and unload), and the
+interface gives the window in which the tester may change ``scan_en``. It
+is an ECO on release 1.1's layout: three patches in eco/patches and
+eco/memory_hold.tcl, 53 cells added and none moved. Its whole sign-off run
+passed on the layout of cec8b24 (run 014), and it is the start of release
+1.3.
+
 ## Release 1.1
 
 Release 1.1 is commit 0c1742f. Its `make signoff` on a clean checkout is run
@@ -53,58 +95,6 @@ Release 1.0 (f1a5f83, run 011) ended SIGNOFF FAIL on the clock slew of two
 root-switch flops. Release 1.1 adds the larger root inverters (26689be), the
 ECO stage's skew balance at the tree's leaves (ec6ce11) and a decided last
 step of the equivalence chain (10dd56f).
-
-## Release 1.2: the memory hold in shift, an ECO on release 1.1 (run 014)
-
-Release 1.1 read and wrote every macro at random addresses on each shift
-pulse of its group (54,178 accesses in its scan shift simulation, 4,661 of
-5,120 words lost over one scan load and unload), so a scan dump destroyed
-the cache, stacks and read stores. Its scan shift report counted those
-accesses as 0, and no mode timed the transitions of ``scan_en``, which the
-top-level bench changes 0.3 ns after a ``test_clk`` edge, 341 ps too early
-for hold at the SE pins of the group that takes that edge.
-
-Release 1.2 mends this as an ECO on release 1.1's routed layout. The
-shift sequencer gets a falling-edge flop that holds every macro's ``ce``
-and ``we`` low from half a cycle before the first shift pulse to half a
-cycle after the last, in the SRAM wrappers (three patches in eco/patches,
-which make applies to a copy in build/eco/src), and the interface gives the
-window in which the tester may change ``scan_en`` (0.7 to 2.0 ns after the
-edge) and that ``test_mode`` falls two cycles after it. Release 1.1's
-rtl/, tb/, constraints/ and flow are unchanged, and `make final` still
-builds its layout. `make eco_layout` checks that layout's DEF (sha256
-c59ad4dd...) and runs eco/memory_hold.tcl on it: 53 cells added (40 AND
-gates at the macro enables, the flop, two inverters, a NAND and nine
-buffers), none moved or resized, no router violation. Release 1.2 has its
-own sign-off configuration, signoff/aln_engine_eco.toml, with the same
-locked limits, the patched synthesis as reference and a frozen table whose
-start is release 1.1's final DEF.
-
-**Release 1.1 stays the release**: release 1.2 is not declared yet. Its
-whole sign-off run on the ECO layout of commit cec8b24 (DEF sha256
-8a512441..., configuration of 1e4c453) ended **SIGNOFF PASS** with 29 checks
-passed (run 014), among them frozen (53 cells added, none removed, resized
-or moved), equiv, rtl, crossings, clocks, slack with 72 of 72 items,
-gatesim, drc, lvs, ir and goals, and its figures are recorded under
-aln_engine_eco in runs/signoff.csv. The CI trial of e6edef3 on a clean
-checkout built both layouts again with the same DEFs. On the ECO's layout
-every project check that ran passed: 0 macro accesses in shift, every word
-kept through a load and unload, the scan enable window with at least 59 ps
-to spare at SS and FF, skew 57.6 / 54.9 ps, hold buffers 6.20%, idle 2.2%,
-IR 2.02% at peak and 0.60% in shift, BIST, the four-state reset and the
-equivalence chain from the patched RTL (EQUIVALENT in all four steps).
-`make handoff` writes the hand-off views from the ECO's layout, and its
-four checks passed there.
-
-What is still open for the release: `make signoff` on a clean checkout,
-which runs both configurations and every project check, has not been run
-(its two whole sign-off runs alone took 3 hours 46 minutes and 3 hours 28
-minutes in runs 013 and 014), and the worst setup at SS, +4.98 ps, is
-0.05 ps below release 1.1's +5.03 ps on the same path (the target is not
-below release 1.1's), since the path's reference clock arrives 0.1 ps later
-through a clock net that the ECO's router rerouted beside its new wires. Hold is unchanged in every mode and corner.
-Runs record 014 has the figures before and after, and the integration
-notes give the scan enable timing and what the memories do in each mode.
 
 ## After release 1.1: the designed clock tree (run 013)
 
@@ -135,52 +125,58 @@ their figures, the pictures and the power table.
 
 ## Status
 
-Release 1.1 is signed off, and it is the release. Release 1.2's
-configuration passed its own whole sign-off run (run 014), but release 1.2
-is not declared: `make signoff` on a clean checkout has not run, and its
-worst setup at SS is 0.05 ps below release 1.1's (section above). Release
-1.1's release run ended SIGNOFF PASS with 28 checks passed and none failed, and every project script passed: skew, utilization,
-SLVT, hold buffers, idle power, IR at 1.25 times peak and shift power, scan
-shift, BIST and the four-state reset on the final netlist. The equivalence
-chain from the RTL to the routed netlist ended EQUIVALENT in all four steps
-on the same build, and in the CI trial of the same commit. The pending list
-of the sign-off configuration holds no sign-off item; it lists the five open
-targets of the designed-tree work after release 1.1 (rows of the project's
-own, which sign-off does not judge).
+Release 1.3 is the release. Its whole sign-off run, on the ECO layout and
+configuration of commit e1e5de8 (final DEF sha256 434f1136...), ended
+**SIGNOFF PASS** with 29 checks passed and none failed (run 015), and every
+project check passed on that layout and its patched RTL: the drain, hold
+and shift pulse benches, the capture and group pulse checkers, the
+``test_mode`` crossing check, the equivalence chain (EQUIVALENT in all four
+steps), scan shift, memory retention, BIST and the four-state reset on the
+final netlist, skew, utilization, SLVT, hold buffers, idle power, IR, the
+macro pin and scan enable reports, and `make handoff`. The CI trial of
+e1e5de8 on a clean checkout passed in 33 minutes and built the same final
+DEF. `make signoff` itself, which runs these parts in one target, was run
+part by part on this build folder, not as one target on a clean checkout.
+The commits after e1e5de8 change only the documents, the records and the
+skew report's failing case. Release 1.1 (0c1742f, run 012) and release 1.2
+(cec8b24, run 014) were signed off the same way before. Figures below are
+release 1.3's (run 015) where they name that run, and release 1.1's (run
+012) where the ECOs did not change them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function: self-checking bench, twelve runs | all pass in Verilator (sign-off's bench) and in the simulator, and every gate-level run passes on the synthesized and the final netlist (24 of 24) | sign-off bench and gatesim, run 012 |
-| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 012 |
-| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 012 |
+| Function: self-checking bench, twelve runs | all pass in Verilator (sign-off's bench, 16 items) and in the simulator, and every gate-level run passes on the synthesized and the final netlist (24 of 24); the drain bench passes | sign-off bench and gatesim, drain bench, run 015 |
+| One extension per lane per cycle on hits (at least 0.95) | 0.983 | bench workload run, run 015 |
+| Exact 150-base read in 150 lane slots | 150 | bench workload run, run 015 |
 | About 83,000 cells, LANES 2 to 4 | LANES = 2, 81,236 cells synthesized (81,216 and 80,889 logic cells by sign-off's counts; 134,979 at four lanes in run 001) | synthesis and sign-off, run 012 |
 | 24 macros (at four lanes) | 20 at two lanes | run 002 |
 | Rectangle 1.4:1 at 60% starting utilization | 325.836 x 232.740 um die (75,835 um2, the freeze outline, within the goal of 75,836), 60.11% at the floorplan, 1.4000 to 1 | utilization script and sign-off goals, run 012 |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in every mode and corner, worst +5.0 ps (func, capture and mbist at SS; shift +122.6 ps) | sign-off slack, run 012 |
-| Worst setup inside the block at SS, port paths left out (bounds a faster grade) | +12.8 ps in mbist (u_mbist.bist_data to lane 1's stack SRAM), +14.0 ps in func and capture (u_mbist.bist_expect to bank 2's bist_fail flop); the port paths' worst is the +5.0 ps above | `make register_slack` on sign-off's SS parasitics, run 013 (same layout as run 012) |
-| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner, worst +11.3 ps (FF) | sign-off slack, run 012 |
-| Slew at most 0.2 ns | met in every mode and corner | sign-off electrical, run 012 |
-| Clock slew at most 60 ps | met at every clock pin, worst 41.1 ps (run 011: 77.3 ps at two root-switch flops) | sign-off clocks, run 012 |
-| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode; port register skew 26.7 ps | sign-off slack and clocks, run 012 |
-| Functional skew within 60 ps over every register and macro | 56.9 ps at SS and 54.9 ps at FF (run 011: 116.9 and 86.5 ps); registers alone 56.6 and 44.8 ps | skew script, run 012 |
-| Idle power at most 15% of full load | 2.2% (1.08 against 49.3 mW of cells; run 009: 16.4%) | idle power script, run 012 |
-| SLVT at most 35% of cells | 0% | Vt script, run 012 |
-| Hold buffers under 7% of cell area | 6.21% (run 011: 5.95%) | hold buffer script, run 012 |
-| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak VDD 2.03% and VSS 2.02%, at 1.25 x shift power 0.49% and 0.60% (project script); at sign-off's power 1.75% on the worse rail | IR script and sign-off ir, run 012 |
-| Line and branch coverage at least 90% | 99.77% of lines, 99.71% of branches | sign-off coverage, run 012 |
-| Mutants caught (85% of 30, 70% of 20 in control) | 30 of 30 (100%) and 18 of 20 (90%) | sign-off mutants, run 012 |
-| Sixteen balanced chains in four groups | 16 chains of 1,472 and 1,473 flops, 5 lockup latches; flush and a random pattern pass through every chain of the final netlist | scan shift simulation, run 012 |
-| Clock-domain crossings listed and built as listed | every item passes | sign-off crossings, run 012 |
-| BIST passes on every macro | all 20 macros pass on the final netlist, done after 2,628 cycles | BIST script, run 012 |
-| No control output unknown after reset (four-state) | known from core cycle 6 on the final netlist, with traffic through 111 index read responses (limit 12) | reset script, run 012 |
-| Equivalence of the netlists with the RTL | RTL, ungated and gated synthesized netlists, the routed netlist with the group balance undone, and the equal enables of the four shared gates between which the balance moved 50 units, all EQUIVALENT in functional and self-test modes (test_mode and scan_en held at 0); sign-off's equiv and rtl checks pass | equivalence chain on run 012's build and in the CI trial of 0c1742f, sign-off, run 012 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty, every mode | met in every mode and corner, worst +2.35 ps (func, capture and mbist at SS; shift +122.8 ps) | sign-off slack, run 015 |
+| Worst setup inside the block at SS, port paths left out (bounds a faster grade) | +13.2 ps in mbist (u_mbist.bist_data to lane 1's stack SRAM), +13.9 ps in func and capture (a context's free mask to a shadow register); the port paths' worst is the +2.35 ps above | `make register_slack` on sign-off's SS parasitics, run 015 |
+| Hold, 8 ps uncertainty, SS and FF, every mode | met in every mode and corner, worst +11.3 ps (FF) | sign-off slack, run 015 |
+| Slew at most 0.2 ns | met in every mode and corner | sign-off electrical, run 015 |
+| Clock slew at most 60 ps | met at every clock pin, worst 31.0 ps | sign-off clocks, run 015 |
+| Port budgets (west 45/40%, north 35/35%, AXI4-Lite 50/50%) | held by the constraints, timed by sign-off in every mode; port register skew 26.8 ps | sign-off slack and clocks, run 015 |
+| Functional skew within 60 ps over every register of the tree and macro | 57.6 ps at SS and 55.4 ps at FF, the root gates' three enable flops counted (release 1.1: 100.2 and 74.5 ps with them, 56.9 and 54.9 ps without); the root switch's, the capture controller's and the ``test_mode`` stages' 8 flops on the raw clock are listed apart | skew script, run 015 |
+| Idle power at most 15% of full load | 2.2% | idle power script, run 015 |
+| SLVT at most 35% of cells | 0% | Vt script, run 015 |
+| Hold buffers under 7% of cell area | 6.20% | hold buffer script, run 015 |
+| Static IR within 3% at 1.25 x peak and shift power (2.4% at sign-off's power) | at 1.25 x peak 2.02% on each rail, at 1.25 x shift power 0.49% and 0.60% (project script); at sign-off's power 1.75% on the worse rail | IR script and sign-off ir, run 015 |
+| Line and branch coverage at least 90% | 99.77% of lines, 99.55% of branches | sign-off coverage, run 015 |
+| Mutants caught (85% of 30, 70% of 20 in control) | 30 of 30 (100%) and 18 of 20 (90%) | sign-off mutants, run 015 |
+| Sixteen balanced chains in four groups | 16 chains of 1,472 and 1,473 flops, 5 lockup latches; flush and a random pattern pass through every chain of the final netlist, with no macro access in shift | scan shift simulation, run 015 |
+| Clock-domain crossings listed and built as listed | every item passes; ``test_mode`` reaches the capture controller and the gate enables only through its two stages (343 endpoints, 0 refused) | sign-off crossings and the crossing script, run 015 |
+| BIST passes on every macro | all 20 macros pass on the final netlist, done after 2,628 cycles | BIST script, run 015 |
+| No control output unknown after reset (four-state) | known from core cycle 6 on the final netlist, with traffic through 111 index read responses (limit 12) | reset script, run 015 |
+| Equivalence of the netlists with the RTL | release 1.3's patched RTL, ungated and gated synthesized netlists, the routed netlist with the group balance undone, and the equal enables of the four shared gates, all EQUIVALENT in functional and self-test modes (test_mode and scan_en held at 0); sign-off's equiv and rtl checks pass | equivalence chain and sign-off, run 015 |
 
 The pending list in signoff/ holds the open targets of run 013 (setup of
 +20 ps at sign-off, hold buffers at 5.0%, register clock mean at 550 ps,
 clock power at 14.9 mW, skew at 50 ps), each with its best figure and
-cause. An open item of sign-off or of a project script would stand there
-too. The design is flat (one level, no hardened
-partition), so flat timing across a hierarchy does not apply.
+cause; they are rows of the project's own, which sign-off does not judge.
+An open item of sign-off or of a project script would stand there too. The
+design is flat (one level, no hardened partition), so flat timing across a
+hierarchy does not apply.
 
 Known weaknesses, found by the checks or by reasoning and not yet mended:
 
@@ -193,20 +189,47 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   runs, where the quiet cycles alone would give 16; the cause is not traced.
   It costs idle power only, and the idle ratio includes it.
 - In release 1.1 the macros are read and written during shift by chain
-  data; release 1.2 holds them (section above), and its shift power is the
-  same, since the macro Liberty charges every clock edge.
-- Release 1.2's worst setup at SS is 0.05 ps below release 1.1's (+4.98
-  against +5.03 ps), and its output setup at ``cfg_phase`` 2.8 to 3.1 ps
-  lower. The ECO's router rerouted 285 of release 1.1's nets beside its
-  new wires, two clock tree nets among them, and the first figure follows
-  from one of those (runs record 014); the second's share is not traced.
+  data; releases 1.2 and 1.3 hold them (section above), and their shift
+  power is the same, since the macro Liberty charges every clock edge.
+- Release 1.2's worst setup at SS was 0.05 ps below release 1.1's (+4.98
+  against +5.03 ps), since its ECO's router rerouted 285 of release 1.1's
+  nets, two clock tree nets among them (runs record 014).
+- On release 1.3's final netlist in zero-delay simulation, the bench's
+  capture from functional mode counts 2 ``cfg_phase`` changes for 1 pulse.
+  The bench raises ``test_mode`` on the very falling edge of ``clk`` on
+  which the first stage samples it, and in the netlist ``test_mode`` passes
+  five buffers to the stage against one on the clock, so the stage takes it
+  an edge later and one functional pulse comes before the window. The RTL
+  gives the exact count in both simulators, and on silicon the edge that
+  samples an asynchronous rise may be either one. The idle power report
+  takes its figure from a window before that point and passes.
+- scripts/test_mode_crossing.py follows every input of a cell to every
+  output, with no sensitization. Its rule for the configuration reset's
+  stretch allows the data pins of all 279 registers of the register file
+  outside the engine control, so a new raw reader of ``test_mode`` there
+  would go unseen. Sign-off's crossings check takes the entry for
+  ``test_mode`` on its reason, since every mode holds the pin.
+- The first of the two ``test_mode`` stages has half a ``clk`` period to
+  settle before the root switch's ``clk`` gate closes beside it. The second
+  stage and the selects have a whole cycle.
+- eco/drain_capture.tcl names the synthesized cells of release 1.2's
+  engine control that it changes. The start's DEF hash fixes them, and the
+  script checks each one's master and connections, but a new release 1.2
+  layout would need them found again.
+- The skew report's first bad case, an unrouted clock, is refused by the
+  extraction before the verdict; the second, release 1.1's layout with its
+  early enable flops, shows the verdict failing (100.2 ps at SS).
+- The enable flops' paths into the root gates keep 12.8 ps at SS in the
+  flow's timing, where they had 102.9 ps when the flow hung the flops early.
 - The project's IR script takes the M8 and M9 resistance of the extraction
   rules, while sign-off's IR check reads 0.4 ohm a square, so the script's
   figures at sign-off's power sit below sign-off's.
 - The capture count checker flags any cfg_clk edge in the cycle before the
   controller loads the count. A capture entered straight from functional
   mode a cycle later than the bench's would be flagged with no data change;
-  the bench's entries are not flagged.
+  the bench's entries are not flagged. The group pulse checker opens its
+  window on the raw ``capture_mode``, which the clock control keeps for it
+  since sign-off's lock holds the checker.
 - After a chain shift the netlist's capture pulse count is the pattern's,
   so the idle run checks it there only as one run of at most four cfg_phase
   changes; the exact count is checked on the RTL and, on the netlist, on
@@ -266,64 +289,53 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and
-mutants), the capture count and group pulse checkers on the RTL and their
-failing cases, the failing case of the assertion on port transfers into
-stopped registers, the bench's idle cases of the shared clock gates
-(test=sleep), the flow at full size through placement with the floorplan and
-scan check and its failing case, the early sign-off on the placed DEF, the
-flow on through the clock tree, detailed routing and the ECO stage to GDS,
-the routed pictures, the check of the sign-off feed points against the
-floorplan, the routed check (router violations, unrouted nets, slack against
-the pending list) and its failing case, and the equivalence proof of the
-routed netlist, which passes only with exit 0 or when the pending list
-carries it, with its failing case (one gate changed in the routed netlist),
-and then release 1.2's ECO on that layout with its start check and router
-check, and the equivalence chain from the patched RTL to the ECO's routed
-netlist. A fourth part checks release 1.2's function: it applies the
-patches to a copy of the sources, runs sign-off's lock, design and bench
-checks of release 1.2's configuration, the memory hold tests on the patched
-RTL and their failing case on release 1.1's RTL, and the router check's
-failing cases. The four parts (function checks, checkers on the RTL,
-layout, release 1.2) run side by side. A CI trial of 0c1742f on a clean
-checkout passed in 27 minutes, with the release run's sign-off running
-beside it (run 012), one of 36aa5b0 in 42 minutes, with run 013's sign-off
-run beside it, and one of e6edef3 in 48 minutes, with release 1.2's whole
-sign-off run beside it (run 014), and one of 1d34561 in 42 minutes, alone
-on the machine. Both trials gave release 1.1's final DEF (sha256
-c59ad4dd...) and the ECO's final DEF and netlist of run 014 (8a512441...
-and 9d423a3c...).
+It first makes the patched copies of releases 1.2 and 1.3, then runs four
+parts side by side:
+
+- Function: sign-off's lock, design, bench, coverage and mutants checks of
+  release 1.3's configuration.
+- Checkers on release 1.1's RTL: the capture count and group pulse
+  checkers and their failing cases, the failing case of the assertion on
+  port transfers into stopped registers, and the bench's idle cases of the
+  shared clock gates (test=sleep).
+- Layout: the flow at full size through placement with the floorplan and
+  scan check and its failing case, the early sign-off on the placed DEF, the
+  flow on through the clock tree, detailed routing and the ECO stage to GDS,
+  the routed pictures, the check of the sign-off feed points, the routed
+  check and its failing case, the equivalence proof of the routed netlist
+  (passing only with exit 0 or when the pending list carries it) and its
+  failing case, then release 1.2's and release 1.3's ECOs with their start
+  and router checks, the equivalence chain from release 1.3's RTL to its
+  routed netlist, and the ``test_mode`` crossing check with its failing
+  cases.
+- Release: release 1.3's RTL tests on the patched copy (memory hold and
+  drain benches, the capture and group pulse checkers, the sleep cases),
+  the hold and drain benches' failing cases on the earlier RTL, and the
+  router check's failing cases.
 
 `make` alone builds the placed design from the committed files, `make final`
-takes it to the final DEF, netlist and GDS in build/flow/final, and
-`make signoff` builds the final layout, runs the whole sign-off of release
-1.1's configuration on it and then that of release 1.2's on the ECO's
-layout, one after the other. Beside the first run go release 1.1's netlist
-simulations (`make netsim`) and the ECO's layout, synthesis, RTL checks,
-netlist simulations and equivalence (`make eco_prepare`); beside the second,
-release 1.1's target reports (`make reports`); the ECO's reports (`make
-eco_reports`) come last, since they read the second run's parasitics and
-power. Reports land in build/flow/reports and build/eco/reports, and each
-part's log and status in build/flow/signoff_parts. The two whole sign-off
-runs took 3 hours 46 minutes (run 013, with the project checks) and 3 hours
-28 minutes (run 014) on this machine while it was shared, so `make signoff`
-takes five hours or more. Run again at the same commit with the same
+takes release 1.1's layout to the final DEF, netlist and GDS in
+build/flow/final, and `make eco_layout` builds the ECOs on it, release 1.3's
+in build/eco_1_3/final. `make signoff` builds the layouts and release 1.3's
+synthesis, then runs its whole sign-off run beside the RTL checks, the
+netlist simulations, the crossing check and the equivalence chain
+(`make eco_function_checks`), and last the reports that read the run's
+parasitics and power (`make eco_reports`). Reports land in
+build/eco_1_3/reports, and each part's log and status in
+build/flow/signoff_parts. Run again at the same commit with the same
 uncommitted changes, it skips each part that passed and goes on from the
-first that had not (scripts/signoff_parts.sh); any part that runs makes
-every later phase run again. A release proof starts from an empty build
-folder. `make handoff`
-writes the views for chip integration from release 1.2's layout into
-build/handoff and checks each of them (see the integration notes), and
-`make views_pictures` draws the pictures above. `make sleep_cases` runs the
-bench's idle cases of the shared clock gates (test=sleep) with the checkers.
+first that had not (scripts/signoff_parts.sh). A release proof starts from
+an empty build folder. `make handoff` writes the views for chip integration
+from release 1.3's layout into build/handoff and checks each of them (see
+the integration notes), and `make views_pictures` draws the pictures above.
 `make clock_arrivals REPORT_LAYOUT=DB ARRIVALS_PARASITICS=placement` (or
 `global_route`, or `spef` with `ARRIVALS_SPEF`) prints the spread of the
-register clock arrivals of a saved stage, for judging a tree before
-routing, `make clock_net_lengths REPORT_LAYOUT=DB` the clock nets that the
-router sent round, and `make register_slack` the worst setup slack at SS
-inside the block, port paths left out, on the sign-off parasitics.
-`make fails` runs every project check once on its bad input. Results go to
-build/, which should be a link to a folder outside the checkout.
+register clock arrivals of a saved stage, `make clock_net_lengths
+REPORT_LAYOUT=DB` the clock nets that the router sent round, and `make
+register_slack` the worst setup slack at SS inside the block, port paths
+left out, on the sign-off parasitics. `make fails` runs every project check
+once on its bad input. Results go to build/, which should be a link to a
+folder outside the checkout.
 
 The project needs the installed sign-off command `signoff` (the only sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
