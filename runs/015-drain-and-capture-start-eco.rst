@@ -261,3 +261,8 @@ Not run, and weaknesses
   include that test, and the idle power report takes its window before it.
 * Release 1.2's configuration was not run again; its whole run is run
   014's, on the same start DEF.
+* ``make fails`` was not run as a whole. The failing cases that ran, each
+  once, are the drain bench and the hold bench on the earlier RTL, the
+  ``test_mode`` crossing check's three cases, both skew cases, the router
+  check's two cases, and in the CI trial the capture checkers', the sleep
+  assertion's, the floorplan and routed checks' and the equivalence proof's.
