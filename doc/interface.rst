@@ -507,8 +507,9 @@ normal path.
 
 The engine sleeps after 16 quiet cycles, and ``s_axis_tready`` is then low.
 The quiet cycles count from the last of these: a handshake on ``s_axis``,
-``m_axis`` or the R channel, the acceptance of a write to CONTROL or
-COUNTER_CLEAR, and the release of a reset, with no packet in progress and no
+``m_axis`` or the R channel, the rise of ``s_axil_bvalid`` for a write to
+CONTROL or COUNTER_CLEAR (one ``cfg_clk`` period later for a write that clears
+the counters), and the release of a reset, with no packet in progress and no
 index read outstanding. While the engine is RUNNING, a beat offered to a
 sleeping engine is accepted by the end of the fourth cycle, counting the cycle
 in which ``tvalid`` rises.

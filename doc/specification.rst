@@ -346,7 +346,7 @@ show:
      - 0.983
    * - Sustained run, 320 exact 150-base reads on a warm cache
      - 4
-     - 0.928 to 0.932
+     - 0.925 to 0.934 over 40 runs
 
 Loader and read store
 ~~~~~~~~~~~~~~~~~~~~~

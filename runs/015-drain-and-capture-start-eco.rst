@@ -266,3 +266,25 @@ Not run, and weaknesses
   ``test_mode`` crossing check's three cases, both skew cases, the router
   check's two cases, and in the CI trial the capture checkers', the sleep
   assertion's, the floorplan and routed checks' and the equivalence proof's.
+
+Document corrections after the run
+----------------------------------
+
+Two statements about release 1.3 were corrected in the documents, with no
+change to the RTL, the constraints or the layout, so the figures above stand.
+
+The interface's read stream section counted the quiet cycles from the
+acceptance of a write to CONTROL or COUNTER_CLEAR. The configuration slave's
+wake term is the write's execution, the ``cfg_clk`` cycle that ends with
+``s_axil_bvalid`` rising (``core_wake`` in the register block, read here), and
+a write that clears the counters adds its one-period clear pulse. With
+``s_axil_bready`` high, the readies fall 16 cycles after the rise of
+``bvalid`` and not after the acceptance. The sentence now names the rise of
+``bvalid``. That timing was not simulated again for this record.
+
+The specification's bank load table gave 0.928 to 0.932 for the sustained
+run at four lanes, from four runs. The same run repeated with 40 genomes and
+read sets at LANES = 4 gave 0.925 to 0.934, mean 0.930, with 5 runs below
+0.928, so the row now gives that range. Those 40 runs have no make target
+and were not repeated for this record. The miss of 0.95 at four lanes was
+already listed.
