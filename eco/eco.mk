@@ -256,3 +256,34 @@ eco_slack: $(ECO_FINAL)/$(DESIGN).gds
 
 # The patched constraints come with the patched copy
 $(ECO_SOURCES)/constraints/%.sdc: $(ECO_SOURCES)/design.json ;
+
+# Where the port budgets start, on the start layout and on the ECO's, at
+# the slow corner with sign-off's parasitics. A budget counts from the
+# register nearest the mean clock arrival, so a small shift of the mean can
+# hand it to a register with a later late arrival.
+ECO_REFERENCE = $(ECO_BUILD)/port_reference
+ECO_REFERENCE_PORT = s_axis_tvalid
+ECO_REFERENCE_ENDPOINT = u_loader.beat_data[27]$$_DFFE_PP_/D
+
+# One side: $(1) name, $(2) layout, $(3) constraints folder, $(4) sign-off
+# configuration, $(5) that run's folder
+define eco_reference_side
+	mkdir -p $(ECO_REFERENCE)/$(1)
+	spef=$(5)/parasitics/SS.spef; \
+	if [ ! -r $$spef ]; then \
+	  $(SIGNOFF) run $(4) --only parasitics --out $(ECO_REFERENCE)/$(1)/signoff > $(ECO_REFERENCE)/$(1)/signoff.log 2>&1; \
+	  spef=$(ECO_REFERENCE)/$(1)/signoff/parasitics/SS.spef; \
+	fi; \
+	REFERENCE_OUT=$(ECO_REFERENCE)/$(1)/reference.txt REFERENCE_LIBS="$(call report_libs,SS)" \
+	REFERENCE_LAYOUT=$(2) REFERENCE_SDC=$(3)/func.sdc REFERENCE_SPEF=$$spef \
+	REFERENCE_PORT=$(ECO_REFERENCE_PORT) REFERENCE_ENDPOINT='$(ECO_REFERENCE_ENDPOINT)' \
+	  $(call layout_batch,1) eco/port_reference.tcl > $(ECO_REFERENCE)/$(1)/reference.log 2>&1 \
+	  || { cat $(ECO_REFERENCE)/$(1)/reference.txt; echo "FAIL eco_port_reference: $(1)"; exit 1; }
+endef
+
+.PHONY: eco_port_reference
+eco_port_reference: $(ECO_FINAL)/$(DESIGN).gds
+	$(call eco_reference_side,start,$(ECO_START_DIR)/$(DESIGN).odb,$(ECO_START_SDC_DIR),signoff/$(DESIGN)$(if $(filter 1_3,$(ECO)),_eco,).toml,$(ECO_START_SIGNOFF))
+	$(call eco_reference_side,eco,$(ECO_FINAL)/$(DESIGN).odb,$(ECO_SDC_DIR),$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT))
+	paste $(ECO_REFERENCE)/start/reference.txt $(ECO_REFERENCE)/eco/reference.txt > $(ECO_REFERENCE)/reference.txt
+	cat $(ECO_REFERENCE)/reference.txt
