@@ -362,8 +362,10 @@ Release 1.3 (run 015) is signed off, every project target is met, and the
 pending list of the sign-off configuration holds no sign-off item. The
 weaknesses that the checks or reasoning found are listed in the README.
 Two of them concern integration. The worst setup margin is 2.35 ps at the
-slow corner, on an input path from ``s_axis_tvalid``, and the skew balance
-of the ECO stage is fitted to this layout's clock tree, so a new layout of
+slow corner, on an input path from ``s_axis_tvalid``. The budget counts from
+the register nearest the mean clock arrival. Release 1.3's ECO moved the
+mean by 0.12 ps and that start by 3.0 ps, so the margin holds for this
+layout only. The skew balance of the ECO stage is fitted to this layout's clock tree, so a new layout of
 the block must show the skew report passing again.
 
 Hand-off views

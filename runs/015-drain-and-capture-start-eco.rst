@@ -206,9 +206,47 @@ runs/signoff.csv. An earlier whole run, on the first version of the drain
      - 1.75%
      - 1.75%
 
-The worst setup path keeps its place, and loses 2.6 ps. The ECO's router
-rewired 216 of release 1.2's nets beside the new ones, and which of them
-moved the path's reference clock is not traced.
+The worst setup path keeps its place, and loses 2.6 ps. The loss is in
+where the port budget starts, not in the path. The constraints count an
+input's budget from the clock arrival at the register nearest the mean
+arrival, midway between early and late. The ECO moves that mean by 0.12 ps
+at SS, and the nearest register is then one in lane 1 whose late arrival
+is 3.0 ps later, because its early-to-late spread is 5.8 ps wider. How the
+0.12 ps divides between the new and rehung flops and the rerouted nets is
+not traced. ``make eco_port_reference`` (eco/port_reference.tcl, one
+session at SS with sign-off's parasitics of each layout, func mode) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - mean clock arrival
+     - 664.024 ps
+     - 664.144 ps
+   * - register taken as the mean
+     - ``g_lane[0].u_lane.upper_select[0]``
+     - ``g_lane[1].u_lane.g_context[5].upper_row_reg[1]``
+   * - its early, late arrival
+     - 612.187, 715.862 ps
+     - 609.407, 718.882 ps
+   * - data path from the port
+     - 296.088 ps
+     - 296.088 ps
+   * - required time
+     - 1391.953 ps
+     - 1392.092 ps
+   * - slack
+     - +5.153 ps
+     - +2.272 ps
+
+The script's slack differs from sign-off's by 0.1 to 0.2 ps, and the
+change of 2.88 ps against sign-off's 2.63 ps is not traced further. The
+data path delay is the same to 0.001 ps, and the capture clock is 0.14 ps
+later. The start of any input budget can move so whenever a layout change
+shifts the mean, by about the spread between registers of equal mean
+arrival.
 
 The project's checks on the ECO's layout and the patched RTL, each run once
 on this build folder:

@@ -193,6 +193,14 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - Release 1.2's worst setup at SS was 0.05 ps below release 1.1's (+4.98
   against +5.03 ps), since its ECO's router rerouted 285 of release 1.1's
   nets, two clock tree nets among them (runs record 014).
+- An input's budget counts from the register whose clock arrival, midway
+  between early and late, is nearest the mean, and registers of equal mean
+  arrival differ in their early-to-late spread. A layout change that moves
+  the mean by a tenth of a picosecond can so move the budget's start by a
+  few. Release 1.3's ECO moved the mean by 0.12 ps at SS and the start of
+  the ``s_axis_tvalid`` budget by 3.0 ps, which took the worst setup from
+  +4.98 to +2.35 ps with the path itself unchanged (`make
+  eco_port_reference`, runs record 015).
 - On release 1.3's final netlist in zero-delay simulation, the bench's
   capture from functional mode counts 2 ``cfg_phase`` changes for 1 pulse.
   The bench raises ``test_mode`` on the very falling edge of ``clk`` on
@@ -327,6 +335,8 @@ first that had not (scripts/signoff_parts.sh). A release proof starts from
 an empty build folder. `make handoff` writes the views for chip integration
 from release 1.3's layout into build/handoff and checks each of them (see
 the integration notes), and `make views_pictures` draws the pictures above.
+`make eco_port_reference` prints where the input budgets start, and the
+worst input path, on release 1.2's and release 1.3's layouts.
 `make clock_arrivals REPORT_LAYOUT=DB ARRIVALS_PARASITICS=placement` (or
 `global_route`, or `spef` with `ARRIVALS_SPEF`) prints the spread of the
 register clock arrivals of a saved stage, `make clock_net_lengths
