@@ -340,7 +340,7 @@ signoff: final power_sources
 # Each project check once on its bad input
 fails: check_floorplan_fails check_routed_fails reports_fail scan_shift_fails bist_netlist_fails \
   reset_x_fails reset_x_traffic_fails idle_power_fails capture_checks_fails capture_checks_groups_fails \
-  capture_checks_reset_fails handoff_fails sleep_check_fails equivalence_fails eco_fails signoff_parts_fails
+  capture_checks_reset_fails handoff_fails sleep_check_fails sleep_delay_fails equivalence_fails eco_fails signoff_parts_fails
 
 # The part runner must fail when a part fails, and run a later phase again
 # after an earlier part ran
@@ -384,7 +384,7 @@ ci:
 	{ $(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) \
 	    --out $(BUILD)/signoff/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status; } & \
 	{ $(MAKE) --no-print-directory capture_checks capture_checks_fails capture_checks_groups_fails \
-	    capture_checks_reset_fails sleep_check_fails sleep_cases > $(CI_DIR)/capture.log 2>&1; \
+	    capture_checks_reset_fails sleep_check_fails sleep_cases sleep_delay sleep_delay_fails > $(CI_DIR)/capture.log 2>&1; \
 	    echo $$? > $(CI_DIR)/capture.status; } & \
 	{ $(MAKE) --no-print-directory ci_layout > $(CI_DIR)/layout.log 2>&1; echo $$? > $(CI_DIR)/layout.status; } & \
 	{ $(MAKE) --no-print-directory ci_release > $(CI_DIR)/release.log 2>&1; \

@@ -186,4 +186,5 @@ eco_rtl_checks: memory_hold_tests enable_drain_tests
 	  CAPTURE_CHECKS_REPORT=$(ECO_CHECKS)/capture_checks.txt || status=1; \
 	$(MAKE) -k sleep_cases $(ECO_CAPTURE_SETTINGS) SLEEP_CASES_WORK=$(ECO_RTL_WORK)/sleep_cases \
 	  SLEEP_CASES_REPORT=$(ECO_CHECKS)/sleep_cases.txt || status=1; \
+	$(MAKE) -k sleep_delay RTL_FILES="$(ECO_RTL_FILES)" BUILD=$(ECO_RTL_WORK) || status=1; \
 	exit $$status

@@ -184,9 +184,15 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   section of the specification argues that both change no output.
 - Half-result slots are shared, four a lane, so when all are busy a replay
   fetches both blocks again.
-- The engine sleeps about 51 cycles after the last end record in the bench's
-  runs, where the quiet cycles alone would give 16; the cause is not traced.
-  It costs idle power only, and the idle ratio includes it.
+- The bench's figure sleep_after_end_record reads 51 cycles, where the
+  engine sleeps 16 quiet cycles after its last wake term, which after a
+  read is the handshake of its end record. The bench starts
+  looking for sleep only 50 cycles after the read's end record, once its
+  results have drained, so the figure is the first cycle it looks. The
+  bench is held by sign-off's lock, so `make sleep_delay` measures the
+  delay instead, with tb/sleep_monitor.sv as a second top beside the bench:
+  each of the 32 sleeps of the bench's idle cases comes 16 quiet cycles
+  after the last wake term, on release 1.1's RTL and on release 1.3's.
 - In release 1.1 the macros are read and written during shift by chain
   data; releases 1.2 and 1.3 hold them (section above), and their shift
   power is the same, since the macro Liberty charges every clock edge.
@@ -303,8 +309,9 @@ parts side by side:
   release 1.3's configuration.
 - Checkers on release 1.1's RTL: the capture count and group pulse
   checkers and their failing cases, the failing case of the assertion on
-  port transfers into stopped registers, and the bench's idle cases of the
-  shared clock gates (test=sleep).
+  port transfers into stopped registers, the bench's idle cases of the
+  shared clock gates (test=sleep), and the sleep delay measured beside them
+  with its failing case.
 - Layout: the flow at full size through placement with the floorplan and
   scan check and its failing case, the early sign-off on the placed DEF, the
   flow on through the clock tree, detailed routing and the ECO stage to GDS,
@@ -316,7 +323,8 @@ parts side by side:
   routed netlist, and the ``test_mode`` crossing check with its failing
   cases.
 - Release: release 1.3's RTL tests on the patched copy (memory hold and
-  drain benches, the capture and group pulse checkers, the sleep cases),
+  drain benches, the capture and group pulse checkers, the sleep cases and
+  the sleep delay),
   the hold and drain benches' failing cases on the earlier RTL, and the
   router check's failing cases.
 
