@@ -1492,6 +1492,10 @@ grid and static IR drop, DRC and LVS. The project's own scripts cover the rest:
        Shift, capture and self-test entered from sleep give every gate its
        test pulses, and self-test makes five writes and five reads of every
        word.
+   * - sleep delay
+     - ``test=sleep`` on the RTL with a monitor beside the bench as a second
+       top. Every fall of ``awake`` comes exactly 16 quiet cycles after the
+       last wake term
    * - idle ratio
      - Idle against full-load cell power from ``test=idle`` and
        ``test=workload`` on the final netlist
