@@ -151,7 +151,7 @@ HANDOFF_NETSIM = NETSIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v NETSIM_WORK=$(HANDOFF
 handoff_bench:
 	$(MAKE) --no-print-directory bist_netlist $(HANDOFF_NETSIM)
 
-# Each check once on a bad input
+# Each check once on a bad input, made from the views
 handoff_fails: handoff_gds_fails handoff_lef_fails handoff_liberty_fails handoff_bench_fails
 
 define handoff_must_fail
@@ -163,7 +163,7 @@ define handoff_must_fail
 endef
 
 # A placed standard cell without layout, as in a stream that missed the kit's GDS
-handoff_gds_fails:
+handoff_gds_fails: $(HANDOFF_DIR)/$(DESIGN).def
 	mkdir -p $(HANDOFF_CHECK)/bad
 	$(HANDOFF_PYTHON) tests/cases/handoff/unmerged_gds.py --def $(HANDOFF_DIR)/$(DESIGN).def --design $(DESIGN) \
 	  --out $(HANDOFF_CHECK)/bad/unmerged.gds
@@ -172,13 +172,13 @@ handoff_gds_fails:
 	  --report $(HANDOFF_CHECK)/bad/gds.txt)
 
 # A pin moved along its edge, a pin dropped and the width shrunk
-handoff_lef_fails:
+handoff_lef_fails: $(HANDOFF_DIR)/$(DESIGN).lef
 	mkdir -p $(HANDOFF_CHECK)/bad
 	python3 tests/cases/handoff/bad_lef.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECK)/bad/bad.lef
 	$(call handoff_must_fail,$(LEF_CHECK) --lef $(HANDOFF_CHECK)/bad/bad.lef --report $(HANDOFF_CHECK)/bad/lef.txt)
 
 # One input's setup arc 40 ps short
-handoff_liberty_fails: $(HANDOFF_CHECK)/ports_slow.txt
+handoff_liberty_fails: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_CHECK)/ports_slow.txt
 	mkdir -p $(HANDOFF_CHECK)/bad
 	python3 tests/cases/handoff/bad_liberty.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_CHECK)/bad/bad_slow.lib
 	$(call handoff_must_fail,$(LIBERTY_CHECK) --liberty $(HANDOFF_CHECK)/bad/bad_slow.lib \
