@@ -299,3 +299,12 @@ edge was short of real tracks.
      - n/a (ECO reroute)
      - 0
      - 18,391 (sign-off; release 1.2 + 13 cells)
+   * - 016
+     - e5c3855 (release 1.3's layout and configuration, unchanged)
+     - make signoff as one call on a clean checkout, exit 0 in 93 minutes (SIGNOFF PASS, 29 checks); make fails whole on that build
+     - +2.35 (sign-off, as run 015)
+     - 0
+     - +11.3 (unchanged)
+     - n/a (same layout)
+     - 0
+     - 18,391 (sign-off)

@@ -135,9 +135,14 @@ steps), scan shift, memory retention, BIST and the four-state reset on the
 final netlist, skew, utilization, SLVT, hold buffers, idle power, IR, the
 macro pin and scan enable reports, and `make handoff`. The CI trial of
 e1e5de8 on a clean checkout passed in 33 minutes and built the same final
-DEF. `make signoff` itself, which runs these parts in one target, was run
-part by part on this build folder, not as one target on a clean checkout.
-The commits after e1e5de8 change only the documents and the records. Release 1.1 (0c1742f, run 012) and release 1.2
+DEF. `make signoff`, which runs these parts in one target, then ran as one
+call on a clean checkout of e5c3855 (run 016): exit 0 in 93 minutes, with
+SIGNOFF PASS and the same figures and DEFs, and `make fails` ran whole on
+that build, each failing case refusing its bad input once the hand-off
+cases named their views. The commits after e1e5de8 change no RTL,
+constraint or layout script: they add the port reference report and the
+sleep delay check, mend the hand-off cases' prerequisites, and correct the
+documents. Release 1.1 (0c1742f, run 012) and release 1.2
 (cec8b24, run 014) were signed off the same way before. Figures below are
 release 1.3's (run 015) where they name that run, and release 1.1's (run
 012) where the ECOs did not change them.
@@ -260,11 +265,11 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
 - On the netlist with one gate changed the proof ends without an answer
   that names the flop behind the gate, not with a proved difference.
 - On the machine of run 013 the balance step's failing case (a lane gate's
-  enable on a shared gate's port) ends without an answer that names the
-  port, where run 012 proved the difference on the same netlist with the
-  same checker version; the job takes the named port as the refusal, and
-  why the clock-control flops no longer pair in that case is not known
-  (tools/README.rst).
+  enable on a shared gate's port) ended without an answer that names the
+  port, where runs 012 and 016 proved the difference on the same netlist
+  with the same checker version; the job takes the named port as the
+  refusal, and why the clock-control flops did not pair on that machine is
+  not known (tools/README.rst).
 - The balance step proves the four shared gates' enables equal and checks
   that their clocks share one source. That a moved unit then passes the
   same pulses, from the first low phase of the clock on, is argued in the
