@@ -92,10 +92,20 @@ quiet cycles since the last wake term::
 patched RTL, and ``make sleep_delay_fails``, which expects 15, refused all 32
 sleeps.
 
+CI
+--
+
+A trial of b58f418 on a clean checkout (``.ci/run`` with an empty HOME and a
+bare environment) passed in 1,778 s, its four parts with status 0. It built
+the same final DEFs (c59ad4dd... and 434f1136...), and it ran the sleep
+delay with its failing case on release 1.1's RTL and the sleep delay on
+release 1.3's.
+
 Not run
 -------
 
-* ``make signoff`` at b0092a6 and later: its function checks part then also
-  runs the sleep delay on release 1.3's RTL, which ran here by hand.
+* ``make signoff`` at b0092a6 and later, whose function checks part also
+  runs the sleep delay on release 1.3's RTL. That check ran by hand and in
+  the CI trial.
 * ``make handoff``'s own checks on the good views were not run again here;
   the views above come from the same targets as run 015's.
