@@ -133,17 +133,17 @@ and shift pulse benches, the capture and group pulse checkers, the
 ``test_mode`` crossing check, the equivalence chain (EQUIVALENT in all four
 steps), scan shift, memory retention, BIST and the four-state reset on the
 final netlist, skew, utilization, SLVT, hold buffers, idle power, IR, the
-macro pin and scan enable reports, and `make handoff`. The CI trial of
-e1e5de8 on a clean checkout passed in 33 minutes and built the same final
-DEF, and so did the trial of b58f418, in 30 minutes (run 016). `make signoff`, which runs these parts in one target, then ran as one
-call on a clean checkout of e5c3855 (run 016): exit 0 in 93 minutes, with
-SIGNOFF PASS and the same figures and DEFs, and `make fails` ran whole on
-that build, each failing case refusing its bad input once the hand-off
-cases named their views. The commits after e1e5de8 change no RTL,
-constraint or layout script: they add the port reference report and the
-sleep delay check, mend the hand-off cases' prerequisites, and correct the
-documents. Release 1.1 (0c1742f, run 012) and release 1.2
-(cec8b24, run 014) were signed off the same way before. Figures below are
+macro pin and scan enable reports, and `make handoff`. `make signoff`,
+which runs these parts in one target, ran as one call on a clean checkout
+of e5c3855 (run 016) and ended with exit 0 in 93 minutes, with SIGNOFF
+PASS and the same figures and DEFs. `make fails` then ran whole on that
+build, and each failing case refused its bad input once the hand-off cases
+named their views. The CI trials of e1e5de8 and b58f418 on clean checkouts
+passed in 33 and 30 minutes and built the same final DEF. The commits after
+e1e5de8 change no RTL, constraint or layout script: they add the port
+reference report and the sleep delay check, mend the hand-off cases'
+prerequisites, and correct the documents. Release 1.1 (0c1742f, run 012)
+and release 1.2 (cec8b24, run 014) were signed off the same way before. Figures below are
 release 1.3's (run 015) where they name that run, and release 1.1's (run
 012) where the ECOs did not change them.
 
@@ -191,9 +191,9 @@ Known weaknesses, found by the checks or by reasoning and not yet mended:
   fetches both blocks again.
 - The bench's figure sleep_after_end_record reads 51 cycles, where the
   engine sleeps 16 quiet cycles after its last wake term, which after a
-  read is the handshake of its end record. The bench starts
-  looking for sleep only 50 cycles after the read's end record, once its
-  results have drained, so the figure is the first cycle it looks. The
+  read is the handshake of its end record. The bench starts looking for
+  sleep only 50 cycles after that record, once its results have drained,
+  so the figure is the first cycle it looks. The
   bench is held by sign-off's lock, so `make sleep_delay` measures the
   delay instead, with tb/sleep_monitor.sv as a second top beside the bench:
   each of the 32 sleeps of the bench's idle cases comes 16 quiet cycles
